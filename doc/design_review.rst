@@ -1,0 +1,160 @@
+==========================
+Kushiro-REDM design review
+==========================
+
+The architecture was reviewed before design work, from the requirements and
+the plan alone, by working concrete cases through it. Each row below gives a
+case that failed, the change made in the specification, and the test or run
+that covers it. Rows 1 to 11 come from that review, and rows 12 to 16 from a
+second reading of the plan. Testbench runs are named as in the testbench, and
+sign-off runs are those of the partition and the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - With every partition port registered, the stream ready inputs were too.
+       Beat B0 is shown in cycle 7 and ``data_ready`` is high in cycles 7 and
+       8. The partition sees the first acceptance only in cycle 8 and shows B0
+       again, so B0 is taken twice. Advancing on the older ready instead loses
+       a beat whenever ready drops for one cycle.
+     - serious
+     - ``pilot_ready`` and ``data_ready`` drive the FIFO pop and the output
+       register load directly. Of the 470 ps left after the port delay and
+       uncertainty, the top's route takes up to 150 ps and the partition
+       keeps 320 ps.
+     - testbench run random_ready, port budgets in the partition and top
+       sign-off, flat timing script
+   * - 2
+     - An output FIFO shallower than the reservation loop cannot carry a beat
+       per cycle. An entry is reserved when a read leaves the sequencer and
+       freed when its beat leaves the port, 6 to 7 cycles later. At 4 entries
+       a stream gets 4 reads in 7 cycles, so the 819 data reads of the
+       reference symbol need at least 1,434 cycles against 999.
+     - serious
+     - The floor of 7 entries is derived in the specification, and the depth
+       is chosen at or above it, within 4 to 12, nearest the planned 8.
+     - testbench run workload at the chosen depth (``symbol_cycles`` at most
+       999), and the reference model's figure for depth 4 in the
+       specification
+   * - 3
+     - A packer that waits for four REs of a class breaks the 8-cycle
+       issue-to-first-RE limit. In the reference symbol the last 3 REs of
+       each 23-RE data burst would wait for the next data burst, and the
+       first single-RE PTRS pilot would wait for three more pilots and leave
+       in cycle 29.
+     - serious
+     - A beat is closed at the end of each sequencer cycle, and each beat
+       carries ``keep``.
+     - testbench run workload (``first_re_latency`` over all bursts, 1-RE
+       bursts included, at most 8)
+   * - 4
+     - One last-of-symbol bit cannot close both streams. In the reference
+       symbol no pilot beat would carry ``last``, and the last pilot RE
+       would be mixed into the next symbol's first beat. A symbol without
+       PDSCH issues no burst, so its half is never released and ``fft_ready``
+       stays low for good.
+     - serious
+     - An end-of-symbol command follows each symbol, with bursts or
+       without. It puts an empty beat with ``last`` on each stream and
+       releases the half.
+     - testbench run workload, which holds a symbol without PDSCH and one
+       without pilots, and counts ``last`` per stream and antenna
+   * - 5
+     - A 256-entry list overflows, and comb patterns cannot be read in time.
+       A DMRS type 1 symbol with data on the other comb needs 1,638 pilot
+       intervals, so the list is cut near RB 42, and 3,276 single-RE bursts
+       take over 3,000 cycles. Full-band PTRS every second RB with a
+       zero-power CSI-RS needs 411 entries, and a TRS symbol 819.
+     - serious
+     - Masked-run entries carry per-RB and comb patterns in one entry, read
+       at four REs per cycle. The two list memories form one 512-word ring,
+       so the issuer reads while the merge writes and no list is cut short.
+     - testbench runs workload (DMRS type 1 with data, CSI-RS with PTRS,
+       TRS, each symbol compared with the model) and ring_fill (the merge
+       waits on a full ring)
+   * - 6
+     - The mode table left out clocks that the limits bind in every mode.
+       ``tck`` was not timed in ``func``, ``shift`` and ``capture``, nor
+       ``pclk`` in ``mbist``, so the TAP or APB registers were unclocked there
+       and the ``jtag_*`` and ``apb_*`` port budgets failed.
+     - serious
+     - Each mode of the top creates ``clk``, ``pclk`` and ``tck``.
+     - top sign-off in every mode (early run, ``constrained`` clean)
+   * - 7
+     - Comparing after the bank read register sees only the four macros
+       behind the ping/pong select, so a fault in the other four goes unseen.
+     - minor
+     - Each macro's read data is compared in its wrapper, ahead of the
+       select, with a registered fail bit.
+     - gate-level MBIST simulation with a stuck-at bit in a pong macro,
+       testbench run mbist_fail
+   * - 8
+     - A registered ``scan_en`` reaches the flops one edge late, so the launch
+       pulse of an at-speed capture acts as a shift.
+     - minor
+     - ``scan_en`` and ``test_mode`` go straight to their loads.
+     - scan shift simulation (shift, one capture, unload)
+   * - 9
+     - Pins on the partition's band-facing edge were planned on M6, which runs
+       horizontally and cannot reach a horizontal edge.
+     - minor
+     - M5 on the horizontal edges, M4 or M6 on the vertical edges.
+     - floorplan check of pin edges and layers
+   * - 10
+     - Macro power was counted twice. The kit's Liberty already gives each
+       fakeram 2.82 mW at 1.0 GHz, so adding 4 mW would give 6.8 mW.
+     - minor
+     - 1.2 mW is added to each ``fakeram_256x128`` and nothing to the smaller
+       macros.
+     - per-macro power in the IR analysis of the partition and top sign-off
+   * - 11
+     - The cell ceilings in the limits are twice the estimates (44,000 and
+       30,000), so synthesis may come in at 1.5 times the plan unnoticed.
+     - minor
+     - None. They stay as ceilings, because synthesis settings alone move the
+       count by about half. The planned sizes are tracked at each synthesis
+       and steered by the output FIFO depth.
+     - cell count of each synthesis run, ``cells`` in sign-off
+   * - 12
+     - ``trst_n`` asserted without ``tck`` edges left the TAP and the MBIST
+       request at their power-up values, so MBIST could seize the SRAMs in
+       normal use.
+     - serious
+     - The TAP state, the instruction register and the MBIST control
+       register are cleared asynchronously by ``trst_n``.
+     - testbench run tap_reset
+   * - 13
+     - The merge could run into the next slot before its descriptors were
+       written.
+     - serious
+     - A ``DESC_READY`` flag per descriptor memory, which the merge waits for
+       and clears after the slot.
+     - testbench run two_slots
+   * - 14
+     - Scan chains that cross between ``clk`` and ``pclk`` were untimed in
+       shift.
+     - serious
+     - In ``shift``, ``clk`` and ``pclk`` are edge-aligned at the ports and
+       timed as synchronous, and each lockup crossing is timed with both
+       insertion delays. The functional modes keep them asynchronous.
+     - shift-mode timing in the partition and top sign-off
+   * - 15
+     - A detector that holds ``data_ready`` until it has a symbol's pilots
+       deadlocks the partition, because both streams share the sequencer.
+     - serious
+     - An integration rule in the interface. No change to the design.
+     - none in the block, the rule is given to the chip integration team
+   * - 16
+     - The end-of-symbol command comes too late to mark a beat that carries
+       REs with ``last``.
+     - serious
+     - Each symbol ends on each stream with its own empty beat (``keep`` 0,
+       ``last`` 1), and beats with REs never carry ``last``.
+     - testbench run workload (``last`` count per stream and antenna)

@@ -1,0 +1,635 @@
+======================
+Kushiro-REDM interface
+======================
+
+This document gives what is seen at the ports and registers of ``redm_top`` and
+``redm_antenna``. The design itself is described in *Kushiro-REDM
+specification*.
+
+A transfer on a valid/ready pair happens when both are high at a rising edge of
+``clk``. A transfer "in cycle t" is one sampled at the edge that ends cycle t.
+Buses are little-endian, and antenna a (0 to 3) is served by ``u_antennaA``.
+
+
+Ports of redm_top
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 9 56
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.0 GHz (100 MHz in shift)
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - ``tck``
+     - in
+     - 1
+     -
+     - JTAG clock, 25 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     - JTAG reset, active low, clears the TAP without a ``tck`` edge
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - 1 in scan shift and capture
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 32
+     - ``clk``
+     - bit i is the input of chain i
+   * - ``scan_out``
+     - out
+     - 32
+     - ``clk``
+     - bit i is the output of chain i
+   * - ``fft_valid``
+     - in
+     - 4
+     - ``clk``
+     - bit a for antenna a
+   * - ``fft_ready``
+     - out
+     - 4
+     - ``clk``
+     - bit a for antenna a
+   * - ``fft_re``
+     - in
+     - 128
+     - ``clk``
+     - antenna a in bits [32a+31:32a]
+   * - ``fft_last``
+     - in
+     - 4
+     - ``clk``
+     - last RE of a symbol, bit a for antenna a
+   * - ``pilot_valid``
+     - out
+     - 4
+     - ``clk``
+     - bit a for antenna a
+   * - ``pilot_ready``
+     - in
+     - 4
+     - ``clk``
+     - bit a for antenna a
+   * - ``pilot_re``
+     - out
+     - 512
+     - ``clk``
+     - antenna a in bits [128a+127:128a]
+   * - ``pilot_keep``
+     - out
+     - 16
+     - ``clk``
+     - antenna a in bits [4a+3:4a]
+   * - ``pilot_last``
+     - out
+     - 4
+     - ``clk``
+     - bit a for antenna a
+   * - ``data_valid``, ``data_ready``, ``data_re``, ``data_keep``,
+       ``data_last``
+     -
+     -
+     - ``clk``
+     - as the ``pilot_*`` ports
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     -
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, word aligned
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     -
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     -
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     -
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     -
+   * - ``jtag_tms``, ``jtag_tdi``
+     - in
+     - 1
+     - ``tck``
+     - sampled on the rising edge
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - ``tck``
+     - changes on the falling edge
+
+The ``fft_*``, ``pilot_*`` and ``data_*`` ports of the top connect straight to
+the partitions' pins, with no register in the top. Before scan insertion,
+``scan_in[i]`` feeds ``scan_in[i mod 8]`` of partition i/8, and
+``scan_out[i]`` is ``scan_out[i mod 8]`` of partition i/8.
+
+
+Ports of redm_antenna
+=====================
+
+The partition's ports are registered next to the pin unless the table says
+otherwise. Outputs come from registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 7 65
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronized core reset from the top, active low, synchronous. Used
+       raw when ``test_mode`` is 1.
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - not registered
+   * - ``scan_in``
+     - in
+     - 8
+     - chain inputs, unused before scan insertion
+   * - ``scan_out``
+     - out
+     - 8
+     - chain outputs, 0 before scan insertion
+   * - ``fft_valid``, ``fft_last``
+     - in
+     - 1
+     -
+   * - ``fft_re``
+     - in
+     - 32
+     - RE word
+   * - ``fft_ready``
+     - out
+     - 1
+     -
+   * - ``pilot_valid``, ``pilot_last``
+     - out
+     - 1
+     -
+   * - ``pilot_re``
+     - out
+     - 128
+     - four lanes of one RE each
+   * - ``pilot_keep``
+     - out
+     - 4
+     - bit i set if lane i holds an RE
+   * - ``pilot_ready``
+     - in
+     - 1
+     - not registered, drives the FIFO pop and the output register load
+   * - ``data_valid``, ``data_ready``, ``data_re``, ``data_keep``,
+       ``data_last``
+     -
+     -
+     - as the ``pilot_*`` ports
+   * - ``cmd_valid``
+     - in
+     - 1
+     - one cycle per command
+   * - ``cmd_eos``
+     - in
+     - 1
+     - 1 for an end-of-symbol command
+   * - ``cmd_half``
+     - in
+     - 1
+     - buffer half to read, or to release
+   * - ``cmd_first``
+     - in
+     - 12
+     - first RE index (0 to 4095)
+   * - ``cmd_length``
+     - in
+     - 13
+     - length in REs (1 to 4096)
+   * - ``cmd_class``
+     - in
+     - 2
+     - 0 all data, 1 all pilot, 2 masked, 3 as 2
+   * - ``cmd_phase``
+     - in
+     - 4
+     - position in its RB (0 to 11) of the first RE
+   * - ``cmd_pilot_mask``
+     - in
+     - 12
+     - bit k set if RE position k of each RB is pilot
+   * - ``cmd_skip_mask``
+     - in
+     - 12
+     - bit k set if RE position k of each RB is dropped
+   * - ``cmd_credit``
+     - out
+     - 1
+     - one-cycle pulse each time the sequencer takes a command
+   * - ``half_full``
+     - out
+     - 2
+     - bit h set while half h holds a complete symbol not yet released
+   * - ``bist_run``
+     - in
+     - 1
+     - rising edge starts MBIST, high level holds the BIST multiplexers
+   * - ``bist_done``
+     - out
+     - 1
+     - high from the end of the run until ``bist_run`` falls
+   * - ``bist_fail``
+     - out
+     - 8
+     - bit m sticky for macro m, cleared at the start of a run
+
+
+FFT input
+=========
+
+Each transfer carries one RE as ``{Q[15:0], I[15:0]}``. The REs of a symbol are
+numbered r = 0, 1, 2 and so on. A symbol ends with a transfer that has
+``fft_last`` set, or with RE 4095 if ``fft_last`` has not come by then. Symbol
+n, counted from 0 after a core reset, is written to half n mod 2 and read from
+the same half.
+
+``fft_ready`` is low while the half that the next RE would go to still holds an
+unreleased symbol, while the partition is in reset, and while ``bist_run`` is
+high. It can also be low for at most one cycle right after a symbol ends. The
+FFT should send at least 12 ``NUM_RB`` REs per symbol, because REs read past
+the end of the written symbol carry undefined values.
+
+
+Streams
+=======
+
+Each antenna has a pilot stream and a data stream with the same format. Lane i
+of a beat is bits [32i+31:32i] of ``pilot_re`` or ``data_re`` and holds one RE
+word. A beat that carries REs has them packed from lane 0 in ascending RE
+order, ``keep`` is 0001, 0011, 0111 or 1111, lanes above ``keep`` are 0 and
+``last`` is 0. A beat holds the REs of one class from one sequencer cycle, that
+is from four consecutive REs of one burst.
+
+Each symbol ends on each stream with its own empty beat, ``keep`` 0000 and
+``last`` 1, behind all beats of the symbol. A stream that carries no RE of a
+symbol still gets that beat. Once ``valid`` is high, the beat and ``valid`` stay
+unchanged until the beat is accepted, except at a core reset. ``pilot_ready``
+and ``data_ready`` can change in any cycle.
+
+
+Commands
+========
+
+The top broadcasts each command to the four partitions on the ``cmd_*`` ports,
+with ``cmd_valid`` high for one cycle. A partition takes a command into its
+sequencer and returns a ``cmd_credit`` pulse. The top starts with four credits
+per partition and issues a command only when each partition holds one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - field
+     - burst command
+     - end-of-symbol command
+   * - ``cmd_eos``
+     - 0
+     - 1
+   * - ``cmd_half``
+     - half to read
+     - half to release
+   * - ``cmd_first``
+     - first RE f
+     - ignored
+   * - ``cmd_length``
+     - length L
+     - ignored
+   * - ``cmd_class``
+     - class rule
+     - ignored
+   * - ``cmd_phase``
+     - f mod 12, used for classes 2 and 3
+     - ignored
+   * - ``cmd_pilot_mask``, ``cmd_skip_mask``
+     - used for classes 2 and 3
+     - ignored
+
+A burst takes ceil(L/4) sequencer cycles. In cycle c it covers REs f + 4c to
+f + 4c + 3 that are below f + L, and it makes at most one beat per stream. The
+class of each RE follows the rule in *Kushiro-REDM specification*, section
+Data flow. An end-of-symbol command takes one sequencer cycle, makes the empty
+beat on both streams and frees its half once the reads of the symbol are made.
+With an idle partition the first read of a command is made in cycle 2 after its
+issue, and consecutive commands follow each other with no idle cycle.
+
+
+Timing rules
+============
+
+These rules hold with all streams ready and the lists merged in time. The
+testbench measures them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - event
+     - rule
+   * - last FFT transfer of a symbol into half h in cycle t
+     - ``half_full[h]`` high at the partition port from cycle t + 4
+   * - first command of symbol n
+     - on the command bus (issue register output) in cycle
+       max(t\ :sub:`n` + 6, eos\ :sub:`n-1` + 1)
+   * - following commands of symbol n
+     - a burst of L REs occupies ceil(L/4) cycles and an end-of-symbol
+       command 1 cycle, with no gap
+   * - first beat of a burst
+     - valid at the stream port 7 cycles after the burst's issue cycle
+
+Here t\ :sub:`n` is the cycle of the last antenna's last FFT transfer of symbol
+n, and eos\ :sub:`n-1` is the issue cycle of the end-of-symbol command of
+symbol n - 1. The first beat of a symbol that starts at t\ :sub:`n` + 6 is at
+the port in cycle t\ :sub:`n` + 13.
+
+The testbench reports two figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - figure
+     - definition
+     - limit
+   * - ``symbol_cycles``
+     - longest over the workload's symbols of (cycle in which the last beat
+       of the symbol, the end-of-symbol beats included, is accepted on any
+       stream of any antenna) - (issue cycle of its first command) + 1
+     - 999
+   * - ``first_re_latency``
+     - longest over all bursts of the workload of (cycle in which the burst's
+       first beat is valid at the port) - (burst's issue cycle), with the
+       streams ready
+     - 8
+
+They are printed as ``FIGURE symbol_cycles N`` and ``FIGURE first_re_latency N``.
+
+
+APB registers
+=============
+
+The APB port follows the AMBA APB protocol with ``PREADY`` and ``PSLVERR``.
+Registers are 32 bits wide at word-aligned byte addresses. ``ID`` is answered in
+the ``pclk`` domain without the handshake. All other registers lie in the ``clk``
+domain. For them the bridge holds ``apb_pready`` low until the core has
+answered, so the number of wait states varies. While the core is in reset, or
+its release has not yet reached the bridge, such an access ends at once with
+``PSLVERR`` and has no effect. Unmapped addresses answer ``PSLVERR``. Writes to
+read-only registers have no effect and answer without error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 8 14 48
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5245_444D
+     - "REDM"
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x0000_0000
+     - [0] ``ENABLE``, the merge and the issuer run
+   * - 0x008
+     - ``NUM_RB``
+     - RW
+     - 0x0000_0111
+     - [8:0] RBs in the carrier (273 after reset, at most 341)
+   * - 0x00C
+     - ``DESC_READY``
+     - RW1S
+     - 0x0000_0000
+     - [1:0] bit m set when descriptor memory m holds a slot. Writing 1
+       sets a bit, and the hardware clears it after the slot's last symbol
+       has been merged.
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - 0x0000_0000
+     - [0] MBIST running, [1] merge waiting for descriptors, [2] ring full,
+       [24:16] ring level in words (0 to 511)
+   * - 0x014
+     - ``SYMBOLS_DONE``
+     - RO
+     - 0x0000_0000
+     - [31:0] end-of-symbol commands issued since reset
+   * - 0x800 to 0xFFF
+     - ``DESC``
+     - RW
+     - undefined
+     - descriptor window
+
+Software writes ``NUM_RB`` and the first descriptors before it sets
+``ENABLE``, and changes ``NUM_RB`` only while ``ENABLE`` is 0. The merge and
+the issuer hold while ``ENABLE`` is 0.
+
+Descriptor window
+-----------------
+
+In the window, address bit 10 selects the descriptor memory, bits 9:3 the
+64-bit word (0 to 127) and bit 2 the half (0 for bits 31:0, 1 for bits 63:32).
+A read returns the addressed half. A write to a low half is held in the
+bridge, and a write to a high half writes the whole word from the held low half
+and the new high half. The held value is 0 after a core reset. A write to a
+memory whose ``DESC_READY`` bit is set answers ``PSLVERR`` and has no effect.
+While MBIST runs, all window accesses answer ``PSLVERR``. The descriptor format
+is given in *Kushiro-REDM specification*, section Descriptors.
+
+Symbol s of a run uses descriptor memory (s/14) mod 2 as symbol s mod 14 of
+its slot. The merge waits for the memory's ``DESC_READY`` flag before the first
+symbol of a slot and clears it once the slot's last symbol (13) has been
+merged. Software writes only a memory whose flag is clear and sets the flag
+when the slot is complete. It can rewrite the freed memory while the other one
+is in use.
+
+
+TAP
+===
+
+The TAP follows IEEE 1149.1 with a 4-bit IR. The IR captures 0001, and it
+holds IDCODE after Test-Logic-Reset. Data registers shift LSB first from
+``jtag_tdi`` toward ``jtag_tdo``. ``jtag_tdo`` is registered on the falling
+edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. ``trst_n`` low forces
+Test-Logic-Reset and clears ``MBIST_CTRL``, with no ``tck`` edge.
+
+=========  ================  ======  =========================================
+IR         instruction       length  data register
+=========  ================  ======  =========================================
+1111       ``BYPASS``        1       captures 0
+0001       ``IDCODE``        32      captures 0x1524_4001
+0010       ``MBIST_CTRL``    1       [0] run, captures the current value
+0011       ``MBIST_STATUS``  38      read only
+others     ``BYPASS``        1       captures 0
+=========  ================  ======  =========================================
+
+``IDCODE`` holds version 1 in bits 31:28, part number 0x5244 in bits 27:12,
+manufacturer 0 in bits 11:1 and 1 in bit 0.
+
+MBIST registers
+---------------
+
+``MBIST_CTRL.run`` is written at Update-DR. A rise of ``run`` starts a run of
+March C- on all 36 macros, and a fall ends MBIST and returns the memories to
+the core.
+
+=========  =============================================================
+bits       ``MBIST_STATUS``
+=========  =============================================================
+0          done, high from the end of the run until ``run`` is cleared
+1          running
+9:2        ``u_antenna0`` macros 0 to 7
+17:10      ``u_antenna1`` macros 0 to 7
+25:18      ``u_antenna2`` macros 0 to 7
+33:26      ``u_antenna3`` macros 0 to 7
+34         descriptor memory 0
+35         descriptor memory 1
+36         ring memory 0
+37         ring memory 1
+=========  =============================================================
+
+A fail bit is 1 if its macro failed. Macro m of a partition is bank m mod 4
+of half m/4. The fail bits are valid once done is read as 1.
+
+A run is made as follows. ``MBIST_CTRL`` is loaded with 1, ``MBIST_STATUS`` is
+read until done is 1, the fail bits are read, and ``MBIST_CTRL`` is loaded with
+0. The core is then reset with ``rst_n`` and the descriptors are written again
+before functional use.
+
+
+Shared resources
+================
+
+The table gives the outcome wherever two requests can meet on one address or
+resource.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - resource
+     - requests
+     - outcome
+   * - descriptor memory
+     - APB read and the generators' reads
+     - Reads are arbitrated and the order is free. Both return the stored
+       word.
+   * - descriptor memory
+     - APB write and the generators' reads
+     - A write to a memory whose ``DESC_READY`` bit is set answers
+       ``PSLVERR`` and has no effect. The generators read only a memory whose
+       bit is set.
+   * - ``DESC_READY`` bit
+     - APB write of 1 and the hardware clear
+     - Writing 1 to a bit that is set has no effect, also in the cycle of the
+       hardware clear, so the bit reads 0 after the slot ends.
+   * - RE positions
+     - overlapping entries of several generators
+     - The masks are ORed, so each RE gets skip over pilot over data. REs
+       covered by no entry are data.
+   * - ring memory
+     - merge write and issuer read of one macro in one cycle
+     - The issuer reads and the merge writes in a later cycle. Nothing is
+       seen at the ports.
+   * - sequencer
+     - a stalled stream and the next reads or the next symbol
+     - The stall holds the sequencer, and through the credits the issuer, on
+       both streams of all antennas. Nothing is lost. The next symbol waits.
+   * - buffer half
+     - FFT writes and a half not yet released
+     - ``fft_ready`` stays low until the end-of-symbol command frees the
+       half.
+   * - buffer half
+     - FFT writes and burst reads
+     - They do not meet. Reads use full halves and writes use free ones.
+   * - all SRAMs
+     - MBIST and functional traffic
+     - MBIST owns the memories. There are no FFT or stream transfers and no
+       commands, and descriptor accesses answer ``PSLVERR``. The contents
+       are undefined afterwards, and a core reset is needed.
+   * - core registers
+     - APB access and a core reset or its release
+     - The access answers ``PSLVERR`` with no effect while the core is in
+       reset. An access close to the release may end either way, and the
+       order is free.
+
+
+Integration rules
+=================
+
+Both streams of an antenna are fed by one sequencer, so a stall on either
+stream stops both. ``data_ready`` must never wait for pilots that are still to
+be delivered. A detector that holds ``data_ready`` until it has received the
+pilots of a symbol deadlocks the partition, because the pilots behind the
+stalled data beats are never read. Such a detector must buffer the data.
+
+Descriptors follow the slot rule in section Descriptor window. Software must
+not write a memory whose ``DESC_READY`` flag is set, and sets the flag only
+when the memory holds the whole slot.

@@ -1,0 +1,681 @@
+==========================
+Kushiro-REDM specification
+==========================
+
+Kushiro-REDM is the downlink resource-element demapper of the modem, with its
+production test. It takes frequency-domain REs from the FFT for four receive
+antennas, holds each OFDM symbol, and reads it out on two 128-bit streams per
+antenna, pilots to channel estimation and data to the detector. The kit is
+ASAP7 and the core clock runs at 1.0 GHz.
+
+The design has two levels. The top, ``redm_top``, holds the shared control, the
+APB registers, the TAP, the MBIST sequencer and four SRAM macros. The partition,
+``redm_antenna``, holds the datapath of one antenna with its eight symbol-buffer
+SRAMs. It is hardened once and placed four times, as ``u_antenna0`` to
+``u_antenna3``, and instance ``u_antennaA`` serves antenna A. Ports, registers
+and the timing seen at the ports are given in *Kushiro-REDM interface*.
+
+
+Data flow
+=========
+
+Partition
+---------
+
+The partition takes one RE of 32 bits (16-bit I and Q) per cycle from the FFT.
+The write assembler packs four REs into a 128-bit word. RE r of a symbol lies in
+word w = r/4, lane r mod 4, and the word is written to bank w mod 4 at address
+w/4. The symbol buffer has two halves (ping and pong) of four
+``fakeram_256x128`` banks each, and a half holds one symbol of up to 4,096 REs.
+The FFT fills one half while the other is read. The first symbol after reset
+goes to half 0 and the halves alternate after each symbol. A half is full from
+the end of its symbol until the end-of-symbol command for it has been executed,
+and the FFT input is held off while the next half is full.
+
+Reads are driven by commands from the top. A burst command names the half, the
+first RE f, the length L and a class rule. The command passes a pin register and
+a command FIFO of four entries, and the burst sequencer takes it straight from
+the pin register when the FIFO is empty and the sequencer is free. In each
+cycle the sequencer reads word w and word w + 1 from two different banks, so
+four consecutive REs are available at any alignment. The rotator picks those
+four REs out of eight, and each RE is given its class.
+
+=======  ==============================================================
+class    rule for RE r of the burst
+=======  ==============================================================
+0        data
+1        pilot
+2, 3     p = (phase + r - f) mod 12, skip if skip_mask[p], else pilot if
+         pilot_mask[p], else data
+=======  ==============================================================
+
+Skipped REs are dropped. The packer then forms at most one beat per stream per
+cycle, from the REs of that class in that cycle, packed from lane 0 in
+ascending RE order. A cycle with no RE of a class makes no beat on that stream.
+The packer holds no RE past its cycle, so the first beat of a burst does not
+wait for later REs, and single-RE bursts meet the latency below.
+
+After the last burst of each symbol the top sends an end-of-symbol command,
+also for a symbol with no burst. It takes one sequencer cycle, puts an empty
+beat (``keep`` 0, ``last`` 1) on each stream behind all beats of the symbol,
+and frees the half once all reads of the symbol have been made. Beats that
+carry REs have ``last`` 0, because the end-of-symbol command arrives after the
+last RE of the symbol has already left the packer.
+
+Each stream has an output FIFO of ``OUTPUT_FIFO_DEPTH`` entries, the output
+register included. A sequencer cycle proceeds only when each stream it will
+feed has a free entry. A stalled stream therefore stops the sequencer, the
+command FIFO fills, the credits run out and the top holds its next command.
+Nothing is lost or repeated.
+
+Each functional port of the partition is registered next to its pin, with
+these exceptions. ``pilot_ready`` and ``data_ready`` drive the FIFO pop and the output register's
+load enable directly, because a registered ready would lose or repeat beats.
+``scan_en`` and ``test_mode`` go straight to their loads, so that the change
+from shift to capture is seen at the next edge. The reset input is registered
+at the pin and bypassed in test mode.
+
+Top
+---
+
+Software writes the pattern descriptors of a slot (14 symbols) into one of two
+descriptor memories and sets that memory's ``DESC_READY`` flag. For each symbol,
+eight interval generators walk their descriptors and emit runs in ascending
+order. A comparator tree picks the lowest start among the eight heads, and the
+merge turns the overlapping runs into a sorted list without overlap, which it
+writes into the interval-list ring. The burst issuer reads the ring, fills the
+gaps between entries with data bursts, and broadcasts each command to the four
+partitions. A symbol is read once all four partitions hold it.
+
+==========================  ==================================================
+unit                        function
+==========================  ==================================================
+APB bridge (``pclk``)       ID register, request and acknowledge handshake into
+                            ``clk`` for all other registers
+register file               configuration, status and descriptor window
+descriptor memories         two ``fakeram7_128x64``, one slot each
+interval generators         eight, each with a two-entry head buffer
+comparator tree             lowest start in three levels, ties to the lower
+                            generator number
+merge                       one action per cycle, writes list words
+interval-list ring          two ``fakeram7_256x32`` as one 512-word ring
+burst issuer                bursts and end-of-symbol commands, credits, pacing
+TAP (``tck``)               IEEE 1149.1, 4-bit IR
+MBIST sequencer             starts five engines, collects done and 36 fail bits
+==========================  ==================================================
+
+The generator heads, the tree and the pop of the winner form a loop that closes
+in one cycle, as does the merge's compare of the winner's start against the
+running end. These are the critical paths of the top.
+
+
+Clocks
+======
+
+==========  ==========================  ==================================
+clock       frequency                   logic
+==========  ==========================  ==================================
+``clk``     1.0 GHz, 100 MHz in shift   datapath, control, MBIST
+``pclk``    100 MHz                     APB bridge
+``tck``     25 MHz                      TAP
+==========  ==========================  ==================================
+
+The three clocks are asynchronous in the functional modes. SDC clock names equal
+the port names. The crossings are the APB request and acknowledge (``pclk`` and
+``clk``), the core reset state seen by the APB bridge, the MBIST request from
+the TAP into ``clk``, and MBIST done back into ``tck``. Each single-bit crossing
+passes a two-flop synchronizer. The APB address and data are held stable while
+a request is pending, so they cross without synchronizers. The MBIST fail bits are sampled only after done
+is seen, when they no longer change. The partition has only ``clk``.
+
+
+Resets
+======
+
+Each domain has its own active-low reset (``rst_n``, ``presetn``, ``trst_n``),
+asserted asynchronously and released through a two-flop reset synchronizer of
+that domain. All other registers take a synchronous reset from the synchronized
+reset, because the kit's scan flops have no asynchronous reset. The exceptions
+are the TAP state, the instruction register and the MBIST control register,
+which ``trst_n`` clears asynchronously without a ``tck`` edge. These and the
+synchronizer flops are not scanned. In test mode the synchronized resets are
+replaced by the reset ports, so that scan controls them. The partition
+registers its ``rst_n`` input once at the pin, so it leaves reset one cycle
+after the top's control.
+
+A reset of one domain leaves the other two running. No port accepts a transfer
+while the logic behind it is in reset.
+
+============  ===================================================================
+reset         effect of this reset alone
+============  ===================================================================
+``rst_n``     The partitions and the top control return to their reset state.
+              ``fft_ready``, the stream valids and ``cmd_credit`` are low, and a
+              beat on show is withdrawn. Both buffer halves are free, the output
+              and command FIFOs are empty, and the next symbol from the FFT goes
+              to half 0. ``CTRL``, ``NUM_RB``, ``DESC_READY`` and
+              ``SYMBOLS_DONE`` take their reset values, and the merge starts again
+              at symbol 0 of memory 0. The SRAMs keep their contents. APB accesses
+              other than ``ID`` end at once with ``PSLVERR`` until the release
+              has reached the bridge. A run of MBIST stops. If ``MBIST_CTRL.run``
+              is still set when the reset ends, the request is seen rising again
+              and the run starts over.
+``presetn``   The APB bridge returns to idle and holds ``apb_pready`` low, so no
+              access completes. An access cut short by the reset may or may not
+              have taken effect in the core, and its acknowledge is discarded. An
+              access that starts in the first cycle after release waits for the
+              synchronized reset to end and is then served normally. The core
+              registers keep their values.
+``trst_n``    The TAP enters Test-Logic-Reset, the IR holds IDCODE and
+              ``MBIST_CTRL.run`` is cleared. A run of MBIST stops, ``bist_run``
+              falls and the functional logic gets its ports back, but the SRAM
+              contents are undefined and a core reset is needed before use.
+============  ===================================================================
+
+
+Modes
+=====
+
+=============  =============================================  ===============
+mode           state                                          ``clk`` period
+=============  =============================================  ===============
+``func``       ``test_mode`` 0, ``scan_en`` 0, MBIST idle     1.0 ns
+``shift``      ``test_mode`` 1, ``scan_en`` 1                 10 ns
+``capture``    ``test_mode`` 1, ``scan_en`` 0,                1.0 ns
+               launch on capture
+``mbist``      ``test_mode`` 0, BIST select set, engines own  1.0 ns
+               the SRAM ports
+``jtag``       ``test_mode`` 0, TAP shifting a data           1.0 ns
+               register, datapath running
+=============  =============================================  ===============
+
+The top has all five modes and creates ``clk``, ``pclk`` (10 ns) and ``tck``
+(40 ns) in each of them, because the APB and TAP registers exist in every mode.
+The partition has the first four modes and only ``clk``. In its ``mbist`` mode
+``bist_run`` is 1. The BIST select is a register output, so the ``mbist`` state
+is applied by case analysis on that register's output pin.
+
+In ``shift``, ``clk`` and ``pclk`` are edge-aligned at the ports and timed as
+one synchronous pair, so that the lockup crossings between them are checked. In
+the other modes they stay asynchronous.
+
+
+Latency
+=======
+
+Cycle numbers count from the cycle in which the command leaves the top's issue
+register, with an idle partition and the streams ready.
+
+=====  ==========================================  =============================
+cycle  stage                                       register
+=====  ==========================================  =============================
+0      burst issuer (top)                          command
+1      partition input                             command pin register
+2      burst sequencer                             SRAM address and enables
+3      SRAM read                                   macro output
+4      bank read                                   4 x 128 bits, after the
+                                                   ping/pong select
+5      word-pair select and rotator                128 bits and a class per lane
+6      packer                                      one beat per stream
+7      output FIFO                                 ``pilot_*`` and ``data_*``
+                                                   ports
+=====  ==========================================  =============================
+
+The first beat of each burst is at the port in cycle 7, one cycle inside the
+8-cycle limit on issue-to-first-RE latency.
+
+
+Output FIFO depth
+=================
+
+A read reserves an entry on each stream it feeds when it leaves the sequencer
+in cycle 2. Its beat leaves the port in cycle 7 at the earliest, and the entry
+is free for a new reservation in cycle 8. One entry therefore carries one beat
+per 6 to 7 cycles, depending on whether the release is seen by the reservation
+in the same cycle. To sustain one beat per cycle on a stream, the FIFO needs at
+least 7 entries.
+
+With 4 entries a stream gets at most 4 reads in 7 cycles. The 819 data reads of
+the reference symbol (see Throughput) then need at least 819 x 7 / 4 = 1,434
+cycles, against the limit of 999. The reference model gives a readout of
+1,237 cycles (reference model, reservation loop of 6 cycles; 1,441 with a loop of 7) cycles for the reference symbol at depth 4.
+
+``OUTPUT_FIFO_DEPTH`` is set at trial synthesis at or above the floor of 7,
+within the accepted range of 4 to 12 and nearest the planned 8. The RTL default
+is 8. Each entry adds 133 flops per stream (128 data, 4 ``keep``, 1 ``last``),
+so 266 per partition.
+
+
+Descriptors
+===========
+
+Each descriptor memory holds one slot. Generator g (0 to 7) owns words 16g to
+16g + 15, that is up to eight descriptors, with descriptor d in word 16g + 2d
+(A) and word 16g + 2d + 1 (B).
+
+=========  ============  ====================================================
+word       bits          field
+=========  ============  ====================================================
+A          63            ``LAST``, the generator's last descriptor
+A          62:49         ``SYMBOLS``, bit s set if the descriptor applies to
+                         symbol s of the slot
+A          48:40         ``START_RB``
+A          39:36         ``START_K`` (0 to 11)
+A          35:27         ``LEN_RB``
+A          26:23         ``LEN_K`` (0 to 11)
+A          22:14         ``PERIOD_RB``
+A          13:5          ``COUNT``, number of runs (0 for none)
+A          4:0           reserved, 0
+B          63:24         reserved, 0
+B          23:12         ``PILOT_MASK``
+B          11:0          ``SKIP_MASK``
+=========  ============  ====================================================
+
+A position (rb, k) is the RE index 12 rb + k, and positions compare as RE
+indices. Run i (0 to ``COUNT`` - 1) covers [S, E) with
+S = (``START_RB`` + i ``PERIOD_RB``, ``START_K``) and
+E = S + (``LEN_RB``, ``LEN_K``), where k carries into rb at 12. An RE of the
+run at position k in its RB is skipped if ``SKIP_MASK[k]``, else pilot if
+``PILOT_MASK[k]``, else data. A plain pilot interval has ``PILOT_MASK`` FFF and
+``SKIP_MASK`` 0, and a plain skip interval has ``SKIP_MASK`` FFF.
+
+Within one generator, the runs produced for a symbol must be in ascending
+order of start and must not overlap. Runs of different generators may overlap
+freely.
+
+Each generator walks its descriptors from d = 0 until ``LAST``, passes over
+those whose ``SYMBOLS`` bit for the current symbol is 0, and pushes at most one
+run per cycle into its head buffer. After its last run it shows an empty head
+that never wins.
+
+
+Merge
+=====
+
+The merge holds a running entry R = [Rs, Re) with pilot and skip masks (Rp, Rk).
+The tree's winner is W = [Ws, We) with (Wp, Wk). In each cycle one of
+these actions is taken:
+
+1. R is empty. R takes W and W is popped.
+2. Ws >= Re. If Ws = Re and the masks are equal, Re takes We and W is popped
+   (extend). Otherwise R is emitted, R takes W and W is popped.
+3. Rs < Ws < Re. [Rs, Ws) is emitted with R's masks and Rs takes Ws. W stays.
+4. Ws = Rs. With e = min(Re, We), R becomes [Rs, e) with masks (Rp | Wp,
+   Rk | Wk). The winner's head is replaced by the remainder [e, max(Re, We)) of
+   the longer entry, with that entry's masks. If Re = We the winner is popped.
+
+When all generators are done, R is emitted if it holds an entry, the
+end-of-symbol word is written and the next symbol starts.
+
+The list of a symbol is sorted by start and has no overlap. The class of each RE
+is the OR over all entries that cover it, with skip over pilot over data.
+Adjacent entries with equal masks are joined. REs covered by no entry are not
+listed and are read as data.
+
+
+Interval list
+=============
+
+Emitted entries become ring words. A position field of 13 bits holds rb in
+bits 12:4 and k in bits 3:0. Ends are exclusive.
+
+=================  ========  ====================================================
+entry              words     format
+=================  ========  ====================================================
+skip interval      1         [31:30] 00, [25:13] start, [12:0] end
+pilot interval     1         [31:30] 01, [25:13] start, [12:0] end
+masked run         2         word 0 as above with [31:30] 10, word 1 [23:12]
+                             pilot mask, [11:0] skip mask
+end of symbol      1         [31:30] 11, [3:0] symbol number in the slot
+=================  ========  ====================================================
+
+An entry with skip mask FFF is a skip interval, one with pilot mask FFF and
+skip mask 0 is a pilot interval, and any other is a masked run. Masked runs
+carry the per-RB and comb patterns (DMRS types 1 and 2, CSI-RS, TRS) in one
+entry, so such a symbol still reads at four REs per cycle.
+
+The two ``fakeram7_256x32`` macros form one ring of 512 words. Word a lies in
+memory a mod 2 at address a/2. The merge writes and the issuer reads, and when
+both need the same macro in one cycle the issuer wins and the merge retries.
+The merge waits while the ring is full. Because the issuer reads a symbol while
+its list is still being written, a long list is not cut short.
+
+
+Burst issuer
+============
+
+The issuer keeps an RE position p, which starts at 0 for each symbol, and the
+carrier size N = 12 ``NUM_RB``. Entries are clipped to [0, N). For each list
+entry in order it issues:
+
+1. a data burst [p, start) if start > p,
+2. a pilot burst for a pilot interval, nothing for a skip interval, or a masked
+   burst (class 2, phase = k of start, the entry's masks) for a masked run,
+
+and then sets p to the entry's end. At the end-of-symbol word it issues a data
+burst [p, N) if p < N, followed by the end-of-symbol command. ``NUM_RB`` must be
+at most 341, so N is at most 4,092 and no burst exceeds the 4,096 REs of a
+half.
+
+A burst of L REs occupies ceil(L/4) issue cycles and an end-of-symbol command
+one. The next command is issued in the cycle after the last of these, so the
+partitions run back to back without an idle cycle or a queue. The issuer prefetches list words
+from the ring so that the next command is formed in time. A command is issued
+only when each partition holds a credit. Each partition starts with four
+credits and returns one each time its sequencer takes a command.
+
+Symbol n (counted from 0 after reset) is read from half n mod 2. Its first
+command is issued once ``half_full`` of that half is high from all four
+partitions, as seen through a top input register, and the end-of-symbol
+command of symbol n - 1 has been issued. ``half_full`` is at the partition port
+in cycle t + 4 after a last FFT transfer in cycle t, in the top input register
+in cycle t + 5, and the first command leaves the issue register in cycle t + 6.
+
+
+Throughput
+==========
+
+A burst of L REs takes ceil(L/4) cycles in the sequencer. The readout of a
+symbol is the sum over its bursts plus one cycle for the end-of-symbol command,
+and its last beat leaves 7 cycles after that command is issued.
+
+The reference symbol has all 273 RBs (3,276 REs) allocated and a PTRS RE at
+position 4 of every second RB, starting at RB 0. That gives 137 single-RE
+pilot bursts and 138 data bursts.
+
+===================================  =====  ===================  =======
+bursts                               count  cycles each          cycles
+===================================  =====  ===================  =======
+pilot, 1 RE                          137    1                    137
+data between pilots, 23 REs          136    ceil(23/4) = 6       816
+first data, REs 0 to 3               1      1                    1
+last data, REs 3,269 to 3,275        1      ceil(7/4) = 2        2
+end of symbol                        1      1                    1
+total                                                            957
+===================================  =====  ===================  =======
+
+The readout takes 957 cycles, and the last beat leaves 7 cycles later, so
+``symbol_cycles`` for this symbol is 964 against the limit of 999. The two
+end bursts take 3 cycles with the PTRS RE at position 3, 4, 7 or 8 and 4
+cycles at the other positions, so the readout is 957 or 958 cycles. The sustained workload of the testbench is a slot with DMRS, PTRS,
+CSI-RS and SSB on all four antennas, and its figure is (pending).
+
+
+MBIST
+=====
+
+MBIST runs March C- on all 36 macros in parallel at 1.0 GHz, with solid data
+backgrounds (all 0 and all 1):
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+The engines sweep addresses 0 to 255, and a 128-word wrapper ignores accesses
+with address bit 7 set. A run makes 10 x 256 = 2,560 accesses, so it takes
+about 2.6 us.
+
+There are five engines, one in each partition for its eight macros and one in
+the top for the two descriptor and two ring memories. An engine drives a bus
+(``bist_mode``, ``bist_ce``, ``bist_we``, ``bist_addr[7:0]``, ``bist_data``,
+``bist_compare``, ``bist_clear``) that is broadcast to its wrappers. Each
+wrapper registers the bus once ahead of its macro, so the engine can sit up to
+about 200 um away, and compares the read data of its macro ahead of the ping/pong
+select against the delayed expected value. Its fail bit is sticky and is
+cleared at the start of a run. Comparing in the wrapper lets the pong macros be
+checked in the same pass as the ping macros.
+
+The TAP starts a run through ``MBIST_CTRL.run``. The sequencer sees the
+synchronized request rise, raises ``bist_run`` to the four partitions and starts
+the top engine. Done is the AND of the five engines' done. When the request
+falls, ``bist_run`` falls and the functional logic gets its ports back. The SRAM
+contents are then undefined, and the core must be reset before use.
+
+In a partition, macro m = 4 half + bank is instance ``u_bank_h{half}_b{bank}``
+(for example ``u_bank_h0_b2``), with the macro inside the wrapper named
+``u_macro``. The 36 fail bits are numbered as follows.
+
+=========  ====================================
+bits       macros
+=========  ====================================
+7:0        ``u_antenna0``, bit m = macro m
+15:8       ``u_antenna1``
+23:16      ``u_antenna2``
+31:24      ``u_antenna3``
+32         descriptor memory 0
+33         descriptor memory 1
+34         ring memory 0
+35         ring memory 1
+=========  ====================================
+
+Macros 0 to 3 of a partition are ping (half 0) and 4 to 7 are pong (half 1).
+
+
+Scan
+====
+
+Scan uses the kit's scan flops, inserted after floorplan and stitched in
+placement order after global placement. There are 32 chains, balanced within
+5%, and each partition has 8 of them (``scan_in[7:0]``, ``scan_out[7:0]``). Top
+chain i runs from ``scan_in[i]`` through segment i of the top's flops, a lockup
+latch, and chain i mod 8 of partition i/8, to ``scan_out[i]``. With equal top
+segments and equal partition chains, all 32 chains are equal within a flop or
+two. Before insertion the RTL connects ``scan_in[i]`` to input i mod 8 of
+partition i/8 and that partition's output to ``scan_out[i]``.
+
+The lockup latch at the partition boundary covers the difference between the
+top's and the partition's clock insertion. A lockup latch also stands wherever a
+top segment passes between ``clk`` and ``pclk`` flops. Each lockup crossing is
+timed in ``shift`` with the insertion delays of both sides. TAP and
+synchronizer flops are not scanned. Clock gates are kit ICG cells behind a
+wrapper whose test enable is ``scan_en``.
+
+Chain lengths are (pending).
+
+
+Clock plan
+==========
+
+``clk`` enters at the south-west corner of the die. A buffered trunk on a
+non-default rule runs to the centre of the band, and four equal branches of
+about 150 um run to the partitions' clock pins, which sit at the middle of each
+partition's band-facing edge. ``pclk`` and ``tck`` reach only the APB bridge,
+the TAP and the scan segments, and have small trees.
+
+==============================  =============
+item                            budget
+==============================  =============
+insertion in the top            250 ps
+insertion in the partition      300 ps
+total insertion                 550 ps
+limit                           600 ps
+margin                          50 ps
+skew over all ``clk`` sinks     under 100 ps
+==============================  =============
+
+The budgets hold at the slow corner. The partitions are equidistant from the
+band centre, so the far partition sees no more trunk than the near one.
+
+
+Floorplan
+=========
+
+Top
+---
+
+The die is about 460 x 306 um (1.5:1). The four partitions sit in its corners.
+A top band about 50 um high runs from the west edge to the east edge between
+the two rows of partitions and holds the top's logic and its four macros. A
+plain channel of at most 12 um separates the west and east partitions.
+
+==============  ======  ===========  ============================
+instance        place   orientation  band-facing edge
+==============  ======  ===========  ============================
+``u_antenna0``  NW      R0           south
+``u_antenna1``  NE      R0           south
+``u_antenna2``  SW      MX           north (south before mirror)
+``u_antenna3``  SE      MX           north (south before mirror)
+==============  ======  ===========  ============================
+
+The die follows from the partitions. The width is 2 x 220 um plus a 12 um
+channel plus 4 um at each edge, 460 um. The height is 2 x 124 um plus the 50 um
+band plus 4 um at each edge, 306 um. The band height is set by the 42 um ring
+macros with their halos and by the routes of the two west partitions' streams
+(540 signals) to the east edge.
+
+=========================================================  ======================
+top ports                                                  edge
+=========================================================  ======================
+``fft_*``                                                  west
+``pilot_*``, ``data_*``                                    east
+``apb_*``, ``jtag_*``, ``pclk``, ``presetn``, ``tck``,     south, at the channel's
+``trst_n``, ``rst_n``, ``scan_*``, ``test_mode``           foot
+``clk``                                                    south-west corner
+=========================================================  ======================
+
+The top routes M1 to M7, and over the partitions M7 only.
+
+Partition
+---------
+
+The partition is about 220 x 124 um at 52% starting utilization (standard
+cells and macros over the core area).
+
+=========================================  ===============
+item                                       area (um2)
+=========================================  ===============
+macros, 8 x 16.72 x 84.0                   11,236
+cells, 22,000 at about 0.135 each          2,970
+total                                      14,206
+core area at 52%                           27,320
+220 x 124                                  27,280
+=========================================  ===============
+
+The average cell area is an estimate for a mix in which about a fifth of the
+instances are flops, and synthesis will confirm it (pending).
+
+The eight SRAMs stand in a row along the edge away from the band, as four
+facing pairs. In each pair the ping macro is placed at MY and the pong macro at
+R0, so both pin edges face a channel of about 19 um between them that holds
+that bank's multiplexers and read register. The row is 4 x (2 x 16.72 + 19) =
+209.8 um long within the 220 um width, and 84 um high, which leaves a strip of
+about 38 um toward the band. The logic fills that strip and the pair channels.
+The write path is at the west end, the command input, sequencer, rotator and
+BIST in the middle, and the packer and FIFOs at the east end.
+
+===============================================  ===========================  ===========
+partition pins                                   edge                         layer
+===============================================  ===========================  ===========
+``fft_*`` (35)                                   west, at the band end        M4, M6
+``pilot_*``, ``data_*`` (270)                    east, at the band end        M4, M6
+``clk``                                          band-facing, middle          M5
+``rst_n``, ``cmd_*``, ``cmd_credit``,            band-facing                  M5
+``half_full``, ``bist_*``, ``scan_*``,
+``test_mode`` (91 with ``clk``)
+===============================================  ===========================  ===========
+
+Pins on the horizontal edges are on M5 and pins on the vertical edges on M4 or
+M6, because M6 runs horizontally and cannot reach a horizontal edge. The
+partition routes M1 to M6.
+
+
+Power grid and IR drop
+======================
+
+The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. M5 straps over the SRAMs reach the macros' M4 supply pins. The top adds M7,
+M8 and M9, fed from bumps on a 50 um grid over the whole die with VDD and VSS
+alternating. M8 and M9 carry only power.
+
+Static IR drop must stay within 3% of the rail at 1.25 times the larger of
+full-rate demapping and all-macro MBIST. At the power as computed this is
+3% / 1.25 = 2.4%, shared as 0.6% in the partition and 1.8% in the top, since
+the drops of the two levels add. The partition's share is small because its
+current travels only from the rails to its M6 pins, while the top carries the
+current of all four partitions from the bumps.
+
+Every macro is counted as accessed. The kit's Liberty gives each fakeram
+2.82 mW when clocked at 1.0 GHz (1.345 pJ on each clock edge and 0.13 mW
+leakage). 1.2 mW is added to each ``fakeram_256x128`` to reach the 4 mW assumed
+for it, and nothing to the smaller macros, whose Liberty figure already exceeds
+their assumed 2 mW. The macros then take 32 x 4 + 4 x 2.82 = 139 mW. The total
+power and the drops are (pending).
+
+
+Port budgets
+============
+
+The top's port budgets count from the mean clock arrival at the registers.
+
+===============================  =============  ===================================
+top ports                        each way       note
+===============================  =============  ===================================
+``fft_*``                        400 ps         ``fft_ready`` included
+``pilot_*``, ``data_*``          500 ps         ready inputs included
+``apb_*``                        4.5 ns
+``jtag_*``                       20 ns          ``jtag_tdo`` against the falling
+                                                edge of ``tck``
+``scan_in``, ``scan_out``        5 ns           ``shift`` only
+``scan_en``, ``test_mode``       constant       case analysis in each mode
+``rst_n``, ``presetn``,          asynchronous   reset synchronizers
+``trst_n``
+===============================  =============  ===================================
+
+Partition ports are registered at the pin, so the partition needs only a short
+part of the cycle and the top gets the rest. The partition keeps 200 ps from a
+pin to its pin register and from its output register to a pin, and the top gets
+1,000 - 30 - 200 = 770 ps. The ready inputs are the exception. Of the 470 ps
+left after the 500 ps port delay and 30 ps uncertainty, the top's route from
+the east edge to the far partitions (about 250 um) takes up to 150 ps, and the
+partition keeps 320 ps for the FIFO pop and the output register load.
+
+===========================================================  ================  ============
+partition ports                                              port delay (max)  partition
+===========================================================  ================  ============
+``fft_valid``, ``fft_last``, ``fft_re``, ``cmd_*``,          770 ps            200 ps
+``rst_n``, ``bist_run``
+``fft_ready``, ``pilot_*`` and ``data_*`` outputs,           770 ps            200 ps
+``cmd_credit``, ``half_full``, ``bist_done``, ``bist_fail``
+``pilot_ready``, ``data_ready``                              650 ps            320 ps
+``scan_in``, ``scan_out``                                    5 ns (shift)
+``scan_en``, ``test_mode``                                   constant
+===========================================================  ================  ============
+
+The minimum delays are 0. Within the top's 770 ps the FFT inputs spend 400 ps
+outside and up to 370 ps on the route. The streams spend 200 ps in the
+partition, up to 150 ps on the route and 500 ps outside, 850 ps in all, which
+leaves 120 ps. The command broadcast from the issue register to the four
+partitions has the full 770 ps.
+
+
+Sizes
+=====
+
+==========================  ==========  ========  ============
+level                       planned     ceiling   synthesized
+==========================  ==========  ========  ============
+partition (each)            22,000      44,000    (pending)
+top, own logic              15,000      30,000    (pending)
+whole design                103,000               (pending)
+==========================  ==========  ========  ============
+
+The ceilings are twice the plan, because synthesis settings alone move the count
+by about half. The planned sizes are tracked at each synthesis and steered by
+``OUTPUT_FIFO_DEPTH``, which moves the size most. SLVT cells are held to at most
+28% of the instances, and LVT is unrestricted.
+
+
+Memories
+========
+
+=====================  =====  ==================  ==============  ======================
+macro                  count  place               size (um)       use
+=====================  =====  ==================  ==============  ======================
+``fakeram_256x128``    32     8 per partition     16.72 x 84.0    symbol buffer
+``fakeram7_128x64``    2      top band            16.72 x 21.6    slot descriptors
+``fakeram7_256x32``    2      top band            8.36 x 42.0     interval-list ring
+=====================  =====  ==================  ==============  ======================
+
+Each macro is instantiated only inside its wrapper, which holds the BIST
+multiplexers and compare. The macros have pins on one vertical edge on M4. They
+have typical timing views only, so their arcs are derated by 10% at all
+corners and all figures that rest on them are estimates. The SRAM clock-to-output
+is 218 ps typical.
