@@ -238,7 +238,9 @@ least 7 entries.
 With 4 entries a stream gets at most 4 reads in 7 cycles. The 819 data reads of
 the reference symbol (see Throughput) then need at least 819 x 7 / 4 = 1,434
 cycles, against the limit of 999. The reference model gives a readout of
-1,237 cycles (reference model, reservation loop of 6 cycles; 1,441 with a loop of 7) cycles for the reference symbol at depth 4.
+1,237 cycles for the reference symbol at depth 4 with a reservation loop of 6
+cycles, and 1,441 with a loop of 7 (``python3 model/make_cases.py --figures``).
+At depth 8 it gives 964 cycles.
 
 ``OUTPUT_FIFO_DEPTH`` is set at trial synthesis at or above the floor of 7,
 within the accepted range of 4 to 12 and nearest the planned 8. The RTL default
