@@ -242,10 +242,16 @@ cycles, against the limit of 999. The reference model gives a readout of
 cycles, and 1,441 with a loop of 7 (``python3 model/make_cases.py --figures``).
 At depth 8 it gives 964 cycles.
 
+The RTL closes the loop in 7 cycles, because the sequencer reads a registered
+free-entry flag, so the floor is 7 entries.
+
 ``OUTPUT_FIFO_DEPTH`` is set at trial synthesis at or above the floor of 7,
-within the accepted range of 4 to 12 and nearest the planned 8. The RTL default
-is 8. Each entry adds 133 flops per stream (128 data, 4 ``keep``, 1 ``last``),
-so 266 per partition.
+within the accepted range of 4 to 12, to come nearest the planned partition
+size. Each entry adds 133 flops per stream (128 data, 4 ``keep``, 1 ``last``),
+so 266 per partition. Trial synthesis gave 9,926 cells at depth 4, 11,495 at
+depth 8 and 12,982 at depth 12, all well under the planned 22,000, so the depth
+is 12 (run record *Partition sizing*). The readout figures at depth 12 equal
+those at depth 8, because the floor is already met.
 
 
 Descriptors

@@ -1,5 +1,5 @@
 module redm_antenna #(
-  parameter int OUTPUT_FIFO_DEPTH = 8
+  parameter int OUTPUT_FIFO_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

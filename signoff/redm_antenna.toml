@@ -27,6 +27,49 @@ sdc = ["constraints/redm_antenna/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/redm_antenna/mbist.sdc"]
 
+# Port budgets of the partition, derived in the specification (Port budgets):
+# registered pins keep 150 ps inside the partition, the ready inputs 320 ps.
+[[timing.port]]
+name = ["fft_valid", "fft_last", "fft_re[*]", "fft_ready", "pilot_valid", "pilot_last", "pilot_re[*]", "pilot_keep[*]", "data_valid", "data_last", "data_re[*]", "data_keep[*]", "cmd_*", "half_full[*]", "bist_*", "rst_n"]
+input_ns = [0.0, 0.82]
+output_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["pilot_ready", "data_ready"]
+input_ns = [0.0, 0.65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in[*]"]
+modes = ["shift"]
+input_ns = [0.0, 5.55]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_out[*]"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in[*]", "scan_out[*]"]
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.82]
+output_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_en", "test_mode"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
