@@ -72,3 +72,15 @@ clean-antenna:
 
 # top level
 -include flow/redm_top/top.mk
+
+# continuous integration: model, testbench and mutants, partition placement with
+# its gate and equivalence, floorplan check, and the early sign-off of both levels
+.PHONY: ci picture-antenna
+ci:
+	scripts/ci.sh
+
+# layout picture of the placed partition
+picture-antenna: $(antenna_results)/3_3_place_gp.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=900 PICTURE_PNG=doc/images/redm_antenna_placed.png \
+		PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
+		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1

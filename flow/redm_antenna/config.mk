@@ -41,7 +41,9 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/antenna_pins.tcl
-export IO_PLACER_H = M4 M6
+# Side pins stay on M4 alone: a copy mirrored about X moves M4 and M6 tracks by
+# different offsets, so the top could not put both layers on its own tracks.
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -corner_avoidance 2
 export PLACE_DENSITY = 0.55

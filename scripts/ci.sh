@@ -1,0 +1,48 @@
+#!/bin/bash
+# Every step runs, and the run fails if any step failed.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# model and testbench
+step "reference model" python3 -m pytest -q tests/test_model.py
+step "partition function" signoff run signoff/redm_antenna.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci_antenna_function
+step "top function" signoff run signoff/redm_top.toml --only lock,design,bench,mutants \
+    --out build/signoff/ci_top_function
+
+# partition layout through global placement, with the flow gate
+step "partition placement" make place-antenna
+step "partition equivalence" make prove-antenna
+step "floorplan check" python3 -m pytest -q tests/test_check_floorplan.py
+
+# constraints of every level before routing
+step "top synthesis" make synth-top
+step "partition early" signoff run signoff/redm_antenna.toml --early build/redm_antenna/results/3_3_place_gp.def \
+    --out build/signoff/ci_antenna_early
+step "top early" signoff run signoff/redm_top.toml --early build/redm_top/synth/redm_top.v \
+    --out build/signoff/ci_top_early
+
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
