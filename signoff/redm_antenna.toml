@@ -65,7 +65,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
 [[timing.port]]
-name = ["scan_en", "test_mode"]
+name = ["clk", "scan_en", "test_mode"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0

@@ -9,9 +9,9 @@ gds = "build/redm_top/results/6_final.gds"
 
 [[macro]]
 name = "redm_antenna"
-lef = "build/redm_antenna/abstract/redm_antenna.lef"
+lef = "build/redm_top/abstract/redm_antenna.lef"
 gds = "build/redm_antenna/results/6_final.gds"
-lib = { slow = "build/redm_antenna/abstract/redm_antenna_slow.lib", fast = "build/redm_antenna/abstract/redm_antenna_fast.lib", typical = "build/redm_antenna/abstract/redm_antenna_typical.lib" }
+lib = { slow = "build/redm_top/abstract/redm_antenna_slow.lib", fast = "build/redm_top/abstract/redm_antenna_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -44,6 +44,47 @@ sdc = ["constraints/redm_top/mbist.sdc"]
 [[mode]]
 name = "jtag"
 sdc = ["constraints/redm_top/jtag.sdc"]
+
+# Ports that the specification's budgets leave out: the stream and FFT ports in
+# shift, where the tester holds them at the same budgets, the scan ports, and the
+# clock, reset and test-control pins, which only get the driver and load.
+[[timing.port]]
+name = ["fft_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["pilot_*", "data_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in[*]", "scan_out[*]"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["scan_in[*]", "scan_out[*]"]
+modes = ["func", "capture", "mbist", "jtag"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["clk", "pclk", "tck", "rst_n", "presetn", "trst_n", "scan_en", "test_mode"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
