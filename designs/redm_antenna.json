@@ -55,7 +55,7 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=random_ready +seed=3",
+      "+test=random_ready +seed=7",
       "+test=ring_fill",
       "+test=two_slots",
       "+test=reset_core",
@@ -64,7 +64,8 @@
       "+test=apb_regs",
       "+test=mbist_pass",
       "+test=mbist_fail +stuck_macro=h1_b2",
-      "+test=tap_reset"
+      "+test=tap_reset",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_antenna0"

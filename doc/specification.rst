@@ -305,10 +305,15 @@ The tree's winner is W = [Ws, We) with (Wp, Wk). In each cycle one of
 these actions is taken:
 
 1. R is empty. R takes W and W is popped.
-2. Ws >= Re. If Ws = Re and the masks are equal, Re takes We and W is popped
-   (extend). Otherwise R is emitted, R takes W and W is popped.
-3. Rs < Ws < Re. [Rs, Ws) is emitted with R's masks and Rs takes Ws. W stays.
-4. Ws = Rs. With e = min(Re, We), R becomes [Rs, e) with masks (Rp | Wp,
+2. Ws >= Re. If Ws = Re and either the masks are equal or both R and W are
+   skip intervals (skip mask FFF), Re takes We and W is popped (extend).
+   Otherwise R is emitted, R takes W and W is popped.
+3. R is a skip interval and Ws < Re. The part of W inside R is absorbed, because
+   skip wins over every class. If We <= Re, W is popped. Otherwise the winner's
+   head is replaced by [Re, We) with W's masks.
+4. R is not a skip interval and Rs < Ws < Re. [Rs, Ws) is emitted with R's
+   masks and Rs takes Ws. W stays.
+5. R is not a skip interval and Ws = Rs. With e = min(Re, We), R becomes [Rs, e) with masks (Rp | Wp,
    Rk | Wk). The winner's head is replaced by the remainder [e, max(Re, We)) of
    the longer entry, with that entry's masks. If Re = We the winner is popped.
 
@@ -317,7 +322,9 @@ end-of-symbol word is written and the next symbol starts.
 
 The list of a symbol is sorted by start and has no overlap. The class of each RE
 is the OR over all entries that cover it, with skip over pilot over data.
-Adjacent entries with equal masks are joined. REs covered by no entry are not
+Adjacent entries with equal masks are joined, and so are adjacent skip
+intervals. Action 3 keeps a run of skip entries (an allocation gap over a
+pattern, say) from taking list words and issuer cycles that make no burst. REs covered by no entry are not
 listed and are read as data.
 
 

@@ -191,12 +191,19 @@ def merge(run_lists):
             running = winner
             heads[winner_generator].popleft()
         elif winner.start >= running.end:
-            if winner.start == running.end and winner.masks == running.masks:
+            joins = winner.masks == running.masks or (running.skip == ALL_POSITIONS and winner.skip == ALL_POSITIONS)
+            if winner.start == running.end and joins:
                 running = replace(running, end=winner.end)
             else:
                 entries.append(running)
                 running = winner
             heads[winner_generator].popleft()
+        elif running.skip == ALL_POSITIONS:
+            # a running skip interval absorbs what starts inside it, since skip wins
+            if winner.end <= running.end:
+                heads[winner_generator].popleft()
+            else:
+                heads[winner_generator][0] = replace(winner, start=running.end)
         elif winner.start > running.start:
             entries.append(replace(running, end=winner.start))
             running = replace(running, start=winner.start)

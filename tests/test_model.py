@@ -121,31 +121,47 @@ def test_masked_run_split_by_ptrs():
 
 def test_three_entries_at_one_re():
     generators = {
-        0: [skip_interval(symbol_bits(0), 0, 10, 0, 2)],
+        0: [Descriptor(symbol_bits(0), 0, 10, 0, 2, skip_mask=0x0F0)],
         1: [pilot_interval(symbol_bits(0), 0, 10, 0, 1)],
         2: [Descriptor(symbol_bits(0), 0, 10, 1, 8, pilot_mask=0x00F)],
     }
     entries, actions = symbol_entries(descriptor_memory(generators), 0)
     assert [(e.start, e.end, e.pilot, e.skip) for e in entries] == [
-        (10, 11, ALL_POSITIONS, ALL_POSITIONS),
-        (11, 12, 0x00F, ALL_POSITIONS),
+        (10, 11, ALL_POSITIONS, 0x0F0),
+        (11, 12, 0x00F, 0x0F0),
         (12, 30, 0x00F, 0),
     ]
     assert actions == 6
-    assert list_words(entries, 7) == [0x0001_400B, 0x0001_6010, 0x8002_0026, 0x0000_F000,
+
+
+def test_skip_interval_absorbs_what_starts_inside():
+    generators = {
+        0: [skip_interval(symbol_bits(0), 0, 10, 0, 2)],
+        1: [pilot_interval(symbol_bits(0), 0, 10, 0, 1)],
+        2: [Descriptor(symbol_bits(0), 0, 10, 1, 8, pilot_mask=0x00F)],
+        3: [skip_interval(symbol_bits(0), 2, 6, 0, 3)],
+        4: [Descriptor(symbol_bits(0), 2, 9, 0, 1, pilot_mask=0x001, skip_mask=ALL_POSITIONS)],
+    }
+    entries, actions = symbol_entries(descriptor_memory(generators), 0)
+    assert [(e.start, e.end, e.pilot, e.skip) for e in entries] == [
+        (10, 12, 0, ALL_POSITIONS),
+        (12, 30, 0x00F, 0),
+        (30, 34, 0, ALL_POSITIONS),
+    ]
+    assert list_words(entries, 7) == [0x0001_4010, 0x8002_0026, 0x0000_F000, 0x0004_C02A,
                                       0xC000_0007]
 
     run = run_one(generators, num_rb=3)
     assert [command_tuple(c) for c in run.symbols[0].commands] == [
         (CLASS_DATA, 0, 10, 0, 0, 0),
         (CLASS_MASKED, 12, 18, 0, 0x00F, 0),
-        (CLASS_DATA, 30, 6, 0, 0, 0),
+        (CLASS_DATA, 34, 2, 0, 0, 0),
         ("eos",),
     ]
     assert beat_res(run.pilot_beats[0]) == [[12, 13, 14, 15], [24, 25, 26, 27], "eos"]
     assert beat_res(run.data_beats[0]) == [
         [0, 1, 2, 3], [4, 5, 6, 7], [8, 9], [16, 17, 18, 19], [20, 21, 22, 23], [28, 29],
-        [30, 31, 32, 33], [34, 35], "eos"]
+        [34, 35], "eos"]
 
 
 def test_empty_symbol_gives_only_end_beats():
