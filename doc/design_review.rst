@@ -34,13 +34,14 @@ sign-off runs are those of the partition and the top.
    * - 2
      - An output FIFO shallower than the reservation loop cannot carry a beat
        per cycle. An entry is reserved when a read leaves the sequencer and
-       freed when its beat leaves the port, 6 to 7 cycles later. At 4 entries
-       a stream gets 4 reads in 7 cycles, so the 819 data reads of the
-       reference symbol need at least 1,434 cycles against 999.
+       can be reserved again 7 cycles later. At 4 entries a stream gets 4
+       reads in 7 cycles, so the 819 data reads of the reference symbol need
+       at least 1,434 cycles against 999.
      - serious
      - The floor of 7 entries is derived in the specification, and the depth
-       is chosen at or above it, within 4 to 12, nearest the planned 8.
-     - testbench run workload at the chosen depth (``symbol_cycles`` at most
+       is chosen at or above it, within 4 to 12, nearest the planned
+       partition size. Trial synthesis set it to 12.
+     - testbench run workload at depth 12 (``symbol_cycles`` 964 against
        999), and the reference model's figure for depth 4 in the
        specification
    * - 3
@@ -53,7 +54,7 @@ sign-off runs are those of the partition and the top.
      - A beat is closed at the end of each sequencer cycle, and each beat
        carries ``keep``.
      - testbench run workload (``first_re_latency`` over all bursts, 1-RE
-       bursts included, at most 8)
+       bursts included, 7 against 8)
    * - 4
      - One last-of-symbol bit cannot close both streams. In the reference
        symbol no pilot beat would carry ``last``, and the last pilot RE

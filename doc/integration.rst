@@ -103,13 +103,16 @@ released only after its clock is running, because the release needs clock
 edges to pass the synchronizer. ``trst_n`` needs no ``tck`` edge to clear the
 TAP, and it must be asserted at power-up so that MBIST cannot take the SRAMs.
 
-While the core is in reset, APB accesses other than ``ID`` answer ``PSLVERR``.
-Software waits for the core reset to end, writes ``NUM_RB`` and the
-descriptors, sets ``DESC_READY`` and then sets ``CTRL.ENABLE``.
+While ``rst_n`` is low and for two ``pclk`` edges after it rises, APB accesses
+other than ``ID`` answer ``PSLVERR``. An access that is waiting for the core
+when ``rst_n`` is asserted also ends with ``PSLVERR``, and must be repeated
+after the reset. Software waits for the core reset to end, writes ``NUM_RB``
+and the descriptors, sets ``DESC_READY`` and then sets ``CTRL.ENABLE``.
 
 After an MBIST run the SRAM contents are undefined. ``MBIST_CTRL.run`` must be
-cleared, and the core must be reset with ``rst_n`` and its descriptors written
-again before functional use.
+cleared before the core is reset with ``rst_n``, because a run bit still set
+when the reset ends starts MBIST again. The descriptors are then written again
+before functional use.
 
 
 Detector interface

@@ -266,7 +266,7 @@ otherwise. Outputs come from registers.
    * - ``cmd_phase``
      - in
      - 4
-     - position in its RB (0 to 11) of the first RE
+     - position in its RB (0 to 11) of the first RE, 12 to 15 act as 0 to 3
    * - ``cmd_pilot_mask``
      - in
      - 12
@@ -278,7 +278,8 @@ otherwise. Outputs come from registers.
    * - ``cmd_credit``
      - out
      - 1
-     - one-cycle pulse each time the sequencer takes a command
+     - one-cycle pulse each time the sequencer takes a command. Held low
+       while the partition is in reset.
    * - ``half_full``
      - out
      - 2
@@ -286,11 +287,13 @@ otherwise. Outputs come from registers.
    * - ``bist_run``
      - in
      - 1
-     - rising edge starts MBIST, high level holds the BIST multiplexers
+     - rising edge starts MBIST, high level holds the BIST multiplexers and
+       holds the datapath in reset
    * - ``bist_done``
      - out
      - 1
-     - high from the end of the run until ``bist_run`` falls
+     - high from the end of the run until ``bist_run`` falls, reset only by
+       ``rst_n``
    * - ``bist_fail``
      - out
      - 8
@@ -308,9 +311,20 @@ the same half.
 
 ``fft_ready`` is low while the half that the next RE would go to still holds an
 unreleased symbol, while the partition is in reset, and while ``bist_run`` is
-high. It can also be low for at most one cycle right after a symbol ends. The
-FFT should send at least 12 ``NUM_RB`` REs per symbol, because REs read past
-the end of the written symbol carry undefined values.
+high. It goes low one cycle after the partition's ``rst_n`` or ``bist_run`` pin
+register changes to reset. The FFT should send at least 12 ``NUM_RB`` REs per
+symbol, because REs read past the end of the written symbol carry undefined
+values.
+
+``fft_ready`` is registered and formed a cycle ahead, before the last RE of a
+symbol has been seen. It therefore stays high in the cycle after that RE, and
+one more RE can be accepted there even when the next half is still full. This
+RE waits in lane 0, and ``fft_ready`` then stays low and nothing is written
+until the half is released. If the RE is a complete symbol of one RE, its
+write waits for the release as well, and ``half_full`` of its half rises after
+the release instead of four cycles after the transfer. In every other case
+``fft_ready`` stays high across the end of a symbol unless the next half is
+busy.
 
 
 Streams
@@ -326,8 +340,10 @@ is from four consecutive REs of one burst.
 Each symbol ends on each stream with its own empty beat, ``keep`` 0000 and
 ``last`` 1, behind all beats of the symbol. A stream that carries no RE of a
 symbol still gets that beat. Once ``valid`` is high, the beat and ``valid`` stay
-unchanged until the beat is accepted, except at a core reset. ``pilot_ready``
-and ``data_ready`` can change in any cycle.
+unchanged until the beat is accepted, except at a core reset and at the start
+of MBIST. ``valid`` goes low one cycle after the partition's ``rst_n`` or
+``bist_run`` pin register changes to reset. ``pilot_ready`` and ``data_ready``
+can change in any cycle.
 
 
 Commands
@@ -336,7 +352,10 @@ Commands
 The top broadcasts each command to the four partitions on the ``cmd_*`` ports,
 with ``cmd_valid`` high for one cycle. A partition takes a command into its
 sequencer and returns a ``cmd_credit`` pulse. The top starts with four credits
-per partition and issues a command only when each partition holds one.
+per partition and issues a command only when each partition holds one, and a
+credit pulse counts in the cycle in which it arrives. The top therefore never
+has more than four commands outstanding at a partition. The partition does not
+guard its command FIFO against a fifth.
 
 .. list-table::
    :header-rows: 1
@@ -353,25 +372,26 @@ per partition and issues a command only when each partition holds one.
      - half to release
    * - ``cmd_first``
      - first RE f
-     - ignored
+     - ignored, sent as 0
    * - ``cmd_length``
      - length L
-     - ignored
+     - ignored, sent as 0
    * - ``cmd_class``
-     - class rule
-     - ignored
+     - class rule, the top sends 0 to 2
+     - ignored, sent as 0
    * - ``cmd_phase``
-     - f mod 12, used for classes 2 and 3
-     - ignored
+     - f mod 12 for class 2, sent as 0 for classes 0 and 1
+     - ignored, sent as 0
    * - ``cmd_pilot_mask``, ``cmd_skip_mask``
-     - used for classes 2 and 3
-     - ignored
+     - used for class 2, sent as 0 for classes 0 and 1
+     - ignored, sent as 0
 
 A burst takes ceil(L/4) sequencer cycles. In cycle c it covers REs f + 4c to
 f + 4c + 3 that are below f + L, and it makes at most one beat per stream. The
 class of each RE follows the rule in *Kushiro-REDM specification*, section
-Data flow. An end-of-symbol command takes one sequencer cycle, makes the empty
-beat on both streams and frees its half once the reads of the symbol are made.
+Data flow, with class 3 acting as class 2. An end-of-symbol command takes one
+sequencer cycle, makes the empty beat on both streams and frees its half once
+the reads of the symbol are made.
 With an idle partition the first read of a command is made in cycle 2 after its
 issue, and consecutive commands follow each other with no idle cycle.
 
@@ -389,7 +409,13 @@ testbench measures them.
    * - event
      - rule
    * - last FFT transfer of a symbol into half h in cycle t
-     - ``half_full[h]`` high at the partition port from cycle t + 4
+     - ``half_full[h]`` high at the partition port from cycle t + 4, except
+       for a one-RE symbol held in lane 0 (section FFT input)
+   * - end-of-symbol command for half h returns its ``cmd_credit`` pulse in
+       cycle c
+     - ``half_full[h]`` low at the partition port from cycle c + 2. If the
+       FFT input waits for half h and holds no one-RE symbol,
+       ``fft_ready`` is high from cycle c + 1.
    * - first command of symbol n
      - on the command bus (issue register output) in cycle
        max(t\ :sub:`n` + 6, eos\ :sub:`n-1` + 1)
@@ -431,13 +457,17 @@ APB registers
 =============
 
 The APB port follows the AMBA APB protocol with ``PREADY`` and ``PSLVERR``.
-Registers are 32 bits wide at word-aligned byte addresses. ``ID`` is answered in
-the ``pclk`` domain without the handshake. All other registers lie in the ``clk``
-domain. For them the bridge holds ``apb_pready`` low until the core has
-answered, so the number of wait states varies. While the core is in reset, or
-its release has not yet reached the bridge, such an access ends at once with
-``PSLVERR`` and has no effect. Unmapped addresses answer ``PSLVERR``. Writes to
-read-only registers have no effect and answer without error.
+Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0
+are ignored except that ``ID`` answers only at 0x000. ``ID`` is answered in the
+``pclk`` domain after one wait state, without the handshake, and a write to it
+is ignored and answers OKAY with ``apb_prdata`` 0. All other registers lie in
+the ``clk`` domain. For them the bridge holds ``apb_pready`` low until the core
+has answered, so the number of wait states varies. While ``rst_n`` is low and
+for two ``pclk`` edges after it rises, such an access ends with ``PSLVERR``
+after one wait state and has no effect. The other outcomes at a reset are given
+in *Kushiro-REDM specification*, section Resets. Unmapped addresses answer
+``PSLVERR``. Writes to read-only registers have no effect and answer without
+error.
 
 .. list-table::
    :header-rows: 1
@@ -462,20 +492,22 @@ read-only registers have no effect and answer without error.
      - ``NUM_RB``
      - RW
      - 0x0000_0111
-     - [8:0] RBs in the carrier (273 after reset, at most 341)
+     - [8:0] RBs in the carrier (273 after reset). Reads return the value
+       written, and the issuer takes values above 341 as 341.
    * - 0x00C
      - ``DESC_READY``
      - RW1S
      - 0x0000_0000
      - [1:0] bit m set when descriptor memory m holds a slot. Writing 1
        sets a bit, and the hardware clears it after the slot's last symbol
-       has been merged.
+       has been merged. The clear wins over a write of 1 in the same cycle.
    * - 0x010
      - ``STATUS``
      - RO
      - 0x0000_0000
-     - [0] MBIST running, [1] merge waiting for descriptors, [2] ring full,
-       [24:16] ring level in words (0 to 511)
+     - [0] MBIST active, from the synchronized request until 4 cycles after
+       ``bist_run`` falls, [1] merge waiting for descriptors, [2] ring full
+       (511 words), [24:16] ring level in words (0 to 511)
    * - 0x014
      - ``SYMBOLS_DONE``
      - RO
@@ -489,19 +521,21 @@ read-only registers have no effect and answer without error.
 
 Software writes ``NUM_RB`` and the first descriptors before it sets
 ``ENABLE``, and changes ``NUM_RB`` only while ``ENABLE`` is 0. The merge and
-the issuer hold while ``ENABLE`` is 0.
+the issuer hold while ``ENABLE`` is 0 or MBIST is active.
 
 Descriptor window
 -----------------
 
 In the window, address bit 10 selects the descriptor memory, bits 9:3 the
 64-bit word (0 to 127) and bit 2 the half (0 for bits 31:0, 1 for bits 63:32).
-A read returns the addressed half. A write to a low half is held in the
-bridge, and a write to a high half writes the whole word from the held low half
-and the new high half. The held value is 0 after a core reset. A write to a
-memory whose ``DESC_READY`` bit is set answers ``PSLVERR`` and has no effect.
-While MBIST runs, all window accesses answer ``PSLVERR``. The descriptor format
-is given in *Kushiro-REDM specification*, section Descriptors.
+A read returns the addressed half. A write to a low half is held in a single
+holding register for the whole window, whatever its address, and a write to a
+high half writes the whole word from the held value and the new high half. The
+held value is 0 after a core reset and is kept after a high-half write. A
+write to either half of a memory whose ``DESC_READY`` bit is set answers
+``PSLVERR`` and has no effect. While ``STATUS`` bit 0 is set, all window
+accesses answer ``PSLVERR``. The descriptor format is given in *Kushiro-REDM
+specification*, section Descriptors.
 
 Symbol s of a run uses descriptor memory (s/14) mod 2 as symbol s mod 14 of
 its slot. The merge waits for the memory's ``DESC_READY`` flag before the first
@@ -517,8 +551,11 @@ TAP
 The TAP follows IEEE 1149.1 with a 4-bit IR. The IR captures 0001, and it
 holds IDCODE after Test-Logic-Reset. Data registers shift LSB first from
 ``jtag_tdi`` toward ``jtag_tdo``. ``jtag_tdo`` is registered on the falling
-edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. ``trst_n`` low forces
-Test-Logic-Reset and clears ``MBIST_CTRL``, with no ``tck`` edge.
+edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. The IR and
+``MBIST_CTRL`` are loaded on the rising edge of ``tck`` that leaves Update-IR
+and Update-DR. ``trst_n`` low forces Test-Logic-Reset and clears ``MBIST_CTRL``
+and ``jtag_tdo``, with no ``tck`` edge. Entering Test-Logic-Reset through
+``jtag_tms`` also clears ``MBIST_CTRL``.
 
 =========  ================  ======  =========================================
 IR         instruction       length  data register
@@ -536,15 +573,15 @@ manufacturer 0 in bits 11:1 and 1 in bit 0.
 MBIST registers
 ---------------
 
-``MBIST_CTRL.run`` is written at Update-DR. A rise of ``run`` starts a run of
-March C- on all 36 macros, and a fall ends MBIST and returns the memories to
-the core.
+A rise of ``MBIST_CTRL.run`` starts a run of March C- on all 36 macros, and a
+fall ends MBIST and returns the memories to the core. If ``run`` is still set
+when a core reset ends, the run starts again.
 
 =========  =============================================================
 bits       ``MBIST_STATUS``
 =========  =============================================================
 0          done, high from the end of the run until ``run`` is cleared
-1          running
+1          MBIST active (``STATUS`` bit 0 brought into ``tck``)
 9:2        ``u_antenna0`` macros 0 to 7
 17:10      ``u_antenna1`` macros 0 to 7
 25:18      ``u_antenna2`` macros 0 to 7
@@ -556,7 +593,9 @@ bits       ``MBIST_STATUS``
 =========  =============================================================
 
 A fail bit is 1 if its macro failed. Macro m of a partition is bank m mod 4
-of half m/4. The fail bits are valid once done is read as 1.
+of half m/4. The fail bits are latched when all five engines are done and held
+until done of the next run, and they read 0 while done is 0. After a TAP reset
+alone, done and the fail bits read 0 until the next run.
 
 A run is made as follows. ``MBIST_CTRL`` is loaded with 1, ``MBIST_STATUS`` is
 read until done is 1, the fail bits are read, and ``MBIST_CTRL`` is loaded with
@@ -593,7 +632,9 @@ resource.
    * - RE positions
      - overlapping entries of several generators
      - The masks are ORed, so each RE gets skip over pilot over data. REs
-       covered by no entry are data.
+       covered by no entry are data. A skip interval absorbs the parts of
+       other entries inside it, and abutting skip intervals are joined, so
+       the skipped REs take no list word and no command.
    * - ring memory
      - merge write and issuer read of one macro in one cycle
      - The issuer reads and the merge writes in a later cycle. Nothing is
@@ -605,20 +646,30 @@ resource.
    * - buffer half
      - FFT writes and a half not yet released
      - ``fft_ready`` stays low until the end-of-symbol command frees the
-       half.
+       half. The one RE that can be accepted in the cycle after the symbol
+       ends waits in lane 0 (section FFT input).
    * - buffer half
      - FFT writes and burst reads
      - They do not meet. Reads use full halves and writes use free ones.
    * - all SRAMs
      - MBIST and functional traffic
-     - MBIST owns the memories. There are no FFT or stream transfers and no
-       commands, and descriptor accesses answer ``PSLVERR``. The contents
-       are undefined afterwards, and a core reset is needed.
+     - MBIST owns the memories. The partitions' datapaths are held in reset,
+       so there are no FFT or stream transfers and no commands, and
+       descriptor accesses answer ``PSLVERR``. The contents are undefined
+       afterwards, and a core reset is needed.
    * - core registers
      - APB access and a core reset or its release
-     - The access answers ``PSLVERR`` with no effect while the core is in
-       reset. An access close to the release may end either way, and the
-       order is free.
+     - An access waiting for the core when the reset is asserted ends with
+       ``PSLVERR`` at the next ``pclk`` edge. A register write is undone by
+       the reset, and a descriptor write may or may not be in the memory.
+       Until two ``pclk`` edges after the release, accesses answer
+       ``PSLVERR`` with no effect, and a request still pending at the
+       release is discarded.
+   * - core registers
+     - APB access and an APB reset
+     - An access that has reached the core completes there, and its response
+       is dropped. The first access after the APB reset waits until the core
+       has finished.
 
 
 Integration rules

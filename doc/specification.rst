@@ -30,15 +30,21 @@ w/4. The symbol buffer has two halves (ping and pong) of four
 The FFT fills one half while the other is read. The first symbol after reset
 goes to half 0 and the halves alternate after each symbol. A half is full from
 the end of its symbol until the end-of-symbol command for it has been executed,
-and the FFT input is held off while the next half is full.
+and the FFT input is held off while the next half is full. Because
+``fft_ready`` is formed a cycle ahead, one RE can still be taken after a symbol
+ends. It waits in lane 0 until the next half is released, as given in
+*Kushiro-REDM interface*, section FFT input.
 
 Reads are driven by commands from the top. A burst command names the half, the
 first RE f, the length L and a class rule. The command passes a pin register and
 a command FIFO of four entries, and the burst sequencer takes it straight from
-the pin register when the FIFO is empty and the sequencer is free. In each
-cycle the sequencer reads word w and word w + 1 from two different banks, so
-four consecutive REs are available at any alignment. The rotator picks those
-four REs out of eight, and each RE is given its class.
+the pin register when the FIFO is empty and the sequencer is free. The FIFO has
+no overflow guard, because the top's four credits per partition never let more
+than four commands be outstanding. In each cycle the sequencer reads word w and
+word w + 1 from two different banks, so four consecutive REs are available at
+any alignment. A bank is read only if it holds an RE of the cycle that goes to
+a stream, so a cycle whose REs are all skipped reads no macro. The rotator
+picks the four REs out of eight, and each RE is given its class.
 
 =======  ==============================================================
 class    rule for RE r of the burst
@@ -49,6 +55,9 @@ class    rule for RE r of the burst
          pilot_mask[p], else data
 =======  ==============================================================
 
+The top sends classes 0 to 2 and phases 0 to 11. Class 3 acts as class 2, and
+a phase of 12 to 15 acts as the phase minus 12, as the rule above gives.
+
 Skipped REs are dropped. The packer then forms at most one beat per stream per
 cycle, from the REs of that class in that cycle, packed from lane 0 in
 ascending RE order. A cycle with no RE of a class makes no beat on that stream.
@@ -58,7 +67,9 @@ wait for later REs, and single-RE bursts meet the latency below.
 After the last burst of each symbol the top sends an end-of-symbol command,
 also for a symbol with no burst. It takes one sequencer cycle, puts an empty
 beat (``keep`` 0, ``last`` 1) on each stream behind all beats of the symbol,
-and frees the half once all reads of the symbol have been made. Beats that
+and frees the half once all reads of the symbol have been made. ``half_full``
+of that half falls at the partition port two cycles after the sequencer takes
+the command. Beats that
 carry REs have ``last`` 0, because the end-of-symbol command arrives after the
 last RE of the symbol has already left the packer.
 
@@ -73,7 +84,8 @@ these exceptions. ``pilot_ready`` and ``data_ready`` drive the FIFO pop and the 
 load enable directly, because a registered ready would lose or repeat beats.
 ``scan_en`` and ``test_mode`` go straight to their loads, so that the change
 from shift to capture is seen at the next edge. The reset input is registered
-at the pin and bypassed in test mode.
+at the pin and bypassed in test mode. ``bist_run`` is registered at the pin as
+well (see MBIST).
 
 Top
 ---
@@ -123,10 +135,11 @@ clock       frequency                   logic
 The three clocks are asynchronous in the functional modes. SDC clock names equal
 the port names. The crossings are the APB request and acknowledge (``pclk`` and
 ``clk``), the core reset state seen by the APB bridge, the MBIST request from
-the TAP into ``clk``, and MBIST done back into ``tck``. Each single-bit crossing
-passes a two-flop synchronizer. The APB address and data are held stable while
-a request is pending, so they cross without synchronizers. The MBIST fail bits are sampled only after done
-is seen, when they no longer change. The partition has only ``clk``.
+the TAP into ``clk``, and MBIST done and MBIST active back into ``tck``. Each
+single-bit crossing passes a two-flop synchronizer. The APB address and data are
+held stable while a request is pending, so they cross without synchronizers. The
+MBIST fail bits are sampled only after done is seen, when they no longer change.
+The partition has only ``clk``.
 
 
 Resets
@@ -136,12 +149,12 @@ Each domain has its own active-low reset (``rst_n``, ``presetn``, ``trst_n``),
 asserted asynchronously and released through a two-flop reset synchronizer of
 that domain. All other registers take a synchronous reset from the synchronized
 reset, because the kit's scan flops have no asynchronous reset. The exceptions
-are the TAP state, the instruction register and the MBIST control register,
-which ``trst_n`` clears asynchronously without a ``tck`` edge. These and the
-synchronizer flops are not scanned. In test mode the synchronized resets are
-replaced by the reset ports, so that scan controls them. The partition
-registers its ``rst_n`` input once at the pin, so it leaves reset one cycle
-after the top's control.
+are the TAP state, the instruction register, the MBIST control register and
+``jtag_tdo``, which ``trst_n`` clears asynchronously without a ``tck`` edge.
+These and the synchronizer flops are not scanned. In test mode the synchronized
+resets are replaced by the reset ports, so that scan controls them. The
+partition registers its ``rst_n`` input once at the pin, so it leaves reset one
+cycle after the top's control.
 
 A reset of one domain leaves the other two running. No port accepts a transfer
 while the logic behind it is in reset.
@@ -150,26 +163,36 @@ while the logic behind it is in reset.
 reset         effect of this reset alone
 ============  ===================================================================
 ``rst_n``     The partitions and the top control return to their reset state.
-              ``fft_ready``, the stream valids and ``cmd_credit`` are low, and a
+              ``fft_ready``, the stream valids and ``cmd_credit`` go low one
+              cycle after the partition's reset pin register goes low, and a
               beat on show is withdrawn. Both buffer halves are free, the output
               and command FIFOs are empty, and the next symbol from the FFT goes
-              to half 0. ``CTRL``, ``NUM_RB``, ``DESC_READY`` and
-              ``SYMBOLS_DONE`` take their reset values, and the merge starts again
-              at symbol 0 of memory 0. The SRAMs keep their contents. APB accesses
-              other than ``ID`` end at once with ``PSLVERR`` until the release
-              has reached the bridge. A run of MBIST stops. If ``MBIST_CTRL.run``
-              is still set when the reset ends, the request is seen rising again
-              and the run starts over.
+              to half 0. ``CTRL``, ``NUM_RB``, ``DESC_READY``,
+              ``SYMBOLS_DONE`` and the descriptor holding register take their
+              reset values, and the merge starts again at symbol 0 of memory 0.
+              The SRAMs keep their contents. The APB bridge sees the reset
+              through its own synchronizer on ``pclk``. While ``rst_n`` is low
+              and for two ``pclk`` edges after it rises, accesses other than
+              ``ID`` end with ``PSLVERR`` after one wait state. An access that
+              is waiting for the core when the reset is asserted ends with
+              ``PSLVERR`` at the next ``pclk`` edge, whether or not the core
+              has already made it. A register write made in this way is undone
+              by the reset, and a descriptor write may or may not be in the
+              memory. A request still pending when the core leaves reset is
+              discarded. A run of MBIST stops. If ``MBIST_CTRL.run`` is still
+              set when the reset ends, the request is seen rising again and the
+              run starts over.
 ``presetn``   The APB bridge returns to idle and holds ``apb_pready`` low, so no
-              access completes. An access cut short by the reset may or may not
-              have taken effect in the core, and its acknowledge is discarded. An
-              access that starts in the first cycle after release waits for the
-              synchronized reset to end and is then served normally. The core
-              registers keep their values.
-``trst_n``    The TAP enters Test-Logic-Reset, the IR holds IDCODE and
-              ``MBIST_CTRL.run`` is cleared. A run of MBIST stops, ``bist_run``
-              falls and the functional logic gets its ports back, but the SRAM
-              contents are undefined and a core reset is needed before use.
+              access completes. An access that has already reached the core is
+              completed there and its response is dropped. The first access
+              after the release waits until the core has finished that access,
+              and is then served normally. The core registers keep their values.
+``trst_n``    The TAP enters Test-Logic-Reset, the IR holds IDCODE, ``jtag_tdo``
+              is 0 and ``MBIST_CTRL.run`` is cleared at once. ``bist_run`` falls
+              2 to 3 ``clk`` cycles later, a run of MBIST stops and the
+              functional logic gets its ports back, but the SRAM contents are
+              undefined and a core reset is needed before use. Done and the fail
+              bits in ``MBIST_STATUS`` read 0 until the next run.
 ============  ===================================================================
 
 
@@ -222,7 +245,8 @@ cycle  stage                                       register
 =====  ==========================================  =============================
 
 The first beat of each burst is at the port in cycle 7, one cycle inside the
-8-cycle limit on issue-to-first-RE latency.
+8-cycle limit on issue-to-first-RE latency. The testbench run workload measures
+a ``first_re_latency`` of 7.
 
 
 Output FIFO depth
@@ -230,10 +254,11 @@ Output FIFO depth
 
 A read reserves an entry on each stream it feeds when it leaves the sequencer
 in cycle 2. Its beat leaves the port in cycle 7 at the earliest, and the entry
-is free for a new reservation in cycle 8. One entry therefore carries one beat
-per 6 to 7 cycles, depending on whether the release is seen by the reservation
-in the same cycle. To sustain one beat per cycle on a stream, the FIFO needs at
-least 7 entries.
+is free for a new reservation in cycle 8. The sequencer reads a registered
+free-entry flag, so the next read that uses the entry leaves the sequencer in
+cycle 9. One entry therefore carries one beat per 7 cycles, and a stream needs
+at least 7 entries to sustain one beat per cycle. The output register counts
+as one of the ``OUTPUT_FIFO_DEPTH`` entries.
 
 With 4 entries a stream gets at most 4 reads in 7 cycles. The 819 data reads of
 the reference symbol (see Throughput) then need at least 819 x 7 / 4 = 1,434
@@ -241,9 +266,6 @@ cycles, against the limit of 999. The reference model gives a readout of
 1,237 cycles for the reference symbol at depth 4 with a reservation loop of 6
 cycles, and 1,441 with a loop of 7 (``python3 model/make_cases.py --figures``).
 At depth 8 it gives 964 cycles.
-
-The RTL closes the loop in 7 cycles, because the sequencer reads a registered
-free-entry flag, so the floor is 7 entries.
 
 ``OUTPUT_FIFO_DEPTH`` is set at trial synthesis at or above the floor of 7,
 within the accepted range of 4 to 12, to come nearest the planned partition
@@ -294,7 +316,10 @@ freely.
 Each generator walks its descriptors from d = 0 until ``LAST``, passes over
 those whose ``SYMBOLS`` bit for the current symbol is 0, and pushes at most one
 run per cycle into its head buffer. After its last run it shows an empty head
-that never wins.
+that never wins. A descriptor with ``COUNT`` 0, or with ``LEN_RB`` and
+``LEN_K`` both 0, makes no run. The walk stops at a descriptor with ``LAST``
+even when its ``SYMBOLS`` bit is 0, and it stops after descriptor 7 when no
+``LAST`` has been seen.
 
 
 Merge
@@ -352,8 +377,10 @@ entry, so such a symbol still reads at four REs per cycle.
 The two ``fakeram7_256x32`` macros form one ring of 512 words. Word a lies in
 memory a mod 2 at address a/2. The merge writes and the issuer reads, and when
 both need the same macro in one cycle the issuer wins and the merge retries.
-The merge waits while the ring is full. Because the issuer reads a symbol while
-its list is still being written, a long list is not cut short.
+The ring counts as full at 511 words, which keeps one word free and the level
+within nine bits, and the merge waits while it is full. Because the issuer
+reads a symbol while its list is still being written, a long list is not cut
+short.
 
 
 Burst issuer
@@ -368,16 +395,19 @@ entry in order it issues:
    burst (class 2, phase = k of start, the entry's masks) for a masked run,
 
 and then sets p to the entry's end. At the end-of-symbol word it issues a data
-burst [p, N) if p < N, followed by the end-of-symbol command. ``NUM_RB`` must be
-at most 341, so N is at most 4,092 and no burst exceeds the 4,096 REs of a
-half.
+burst [p, N) if p < N, followed by the end-of-symbol command. Data and pilot
+bursts carry a phase and masks of 0, and the end-of-symbol command carries a
+first RE, length and class of 0. The issuer takes a ``NUM_RB`` above 341 as
+341, so N is at most 4,092 and no burst exceeds the 4,096 REs of a half.
 
 A burst of L REs occupies ceil(L/4) issue cycles and an end-of-symbol command
 one. The next command is issued in the cycle after the last of these, so the
 partitions run back to back without an idle cycle or a queue. The issuer prefetches list words
 from the ring so that the next command is formed in time. A command is issued
 only when each partition holds a credit. Each partition starts with four
-credits and returns one each time its sequencer takes a command.
+credits and returns one each time its sequencer takes a command. A returned
+credit counts in the cycle in which its pulse arrives, so four credits cover
+the four cycles from an issue to its credit.
 
 Symbol n (counted from 0 after reset) is read from half n mod 2. Its first
 command is issued once ``half_full`` of that half is high from all four
@@ -385,6 +415,9 @@ partitions, as seen through a top input register, and the end-of-symbol
 command of symbol n - 1 has been issued. ``half_full`` is at the partition port
 in cycle t + 4 after a last FFT transfer in cycle t, in the top input register
 in cycle t + 5, and the first command leaves the issue register in cycle t + 6.
+This assumes that the list of the symbol is already in the ring. After
+``ENABLE`` and the memory's ``DESC_READY`` are set, the first commands of a
+slot are ready about 35 cycles later.
 
 
 Throughput
@@ -412,8 +445,11 @@ total                                                            957
 The readout takes 957 cycles, and the last beat leaves 7 cycles later, so
 ``symbol_cycles`` for this symbol is 964 against the limit of 999. The two
 end bursts take 3 cycles with the PTRS RE at position 3, 4, 7 or 8 and 4
-cycles at the other positions, so the readout is 957 or 958 cycles. The sustained workload of the testbench is a slot with DMRS, PTRS,
-CSI-RS and SSB on all four antennas, and its figure is (pending).
+cycles at the other positions, so the readout is 957 or 958 cycles.
+
+The testbench run workload sustains a slot with DMRS, PTRS, CSI-RS and SSB on
+all four antennas, and measures a ``symbol_cycles`` of 964 against the limit of
+999.
 
 
 MBIST
@@ -425,8 +461,9 @@ backgrounds (all 0 and all 1):
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
 The engines sweep addresses 0 to 255, and a 128-word wrapper ignores accesses
-with address bit 7 set. A run makes 10 x 256 = 2,560 accesses, so it takes
-about 2.6 us.
+with address bit 7 set. A run makes 10 x 256 = 2,560 accesses, and an engine
+raises done 2,567 cycles after its run input rises, with one cycle to start and
+six to drain the compare pipeline.
 
 There are five engines, one in each partition for its eight macros and one in
 the top for the two descriptor and two ring memories. An engine drives a bus
@@ -440,9 +477,20 @@ checked in the same pass as the ping macros.
 
 The TAP starts a run through ``MBIST_CTRL.run``. The sequencer sees the
 synchronized request rise, raises ``bist_run`` to the four partitions and starts
-the top engine. Done is the AND of the five engines' done. When the request
-falls, ``bist_run`` falls and the functional logic gets its ports back. The SRAM
-contents are then undefined, and the core must be reset before use.
+the top engine. Done is the AND of the five engines' done. The 36 fail bits are
+latched when all five engines are done and held until done of the next run.
+When the request falls, ``bist_run`` falls and the functional logic gets its
+ports back. The SRAM contents are then undefined, and the core must be reset
+before use.
+
+In a partition, the registered ``bist_run`` holds the whole datapath in reset.
+``fft_ready``, the stream valids and ``cmd_credit`` go low one cycle after the
+pin register goes high, and ``half_full``, the FIFOs and the fill half are
+cleared. The engine, ``bist_done`` and ``bist_fail`` are reset only by
+``rst_n``. In the top, ``mbist_active`` holds the merge, the ring and the
+issuer and refuses descriptor accesses. It stays high for 4 cycles after
+``bist_run`` falls, because the top's wrappers return their macros to the core
+two cycles after that fall.
 
 In a partition, macro m = 4 half + bank is instance ``u_bank_h{half}_b{bank}``
 (for example ``u_bank_h0_b2``), with the macro inside the wrapper named

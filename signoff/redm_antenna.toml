@@ -11,6 +11,15 @@ gds = "build/redm_antenna/results/6_final.gds"
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
 
+# the top's memories, which the testbench of the whole design needs
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/redm_antenna/func.sdc"]
