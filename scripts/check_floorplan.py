@@ -11,6 +11,7 @@ import sys
 PARTITION_UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_MAX_UM = 12.0
+BAND_UM = (45.0, 55.0)
 PAIR_CHANNEL_UM = (15.0, 24.0)
 MACRO_HALO_UM = 1.0
 ROUTING_LAYER = {"redm_antenna": "M6", "redm_top": "M7"}
@@ -201,7 +202,7 @@ def check_partition(result, die, components, pins, sizes, core_area):
                  "clk pin is not at the middle of the band-facing edge")
 
 
-def check_top(result, die, components, pins):
+def check_top(result, die, components, pins, sizes):
     blocks = [c for c in components if c[1] == "redm_antenna"]
     result.check(len(blocks) == 4, "%d partitions placed, expected 4" % len(blocks))
     wanted = {"u_antenna0": ("N", "north", "west"), "u_antenna1": ("N", "north", "east"),
@@ -222,6 +223,38 @@ def check_top(result, die, components, pins):
     result.check(len(clock) == 1 and clock[0][2] is not None
                  and clock[0][2][0] - die[0] < 0.1 * (die[2] - die[0]),
                  "clk pin is not at the south-west corner")
+
+    if "redm_antenna" not in sizes:
+        result.check(False, "no LEF size for redm_antenna, so channel and band are unknown")
+        return
+    width, height = sizes["redm_antenna"]
+    place = {c[0].split("/")[-1]: (c[2], c[3]) for c in blocks if c[2] is not None}
+    if set(place) != set(wanted):
+        result.check(False, "partitions %s placed, channel and band are unknown" % ", ".join(sorted(place)))
+        return
+
+    # channel between the west and east partitions of each row
+    for west, east in (("u_antenna0", "u_antenna1"), ("u_antenna2", "u_antenna3")):
+        channel = place[east][0] - (place[west][0] + width)
+        print("channel %s to %s %.2f um" % (west, east, channel))
+        result.check(0.0 < channel <= CHANNEL_MAX_UM,
+                     "channel %s to %s %.2f um, expected at most %.0f" % (west, east, channel, CHANNEL_MAX_UM))
+
+    # band between the rows, holding the top's macros
+    south_top = max(place["u_antenna2"][1], place["u_antenna3"][1]) + height
+    north_bottom = min(place["u_antenna0"][1], place["u_antenna1"][1])
+    band = north_bottom - south_top
+    print("band %.2f um, from y %.2f to %.2f um" % (band, south_top, north_bottom))
+    result.check(BAND_UM[0] <= band <= BAND_UM[1],
+                 "band %.2f um high, expected %.0f to %.0f" % (band, *BAND_UM))
+    macros = [c for c in components if c[1].startswith("fakeram")]
+    result.check(len(macros) == 4, "%d macros in the top, expected 4" % len(macros))
+    for name, master, x, y, orientation in macros:
+        if master not in sizes or x is None:
+            result.check(False, "macro %s has no LEF size or place" % name)
+            continue
+        result.check(y >= south_top and y + sizes[master][1] <= north_bottom,
+                     "macro %s from y %.2f to %.2f um is not inside the band" % (name, y, y + sizes[master][1]))
 
 
 def main():
@@ -268,7 +301,7 @@ def main():
             core_area = (max(ends) - min(xs)) * (max(ys) + row_height - min(ys))
             check_partition(result, die, components, pins, sizes, core_area)
     else:
-        check_top(result, die, components, pins)
+        check_top(result, die, components, pins, read_lef_sizes(args.lef))
 
     for item in result.items[:40]:
         print("FAIL %s" % item)

@@ -1,0 +1,100 @@
+include tools/checks_tools.mk
+
+.PHONY: checks check-flat-timing check-clock check-vt check-floorplan-top check-scan check-scan-shift \
+	check-reset-x check-mbist netlist-top
+
+checks_folder = build/checks
+kit_lef = $(FLOW_HOME)/platforms/asap7/lef
+
+# inputs, the final results of both levels unless given on the command line
+ANTENNA_NETLIST ?= build/redm_antenna/results/6_final.v
+ANTENNA_SPEF ?= build/redm_antenna/results/6_final.spef
+TOP_NETLIST ?= build/redm_top/results/6_final.v
+TOP_SPEF ?= build/redm_top/results/6_final.spef
+TOP_DEF ?= build/redm_top/results/3_3_place_gp.def
+PARTITION_LEF ?= build/redm_top/abstract/redm_antenna.lef
+
+memory_models = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,--model models/$(macro).sv)
+cells = $(checks_folder)/cells/asap7_cells.v
+
+checks: check-flat-timing check-clock check-vt check-floorplan-top check-scan check-scan-shift \
+	check-reset-x check-mbist
+
+# flat timing of both levels, a session for each mode and corner
+flat_runs = $(foreach mode,func shift capture mbist jtag,$(mode)-slow $(mode)-fast)
+flat_inputs = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_SPEF) \
+	FLAT_PARTITION_NETLIST=$(ANTENNA_NETLIST) FLAT_PARTITION_SPEF=$(ANTENNA_SPEF)
+
+check-flat-timing: $(addprefix flat-timing-,$(flat_runs))
+
+flat-timing-%:
+	mkdir -p $(checks_folder)/flat
+	$(flat_inputs) FLAT_MODE=$(firstword $(subst -, ,$*)) FLAT_CORNER=$(lastword $(subst -, ,$*)) \
+		sta -no_init -exit scripts/flat_timing.tcl > $(checks_folder)/flat/$*.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|setup|hold)' $(checks_folder)/flat/$*.log; exit $$status
+
+# clock insertion and skew over every register sink of both levels
+check-clock:
+	mkdir -p $(checks_folder)/flat
+	$(flat_inputs) sta -no_init -exit scripts/flat_clock.tcl > $(checks_folder)/flat/clock.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|top|u_antenna|clock)' $(checks_folder)/flat/clock.log; exit $$status
+
+check-vt:
+	python3 scripts/check_vt.py $(ANTENNA_NETLIST)
+	python3 scripts/check_vt.py $(TOP_NETLIST)
+
+check-floorplan-top:
+	python3 scripts/check_floorplan.py --level redm_top --def $(TOP_DEF) --config flow/redm_top/config.mk \
+		--lef $(PARTITION_LEF) --lef $(kit_lef)/fakeram7_128x64.lef --lef $(kit_lef)/fakeram7_256x32.lef
+
+# scan chains of both levels, and their chain files for the shift simulation
+check-scan:
+	python3 scripts/check_scan.py --partition $(ANTENNA_NETLIST) --top $(TOP_NETLIST) \
+		--chains-out $(checks_folder)/scan/top.json
+
+$(cells): scripts/sim_cells.py
+	python3 scripts/sim_cells.py --out $@
+
+# The chain file is written even when the scan check fails, and marked
+# incomplete, so that the shift simulation can refuse it with its own message.
+check-scan-shift: $(cells)
+	mkdir -p $(checks_folder)/scan
+	python3 scripts/check_scan.py --partition $(ANTENNA_NETLIST) --chains-out $(checks_folder)/scan/antenna.json \
+		> $(checks_folder)/scan/antenna_trace.log 2>&1 || true
+	python3 scripts/scan_shift.py --chains $(checks_folder)/scan/antenna.json --netlist $(ANTENNA_NETLIST) \
+		--cells $(cells) $(memory_models) --folder $(checks_folder)/scan_shift/antenna \
+		--simulate "$(call check_simulate,scan_shift_tb)"
+	python3 scripts/check_scan.py --partition $(ANTENNA_NETLIST) --top $(TOP_NETLIST) \
+		--chains-out $(checks_folder)/scan/top.json > $(checks_folder)/scan/top_trace.log 2>&1 || true
+	python3 scripts/scan_shift.py --chains $(checks_folder)/scan/top.json --netlist $(ANTENNA_NETLIST) \
+		--netlist $(TOP_NETLIST) --cells $(cells) $(memory_models) --folder $(checks_folder)/scan_shift/top \
+		--simulate "$(call check_simulate,scan_shift_tb)"
+
+# four-state simulation from power-up, each level
+check-reset-x: $(cells)
+	python3 scripts/reset_x.py --top redm_antenna --netlist $(ANTENNA_NETLIST) --cells $(cells) $(memory_models) \
+		--folder $(checks_folder)/reset_x/antenna --simulate "$(call check_simulate,reset_x_tb)"
+	python3 scripts/reset_x.py --top redm_top --netlist $(ANTENNA_NETLIST) --netlist $(TOP_NETLIST) \
+		--cells $(cells) $(memory_models) --folder $(checks_folder)/reset_x/top \
+		--simulate "$(call check_simulate,reset_x_tb)"
+
+# March C- through the TAP, clean and with a stuck bit in a pong macro
+check-mbist: $(cells)
+	python3 scripts/mbist_sim.py --netlist $(ANTENNA_NETLIST) --netlist $(TOP_NETLIST) --cells $(cells) \
+		$(memory_models) --folder $(checks_folder)/mbist --simulate "$(call check_simulate,mbist_tb)"
+
+# a netlist of a top stage before routing, for running the checks early
+# (make netlist-top TOP_STAGE=4_cts, then TOP_NETLIST=build/checks/top_4_cts/redm_top.v)
+TOP_STAGE ?= 3_3_place_gp
+
+netlist-top: $(checks_folder)/top_$(TOP_STAGE)/redm_top.v
+
+$(checks_folder)/top_%/redm_top.def: build/redm_top/results/%.odb
+	mkdir -p $(@D)
+	$(call stage_def,$<,$@)
+
+$(checks_folder)/top_%/redm_top.v: $(checks_folder)/top_%/redm_top.def $(PARTITION_LEF)
+	NETLIST_DEF=$< NETLIST_FILE=$@ NETLIST_LEFS="$(kit_lef)/asap7_tech_1x_201209.lef \
+		$(kit_lef)/asap7sc7p5t_28_L_1x_220121a.lef $(kit_lef)/asap7sc7p5t_28_SL_1x_220121a.lef \
+		$(kit_lef)/fakeram7_128x64.lef $(kit_lef)/fakeram7_256x32.lef $(PARTITION_LEF)" \
+		openroad -exit -no_init scripts/def_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
