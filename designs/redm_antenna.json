@@ -63,7 +63,7 @@
       "+test=reset_tap",
       "+test=apb_regs",
       "+test=mbist_pass",
-      "+test=mbist_fail +stuck_macro=h1_b2",
+      "+test=mbist_fail +stuck_macro=h1_b2 +stuck_low_macro=h0_b3 +all_stuck_until_ns=24000",
       "+test=tap_reset",
       "+test=test_mode"
     ],

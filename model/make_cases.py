@@ -5,8 +5,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from redm_model import (  # noqa: E402
+    ALL_POSITIONS,
     ANTENNAS,
     DESCRIPTOR_MEMORY_WORDS,
+    GENERATORS,
+    Descriptor,
     RES_PER_RB,
     beat_counts,
     descriptor_memory,
@@ -85,6 +88,31 @@ def ring_fill_case():
     return num_rb, [memory, EMPTY_MEMORY], [RES_PER_RB * num_rb] * 5
 
 
+def merge_rotation(first_symbol):
+    # in symbol first_symbol + g, generator g meets a skip pattern of generator g + 1 and
+    # masked runs of generator g + 2, so that every generator is absorbed, extended, split,
+    # combined and swapped, and loads descriptors with new masks behind a waiting head
+    generators = {g: [] for g in range(GENERATORS)}
+    for lead in range(GENERATORS):
+        symbols = symbol_bits(first_symbol + lead)
+        skipping = (lead + 1) % GENERATORS
+        masking = (lead + 2) % GENERATORS
+        k = (3 + 5 * lead) % 12
+        pilot = (0x111 << lead % 4) & ALL_POSITIONS
+        skip = (0x801 << lead % 3) & ALL_POSITIONS
+        generators[skipping].append(skip_interval(symbols, 1, 0, 2, 0, period_rb=3, count=2))
+        generators[lead].extend([
+            Descriptor(symbols, 3, 0, 1, 0, pilot_mask=0x0F0, skip_mask=ALL_POSITIONS),
+            Descriptor(symbols, 4, k, 1, 0, period_rb=1, count=12, pilot_mask=pilot, skip_mask=skip),
+            Descriptor(symbols, 24, 0, 4, 0, period_rb=4, count=3, pilot_mask=pilot >> 1, skip_mask=0x00C),
+        ])
+        generators[masking].extend([
+            Descriptor(symbols, 10, 0, 5, 10, pilot_mask=0x0C3, skip_mask=skip >> 1 | 0x040),
+            Descriptor(symbols, 23, 6, 4, 6, pilot_mask=0x3C0, skip_mask=0x101),
+        ])
+    return generators
+
+
 def two_slots_case():
     num_rb = 51
     slot_zero = descriptor_memory({
@@ -114,14 +142,16 @@ def two_slots_case():
         # overlapping pilot run and masked run starting together
         5: [pilot_interval(symbol_bits(4), 8, 0, 0, 5)],
     })
-    slot_one = descriptor_memory({
+    slot_one = {
         0: [skip_interval(symbol_bits(1), 0, 0, 3, 2, period_rb=10, count=5)],
         1: [masked_run(symbol_bits(0), 0, 51, 0xAAA)],
         2: [pilot_interval(symbol_bits(1), 0, 7, 0, 1, period_rb=1, count=51)],
         6: [masked_run(symbol_bits(0, 1), 30, 5, 0x800, skip_mask=0x001)],
-    })
-    lengths = [RES_PER_RB * num_rb] * 16
-    return num_rb, [slot_zero, slot_one], lengths
+    }
+    for generator, descriptors in merge_rotation(2).items():
+        slot_one.setdefault(generator, []).extend(descriptors)
+    lengths = [RES_PER_RB * num_rb] * 24
+    return num_rb, [slot_zero, descriptor_memory(slot_one)], lengths
 
 
 CASES = {

@@ -9,6 +9,8 @@ module fakeram7_256x32 (
 
   logic [31:0]  memory [256];
   logic         stuck_bit;
+  logic         stuck_low_bit;
+  realtime      all_stuck_until;
   string        stuck_text;
 
   function automatic logic path_contains(string path, string text);
@@ -23,12 +25,19 @@ module fakeram7_256x32 (
     return 1'b0;
   endfunction
 
-  // planted stuck-at-1 on bit 0 for the bist tests
+  // planted bit 0 faults for the bist tests, stuck at 1 or 0 in the named macros, and
+  // stuck at 1 in every macro until the given time
   initial begin
     stuck_bit = 1'b0;
+    stuck_low_bit = 1'b0;
+    all_stuck_until = 0.0;
     if ($value$plusargs("stuck_macro=%s", stuck_text)) begin
       stuck_bit = path_contains($sformatf("%m"), stuck_text);
     end
+    if ($value$plusargs("stuck_low_macro=%s", stuck_text)) begin
+      stuck_low_bit = path_contains($sformatf("%m"), stuck_text);
+    end
+    void'($value$plusargs("all_stuck_until_ns=%f", all_stuck_until));
   end
 
   // read returns the old word, write replaces it
@@ -37,7 +46,7 @@ module fakeram7_256x32 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
-      rd_out <= memory[addr_in] | {31'd0, stuck_bit};
+      rd_out <= (memory[addr_in] & ~{31'd0, stuck_low_bit}) | {31'd0, stuck_bit | ($realtime < all_stuck_until)};
     end else begin
       rd_out <= 'x;
     end

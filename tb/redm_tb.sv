@@ -12,6 +12,9 @@ module redm_tb;
   localparam int FILL_TO_ISSUE = 6;
   localparam int ERROR_LIMIT = 20;
   localparam int RESET_SYMBOLS = 3;
+  localparam real TCK_PERIOD = 40.0;
+  localparam int MBIST_CYCLES = 2567;
+  localparam int MBIST_CROSSING_CYCLES = 10;
 
   localparam logic [31:0] ID_VALUE = 32'h5245_444D;
   localparam logic [31:0] IDCODE_VALUE = 32'h1524_4001;
@@ -205,6 +208,9 @@ module redm_tb;
   int tap_request_length = 0;
   logic [63:0] tap_request_bits = '0;
   bit tap_request_pause = 1'b0;
+  bit tap_request_stay = 1'b0;
+  realtime tap_update_time = 0.0;
+  realtime tap_capture_time = 0.0;
   logic [63:0] tap_result = '0;
   bit tap_step_tms [128];
   bit tap_step_tdi [128];
@@ -237,9 +243,9 @@ module redm_tb;
   initial begin
     #(11.7);
     forever begin
-      #(20.0);
+      #(TCK_PERIOD / 2.0);
       tck = tck_run;
-      #(20.0);
+      #(TCK_PERIOD / 2.0);
       tck = 1'b0;
     end
   end
@@ -992,6 +998,7 @@ module redm_tb;
   endfunction
 
   // steps of one request, with the result bit that tdo fills (-1 for none)
+  // a scan that stays ends in Update-IR or Update-DR, and the next scan leaves it with tms 1
   function automatic void tap_plan();
     tap_step_count = 0;
     if (tap_request_kind == TAP_MOVES) begin
@@ -1019,7 +1026,9 @@ module redm_tb;
       end
     end
     tap_add_step(1'b1, 1'b0, -1);
-    tap_add_step(1'b0, 1'b0, -1);
+    if (!tap_request_stay) begin
+      tap_add_step(1'b0, 1'b0, -1);
+    end
   endfunction
 
   // tms and tdi change after the falling edge, and tdo is sampled at the rising edge
@@ -1034,6 +1043,12 @@ module redm_tb;
       jtag_tdi = tap_step_tdi[i];
       @(posedge tck);
       tdo = jtag_tdo;
+      if (tap_state == UPD_DR) begin
+        tap_update_time = $realtime;
+      end
+      if (tap_state == CAP_DR) begin
+        tap_capture_time = $realtime;
+      end
       if (tap_state != SHIFT_DR && tap_state != SHIFT_IR && tdo !== 1'b0) begin
         error($sformatf("jtag_tdo high outside Shift-IR and Shift-DR (TAP state %0d)", tap_state));
       end
@@ -1053,14 +1068,16 @@ module redm_tb;
   end
 
   task automatic tap_request(input int kind, input int length, input logic [63:0] bits, input bit pause,
-                             output logic [63:0] result);
-    if (kind != TAP_MOVES && kind != TAP_SHIFT_ONLY && tap_state != RTI) begin
+                             output logic [63:0] result, input bit stay = 1'b0);
+    if (kind != TAP_MOVES && kind != TAP_SHIFT_ONLY && tap_state != RTI && tap_state != UPD_DR &&
+        tap_state != UPD_IR) begin
       error($sformatf("scan requested with the bench TAP model in state %0d", tap_state));
     end
     tap_request_kind = kind;
     tap_request_length = length;
     tap_request_bits = bits;
     tap_request_pause = pause;
+    tap_request_stay = stay;
     tap_pending = 1'b1;
     wait (!tap_pending);
     result = tap_result;
@@ -1075,33 +1092,33 @@ module redm_tb;
     tap_moves(6, 64'h1f);
   endtask
 
-  task automatic tap_instruction(input logic [3:0] code, input bit pause);
+  task automatic tap_instruction(input logic [3:0] code, input bit pause, input bit stay = 1'b0);
     logic [63:0] captured;
-    tap_request(TAP_IR_SCAN, 4, {60'h0, code}, pause, captured);
+    tap_request(TAP_IR_SCAN, 4, {60'h0, code}, pause, captured, stay);
     if (captured[3:0] !== 4'b0001) begin
       error($sformatf("IR captured %b, expected 0001", captured[3:0]));
     end
   endtask
 
   task automatic tap_data(input int length, input logic [63:0] data_in, input bit pause,
-                          output logic [63:0] data_out);
-    tap_request(TAP_DR_SCAN, length, data_in, pause, data_out);
+                          output logic [63:0] data_out, input bit stay = 1'b0);
+    tap_request(TAP_DR_SCAN, length, data_in, pause, data_out, stay);
   endtask
 
-  task automatic tap_expect_idcode(input string what);
+  task automatic tap_expect_idcode(input string what, input bit stay = 1'b0);
     logic [63:0] captured;
-    tap_data(32, 64'h0, 1'b0, captured);
+    tap_data(32, 64'h0, 1'b0, captured, stay);
     if (captured[31:0] !== IDCODE_VALUE) begin
       error($sformatf("%s: IDCODE read 0x%08h", what, captured[31:0]));
     end
   endtask
 
-  task automatic tap_check_bypass(input logic [3:0] code);
+  task automatic tap_check_bypass(input logic [3:0] code, input bit stay = 1'b0);
     logic [63:0] captured;
     logic [63:0] pattern;
-    tap_instruction(code, 1'b0);
+    tap_instruction(code, 1'b0, stay);
     pattern = 64'h0000_00A5_3C96_0F1E;
-    tap_data(40, pattern, 1'b0, captured);
+    tap_data(40, pattern, 1'b0, captured, stay);
     if (captured[39:0] !== {pattern[38:0], 1'b0}) begin
       error($sformatf("IR %b: bypass returned 0x%010h for 0x%010h", code, captured[39:0], pattern[39:0]));
     end
@@ -1120,6 +1137,39 @@ module redm_tb;
     tap_data(38, 64'h0, pause, captured);
     status = captured[37:0];
   endtask
+
+  // done is read from bit 0 alone, so that Capture-DR falls on the first tck edge at or after the given time
+  task automatic mbist_done_at(input realtime when, output bit done, output realtime captured_at);
+    logic [63:0] captured;
+    while ($realtime + 3.0 * TCK_PERIOD < when) begin
+      tap_moves(1, 64'h0);
+    end
+    tap_data(1, 64'h0, 1'b0, captured);
+    done = captured[0];
+    captured_at = tap_capture_time;
+  endtask
+
+  // fail bits of the macros whose path holds the text, by the rule of the memory models
+  function automatic logic [35:0] planted_fails(string text);
+    logic [35:0] bits;
+    bits = '0;
+    for (int m = 0; m < 36; m++) begin
+      string path;
+      if (m < 32) begin
+        path = $sformatf("dut.u_antenna%0d.u_bank_h%0d_b%0d.u_macro", m / 8, m % 8 / 4, m % 4);
+      end else if (m < 34) begin
+        path = $sformatf("dut.u_control.u_descriptor_store.u_desc_mem%0d.u_macro", m - 32);
+      end else begin
+        path = $sformatf("dut.u_control.u_list_ring.u_ring_mem%0d.u_macro", m - 34);
+      end
+      for (int i = 0; text.len() > 0 && i + text.len() <= path.len(); i++) begin
+        if (path.substr(i, i + text.len() - 1) == text) begin
+          bits[m] = 1'b1;
+        end
+      end
+    end
+    return bits;
+  endfunction
 
   task automatic mbist_wait_done(output logic [37:0] status);
     tap_instruction(IR_MBIST_STATUS, 1'b1);
@@ -1795,16 +1845,30 @@ module redm_tb;
   task automatic test_mbist(bit stuck);
     logic [37:0] status;
     logic [35:0] expected;
-    string stuck_text;
+    logic [35:0] first_expected;
+    string high_text;
+    string low_text;
+    realtime all_stuck_until;
+    realtime loaded;
+    realtime captured_at;
+    bit done;
     bit previous;
     expected = '0;
+    high_text = "";
+    low_text = "";
+    all_stuck_until = 0.0;
     if (stuck) begin
-      if (!$value$plusargs("stuck_macro=%s", stuck_text) || stuck_text != "h1_b2") begin
-        error("mbist_fail needs +stuck_macro=h1_b2");
+      void'($value$plusargs("stuck_macro=%s", high_text));
+      void'($value$plusargs("stuck_low_macro=%s", low_text));
+      void'($value$plusargs("all_stuck_until_ns=%f", all_stuck_until));
+      expected = planted_fails(high_text) | planted_fails(low_text);
+      if (expected == '0) begin
+        error("mbist_fail needs +stuck_macro or +stuck_low_macro naming at least one macro");
         finish_bench();
       end
-      expected = 36'h0_4040_4040;
     end
+    first_expected = (all_stuck_until > 0.0) ? '1 : expected;
+
     tap_reset_by_tms();
     tap_expect_idcode("IDCODE after reset");
     tap_check_bypass(IR_BYPASS);
@@ -1812,8 +1876,20 @@ module redm_tb;
     tap_instruction(IR_IDCODE, 1'b1);
     tap_expect_idcode("IDCODE by instruction");
 
+    // scans chained from Update-IR and Update-DR straight into Select-DR
+    tap_instruction(IR_IDCODE, 1'b1, 1'b1);
+    tap_expect_idcode("IDCODE from Update-IR", 1'b1);
+    tap_expect_idcode("IDCODE from Update-DR", 1'b1);
+    tap_check_bypass(4'b1010, 1'b1);
+    tap_instruction(IR_MBIST_STATUS, 1'b0, 1'b1);
+    mbist_status(1'b1, status);
+    if (status !== '0) begin
+      error($sformatf("MBIST_STATUS 0x%010h before the first run", status));
+    end
+
     // no FFT RE or stream beat while MBIST runs
     mbist_set_run(1'b1, previous);
+    loaded = tap_update_time;
     if (previous) begin
       error("MBIST_CTRL captured run 1 before it was set");
     end
@@ -1821,9 +1897,27 @@ module redm_tb;
     wait_cycles(30);
     core_quiet_check = 1'b1;
     traffic_on = 1'b1;
+
+    // done comes 2,567 cycles after the engines start, plus the request and done crossings, and
+    // the done synchronizer and capture take up to three tck edges
+    tap_instruction(IR_MBIST_STATUS, 1'b0);
+    mbist_done_at(loaded + real'(MBIST_CYCLES) * clk_period - TCK_PERIOD, done, captured_at);
+    if (done) begin
+      error($sformatf("MBIST done already %0.1f ns after MBIST_CTRL was loaded", captured_at - loaded));
+    end
+    mbist_done_at(loaded + real'(MBIST_CYCLES + MBIST_CROSSING_CYCLES) * clk_period + 3.0 * TCK_PERIOD, done,
+                  captured_at);
+    if (!done) begin
+      error($sformatf("MBIST not done %0.1f ns after MBIST_CTRL was loaded", captured_at - loaded));
+    end
+    $display("MBIST done seen %0.1f ns after MBIST_CTRL was loaded", captured_at - loaded);
+
     mbist_wait_done(status);
-    if (status[37:2] !== expected) begin
-      error($sformatf("MBIST fail bits 0x%09h, expected 0x%09h", status[37:2], expected));
+    if (status[37:2] !== first_expected) begin
+      error($sformatf("MBIST fail bits 0x%09h, expected 0x%09h", status[37:2], first_expected));
+    end
+    if (all_stuck_until > 0.0 && $realtime >= all_stuck_until) begin
+      error($sformatf("first run ended at %0.0f ns, after the faults of every macro were removed", $realtime));
     end
     #(2000.0);
     traffic_on = 1'b0;
@@ -1846,7 +1940,10 @@ module redm_tb;
     tap_instruction(IR_IDCODE, 1'b0);
     tap_expect_idcode("IDCODE after MBIST");
 
-    // a second run clears the fail bits and ends again
+    // a second run clears the fail bits of the first and ends again
+    while ($realtime < all_stuck_until) begin
+      #(100.0);
+    end
     mbist_set_run(1'b1, previous);
     mbist_wait_done(status);
     if (status[37:2] !== expected) begin

@@ -249,3 +249,22 @@ def test_issue_schedule_matches_timing():
     assert [cycles[0] for cycles in schedule] == [106, 4006]
     assert [t["first_issue"] for t in timing] == [106, 4006]
     assert schedule[0][-1] == 106 + 956
+
+
+def test_two_slots_bursts_reach_every_lane_class():
+    num_rb, memories, lengths = make_cases.CASES["two_slots"]()
+    run = run_demapper(memories, num_rb, lengths, antennas=1)
+    seen = set()
+    for command in run.commands:
+        if command.eos or command.cls != CLASS_MASKED:
+            continue
+        cycles = -(-command.length // 4)
+        for offset in range(command.length):
+            k = (command.phase + offset) % RES_PER_RB
+            place = "first" if offset < 4 else "last" if offset // 4 == cycles - 1 else "middle"
+            seen.add((place, offset % 4, command.pilot_mask >> k & 1, command.skip_mask >> k & 1))
+    for place in ("first", "last"):
+        for lane in range(4):
+            for pilot in (0, 1):
+                for skip in (0, 1):
+                    assert (place, lane, pilot, skip) in seen
