@@ -91,3 +91,18 @@ endef
 # flow gate on a stage's database: $(call check_stage,level,stage,sdc)
 check_stage = CHECK_STAGE=$(2) CHECK_SDC=$(3) $(call flow,$(1),run RUN_SCRIPT=$(CURDIR)/flow/scripts/check_placed.tcl \
 	RUN_LOG_NAME_STEM=3_check_$(basename $(notdir $(3)))) | grep -E 'placed design|faults|warnings while|not clean|Error' >> $(TOOL_LOGS)/$(1)_place.txt
+
+# an odb script outside the flow, reading its settings from the environment: $(call odb_script,script,log)
+define odb_script
+	$(PNR_TOOL) -exit -no_init $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
+# figures of a level's run from placement repair to detailed route: $(call route_excerpt,level)
+define route_excerpt
+	mkdir -p $(TOOL_LOGS)
+	grep -h -E '^\[INFO (CTS-0901|GRT-0018|RSZ-0032)\]|^(scan|macro clock)|^Design area|^Total +[0-9]' \
+		$(call flow_dir,$(1))/logs/3_4_place_resized.log $(call flow_dir,$(1))/logs/4_1_cts.log \
+		$(call flow_dir,$(1))/logs/5_1_grt.log > $(TOOL_LOGS)/$(1)_route.txt
+	grep -h 'DRT-0199' $(call flow_dir,$(1))/logs/5_2_route.log | tail -1 >> $(TOOL_LOGS)/$(1)_route.txt
+	grep -A2 -E 'report_(tns|worst_slack)$$' $(call flow_dir,$(1))/reports/6_finish.rpt | grep -E '^(tns|worst)' >> $(TOOL_LOGS)/$(1)_route.txt
+endef
