@@ -6,7 +6,8 @@ include tools/tools.mk
 
 RTL = $(wildcard rtl/*.sv)
 
-.PHONY: all synth-antenna place-antenna check-antenna prove-antenna clean-antenna
+.PHONY: all synth-antenna place-antenna check-antenna prove-antenna cts-antenna groute-antenna \
+	route-antenna scan-antenna views-antenna signoff-antenna clean-antenna
 
 all: place-antenna prove-antenna
 
@@ -26,8 +27,8 @@ $(antenna_netlist): $(RTL) $(wildcard constraints/redm_antenna/*.sdc) tools/synt
 antenna_results = $(call flow_results,redm_antenna)
 antenna_stages = 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell \
 	2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp
-antenna_scripts = $(wildcard flow/scripts/antenna_*.tcl) flow/scripts/scan_swap.tcl \
-	flow/scripts/legalize.tcl flow/scripts/check_placed.tcl
+antenna_scripts = $(addprefix flow/scripts/,antenna_macros.tcl antenna_tapcell.tcl antenna_pdn.tcl \
+	antenna_pins.tcl scan_swap.tcl legalize.tcl check_placed.tcl)
 
 place-antenna: check-antenna
 
@@ -67,6 +68,60 @@ $(antenna_equiv)/proved: $(antenna_results)/3_3_place_gp.odb $(RTL)
 	$(call prove,redm_antenna,$<,$(@D))
 	touch $@
 
+# partition layout from global placement to GDS
+# Each stage starts again, with every stage after it, when the database before
+# it or its own hooks change. The chains are stitched ahead of the placement
+# repair, so the placed database that the gate and the proof read has none.
+cts-antenna: $(antenna_results)/4_cts.odb
+groute-antenna: $(antenna_results)/5_1_grt.odb
+route-antenna: $(antenna_results)/6_final.gds scan-antenna
+
+$(antenna_results)/3_place.odb: $(antenna_results)/3_3_place_gp.odb flow/scripts/antenna_scan_chains.tcl
+	rm -f $(addprefix $(antenna_results)/,3_4_* 3_5_* 3_place.* 4_* 5_* 6_*)
+	$(call flow,redm_antenna,$@ $(antenna_results)/3_place.sdc)
+
+$(antenna_results)/4_cts.odb: $(antenna_results)/3_place.odb flow/scripts/antenna_clock_prepare.tcl \
+		flow/scripts/antenna_clock_repair.tcl $(antenna_sdc) $(wildcard constraints/redm_antenna/*.sdc)
+	rm -f $(addprefix $(antenna_results)/,4_* 5_* 6_*)
+	$(call flow,redm_antenna,$@)
+
+$(antenna_results)/5_1_grt.odb: $(antenna_results)/4_cts.odb
+	rm -f $(addprefix $(antenna_results)/,5_* 6_*)
+	$(call flow,redm_antenna,$@)
+
+$(antenna_results)/5_route.odb: $(antenna_results)/5_1_grt.odb
+	rm -f $(addprefix $(antenna_results)/,5_2_* 5_3_* 5_route.* 6_*)
+	$(call flow,redm_antenna,$@)
+
+$(antenna_results)/6_final.gds $(antenna_results)/6_final.def &: $(antenna_results)/5_route.odb
+	rm -f $(antenna_results)/6_*
+	$(call flow,redm_antenna,$(antenna_results)/6_final.gds $(antenna_results)/6_final.sdc)
+	$(call route_excerpt,redm_antenna)
+
+# scan chains of the routed database, for the shift simulation and hand-off
+antenna_chains = build/redm_antenna/redm_antenna.scan
+
+scan-antenna: $(antenna_chains)
+
+$(antenna_chains): $(antenna_results)/6_final.gds flow/scripts/scan_trace.tcl
+	SCAN_DATABASE=$(antenna_results)/6_final.odb SCAN_FILE=$@ $(call odb_script,flow/scripts/scan_trace.tcl,$@.log)
+
+# hand-off views of the routed partition, a session for each corner
+antenna_views = build/redm_antenna/views
+
+views-antenna: $(foreach corner,slow typical fast,$(antenna_views)/redm_antenna_$(corner).lib)
+
+$(antenna_views)/redm_antenna.lef $(antenna_views)/redm_antenna_slow.lib &: $(antenna_results)/6_final.gds \
+		flow/scripts/top_abstract.tcl
+	$(call abstract_corner,slow,$(antenna_views))
+
+$(antenna_views)/redm_antenna_%.lib: $(antenna_results)/6_final.gds flow/scripts/top_abstract.tcl
+	$(call abstract_corner,$*,$(antenna_views))
+
+# full sign-off of the routed partition
+signoff-antenna: route-antenna
+	signoff run signoff/redm_antenna.toml --out build/signoff/antenna_full
+
 clean-antenna:
 	rm -rf build/redm_antenna $(antenna_synth) $(antenna_equiv)
 
@@ -84,3 +139,4 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_WIDTH=900 PICTURE_PNG=doc/images/redm_antenna_placed.png \
 		PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1
+-include scripts/checks.mk

@@ -2,12 +2,14 @@
 Runs
 ====
 
-Every run that decided something, in order. Timing is at the slow corner with
-5% OCV and 30 ps setup uncertainty, ideal clocks before the clock tree. Hold is
-the worst hold slack over all modes at the fast corner, before any hold repair.
-Overflow is the global placer's final density overflow, since no run has been
-routed yet. Area is the standard-cell area after global placement, macros
-excluded.
+Every run that decided something, in order. For placed runs, timing is at the
+slow corner with 5% OCV and 30 ps setup uncertainty and ideal clocks, hold is
+the worst hold slack over all modes at the fast corner before any hold repair,
+and overflow is the global placer's final density overflow. For routed runs,
+timing and hold are sign-off's with extracted parasitics over all modes and
+corners, overflow is the global router's, and DRC counts the router's
+violations. Area is the standard-cell area without macros, taps and fill.
+Runs not yet committed carry ``-`` as their commit.
 
 =====================  =======  ==============  =======  =======  ========  ========  =====  ==========
 run                    commit   stage reached   WNS ps   TNS ps   hold ps   overflow  DRC    area um2
@@ -16,6 +18,8 @@ antenna-place-depth8   bc0159f  global place    0        0        -7.6      0.09
 antenna-place-depth12  bc0159f  global place    0        0        -7.8      0.100     n/a    2,825
 top-place-m4m6         0c717ed  floorplan       failed   failed   n/a       n/a       n/a    n/a
 top-place              0c717ed  global place    0        0        n/a       0.099     n/a    2,759
+antenna-route-first    -        routed          -1.7     -10.6    +5.7      0         0      3,265
+antenna-route          -        routed          +1.4     0        +0.2      0         0      3,257
 =====================  =======  ==============  =======  =======  ========  ========  =====  ==========
 
 Records:
@@ -25,3 +29,5 @@ Records:
   placed timing.
 - *Top placement* (``top_placement.rst``): the side-pin layers and the first
   placed top.
+- *Partition routing* (``antenna_route.rst``): scan chains, clock tree, routing
+  and the first full sign-off of the partition.

@@ -48,3 +48,27 @@ export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -corner_avoidance 2
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/legalize.tcl
+
+# scan chains, stitched by place ahead of the placement repair
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/antenna_scan_chains.tcl
+
+# clock tree
+# The constraints are read again once the tree stands, so that the port delays
+# count from the registers' mean clock arrival. The pin registers of the fft,
+# command and scan inputs keep 150 ps with a zero minimum input delay, and the
+# 5% derates on the tree leave them a window of a few tens of ps between setup
+# at the slow corner and hold at the fast. Sign-off refers the port delays to a
+# register near the mean of each corner alone and the flow to one register for
+# both corners, so the two differ by several ps on these paths. Setup is
+# repaired with 5 ps in hand and hold with 3 ps, which left both met at
+# sign-off (run record Partition routing).
+export ANTENNA_FLOW_SDC = $(SDC_FILE)
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/antenna_clock_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/antenna_clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 3
+
+# timing views
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
