@@ -531,7 +531,10 @@ timed in ``shift`` with the insertion delays of both sides. TAP and
 synchronizer flops are not scanned. Clock gates are kit ICG cells behind a
 wrapper whose test enable is ``scan_en``.
 
-Chain lengths are (pending).
+In the partition, placement gives five chains of 628 flops and three of 627
+(run record *Partition routing*). Because the kit's scan flop has only an
+inverted output, a chain of odd length returns the complement of what was
+shifted in.
 
 
 Clock plan
@@ -613,7 +616,10 @@ core area at 52%                           27,320
 =========================================  ===============
 
 The average cell area is an estimate for a mix in which about a fifth of the
-instances are flops, and synthesis will confirm it (pending).
+instances are flops. Synthesis gave fewer and smaller cells than estimated
+(12,982 cells at depth 12), and the outline was set from the placed cell area
+of about 2,820 um2 to 219.94 x 126.36 um at 52.0% (run record *Partition
+placement*).
 
 The eight SRAMs stand in a row along the edge away from the band, as four
 facing pairs. In each pair the ping macro is placed at MY and the pong macro at
@@ -659,8 +665,10 @@ Every macro is counted as accessed. The kit's Liberty gives each fakeram
 2.82 mW when clocked at 1.0 GHz (1.345 pJ on each clock edge and 0.13 mW
 leakage). 1.2 mW is added to each ``fakeram_256x128`` to reach the 4 mW assumed
 for it, and nothing to the smaller macros, whose Liberty figure already exceeds
-their assumed 2 mW. The macros then take 32 x 4 + 4 x 2.82 = 139 mW. The total
-power and the drops are (pending).
+their assumed 2 mW. The macros then take 32 x 4 + 4 x 2.82 = 139 mW. The
+partition's sign-off run gives 34.9 mW per partition on the workload and a
+drop of 0.39% against its 0.6% (run record *Partition routing*). The top's
+power and drop, and the MBIST workload, are still to be run.
 
 
 Port budgets
@@ -715,9 +723,9 @@ Sizes
 ==========================  ==========  ========  ============
 level                       planned     ceiling   synthesized
 ==========================  ==========  ========  ============
-partition (each)            22,000      44,000    (pending)
-top, own logic              15,000      30,000    (pending)
-whole design                103,000               (pending)
+partition (each)            22,000      44,000    12,982
+top, own logic              15,000      30,000    16,273
+whole design                103,000               68,201
 ==========================  ==========  ========  ============
 
 The ceilings are twice the plan, because synthesis settings alone move the count
