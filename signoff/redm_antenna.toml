@@ -37,11 +37,11 @@ name = "mbist"
 sdc = ["constraints/redm_antenna/mbist.sdc"]
 
 # Port budgets of the partition, derived in the specification (Port budgets):
-# registered pins keep 150 ps inside the partition, the ready inputs 320 ps.
+# registered pins keep 200 ps inside the partition, the ready inputs 320 ps.
 [[timing.port]]
 name = ["fft_valid", "fft_last", "fft_re[*]", "fft_ready", "pilot_valid", "pilot_last", "pilot_re[*]", "pilot_keep[*]", "data_valid", "data_last", "data_re[*]", "data_keep[*]", "cmd_*", "half_full[*]", "bist_*", "rst_n"]
-input_ns = [0.0, 0.82]
-output_ns = [0.0, 0.82]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
@@ -68,8 +68,8 @@ load_ff = 10.0
 [[timing.port]]
 name = ["scan_in[*]", "scan_out[*]"]
 modes = ["func", "capture", "mbist"]
-input_ns = [0.0, 0.82]
-output_ns = [0.0, 0.82]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 

@@ -18,20 +18,20 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set core [at_mean_arrival clk]
 
 # Every port but the two ready inputs and the test controls has a register at the
-# pin, so the partition keeps 150 ps of the 970 ps (1000 ps less 30 ps uncertainty)
+# pin, so the partition keeps 200 ps of the 970 ps (1000 ps less 30 ps uncertainty)
 # for a buffer, a short wire and the flop, and the top gets the rest:
-# 1000 - 30 - 150 = 820 ps outside the partition.
+# 1000 - 30 - 200 = 770 ps outside the partition.
 
 # fft input
 set fft_inputs [get_ports {fft_valid fft_last fft_re[*]}]
-set_input_delay {*}$core -max 820 $fft_inputs
+set_input_delay {*}$core -max 770 $fft_inputs
 set_input_delay {*}$core -min 0 $fft_inputs
-set_output_delay {*}$core -max 820 [get_ports fft_ready]
+set_output_delay {*}$core -max 770 [get_ports fft_ready]
 set_output_delay {*}$core -min 0 [get_ports fft_ready]
 
 # pilot and data streams
 set stream_outputs [get_ports {pilot_valid pilot_last pilot_re[*] pilot_keep[*] data_valid data_last data_re[*] data_keep[*]}]
-set_output_delay {*}$core -max 820 $stream_outputs
+set_output_delay {*}$core -max 770 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # The ready inputs drive the fifo pop and the output register load directly.
@@ -44,21 +44,21 @@ set_input_delay {*}$core -min 0 $ready_inputs
 
 # commands and credits
 set command_inputs [get_ports {cmd_valid cmd_eos cmd_half cmd_first[*] cmd_length[*] cmd_class[*] cmd_phase[*] cmd_pilot_mask[*] cmd_skip_mask[*]}]
-set_input_delay {*}$core -max 820 $command_inputs
+set_input_delay {*}$core -max 770 $command_inputs
 set_input_delay {*}$core -min 0 $command_inputs
 set status_outputs [get_ports {cmd_credit half_full[*]}]
-set_output_delay {*}$core -max 820 $status_outputs
+set_output_delay {*}$core -max 770 $status_outputs
 set_output_delay {*}$core -min 0 $status_outputs
 
 # memory bist
-set_input_delay {*}$core -max 820 [get_ports bist_run]
+set_input_delay {*}$core -max 770 [get_ports bist_run]
 set_input_delay {*}$core -min 0 [get_ports bist_run]
 set bist_outputs [get_ports {bist_done bist_fail[*]}]
-set_output_delay {*}$core -max 820 $bist_outputs
+set_output_delay {*}$core -max 770 $bist_outputs
 set_output_delay {*}$core -min 0 $bist_outputs
 
 # reset
-set_input_delay {*}$core -max 820 [get_ports rst_n]
+set_input_delay {*}$core -max 770 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # test controls
@@ -78,8 +78,8 @@ if {$mode eq "shift"} {
     set scan_input_delay 5550
     set scan_output_delay 2500
 } else {
-    set scan_input_delay 820
-    set scan_output_delay 820
+    set scan_input_delay 770
+    set scan_output_delay 770
 }
 set_input_delay {*}$core -max $scan_input_delay [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
