@@ -20,6 +20,13 @@ top-place-m4m6         0c717ed  floorplan       failed   failed   n/a       n/a 
 top-place              0c717ed  global place    0        0        n/a       0.099     n/a    2,759
 antenna-route-first    -        routed          -1.7     -10.6    +5.7      0         0      3,265
 antenna-route          -        routed          +1.4     0        +0.2      0         0      3,257
+top-trunk-seven        -        clock tree      -128     -515     +5.8      n/a       n/a    n/a
+top-trunk-four         -        clock tree      -17.0    -29      +6.3      n/a       n/a    n/a
+top-route-congested    -        global route    +6.8     0        +6.3      21,896    n/a    n/a
+top-memories-west      -        global route    +10.1    0        +6.2      7,049     n/a    n/a
+top-route              -        routed          +51.5    0        +9.0      0         0      3,418
+top-route-m7-narrow     -        routed          +45.1    0        +2.5      0         0      3,467
+top-route-final        -        routed          +31.0    0        +3.1      0         0      3,424
 =====================  =======  ==============  =======  =======  ========  ========  =====  ==========
 
 Records:
@@ -31,3 +38,7 @@ Records:
   placed top.
 - *Partition routing* (``antenna_route.rst``): scan chains, clock tree, routing
   and the first full sign-off of the partition.
+- *Top routing* (``top_route.rst``): scan segments and lockup latches, the clock
+  trunk, the memory pairs and port buffers against global route congestion,
+  and the top's sign-off. Its runs before ``top-route`` stopped at the clock
+  tree or global route, and their figures are the flow's own.

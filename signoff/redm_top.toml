@@ -11,7 +11,7 @@ gds = "build/redm_top/results/6_final.gds"
 name = "redm_antenna"
 lef = "build/redm_top/abstract/redm_antenna.lef"
 gds = "build/redm_antenna/results/6_final.gds"
-lib = { slow = "build/redm_top/abstract/redm_antenna_slow.lib", fast = "build/redm_top/abstract/redm_antenna_fast.lib" }
+lib = { slow = "build/redm_top/abstract/redm_antenna_slow.lib", typical = "build/redm_top/abstract/redm_antenna_typical.lib", fast = "build/redm_top/abstract/redm_antenna_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -92,5 +92,193 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by placement, so the RTL passes the scan ports straight to the partitions"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, transparent while their launching clock is low, inserted at layout at each partition's scan input and wherever a top segment passes between clk and pclk flops"
+
 [power]
 workload = "test=workload"
+
+# Supply enters at the bumps, 50 um apart with VDD and VSS alternating. Each
+# 16 um pad lies on two M9 straps of its net, fed at five points along each.
+sources.VDD = [["M9", 24.052, 22.000], ["M9", 32.052, 22.000], ["M9", 128.052, 22.000],
+    ["M9", 136.052, 22.000], ["M9", 224.052, 22.000], ["M9", 232.052, 22.000],
+    ["M9", 328.052, 22.000], ["M9", 336.052, 22.000], ["M9", 424.052, 22.000],
+    ["M9", 432.052, 22.000], ["M9", 24.052, 25.000], ["M9", 32.052, 25.000],
+    ["M9", 128.052, 25.000], ["M9", 136.052, 25.000], ["M9", 224.052, 25.000],
+    ["M9", 232.052, 25.000], ["M9", 328.052, 25.000], ["M9", 336.052, 25.000],
+    ["M9", 424.052, 25.000], ["M9", 432.052, 25.000], ["M9", 24.052, 28.000],
+    ["M9", 32.052, 28.000], ["M9", 128.052, 28.000], ["M9", 136.052, 28.000],
+    ["M9", 224.052, 28.000], ["M9", 232.052, 28.000], ["M9", 328.052, 28.000],
+    ["M9", 336.052, 28.000], ["M9", 424.052, 28.000], ["M9", 432.052, 28.000],
+    ["M9", 24.052, 31.000], ["M9", 32.052, 31.000], ["M9", 128.052, 31.000],
+    ["M9", 136.052, 31.000], ["M9", 224.052, 31.000], ["M9", 232.052, 31.000],
+    ["M9", 328.052, 31.000], ["M9", 336.052, 31.000], ["M9", 424.052, 31.000],
+    ["M9", 432.052, 31.000], ["M9", 24.052, 34.000], ["M9", 32.052, 34.000],
+    ["M9", 128.052, 34.000], ["M9", 136.052, 34.000], ["M9", 224.052, 34.000],
+    ["M9", 232.052, 34.000], ["M9", 328.052, 34.000], ["M9", 336.052, 34.000],
+    ["M9", 424.052, 34.000], ["M9", 432.052, 34.000], ["M9", 72.426, 72.000],
+    ["M9", 80.052, 72.000], ["M9", 176.052, 72.000], ["M9", 184.052, 72.000],
+    ["M9", 272.426, 72.000], ["M9", 280.052, 72.000], ["M9", 376.052, 72.000],
+    ["M9", 384.052, 72.000], ["M9", 72.426, 75.000], ["M9", 80.052, 75.000],
+    ["M9", 176.052, 75.000], ["M9", 184.052, 75.000], ["M9", 272.426, 75.000],
+    ["M9", 280.052, 75.000], ["M9", 376.052, 75.000], ["M9", 384.052, 75.000],
+    ["M9", 72.426, 78.000], ["M9", 80.052, 78.000], ["M9", 176.052, 78.000],
+    ["M9", 184.052, 78.000], ["M9", 272.426, 78.000], ["M9", 280.052, 78.000],
+    ["M9", 376.052, 78.000], ["M9", 384.052, 78.000], ["M9", 72.426, 81.000],
+    ["M9", 80.052, 81.000], ["M9", 176.052, 81.000], ["M9", 184.052, 81.000],
+    ["M9", 272.426, 81.000], ["M9", 280.052, 81.000], ["M9", 376.052, 81.000],
+    ["M9", 384.052, 81.000], ["M9", 72.426, 84.000], ["M9", 80.052, 84.000],
+    ["M9", 176.052, 84.000], ["M9", 184.052, 84.000], ["M9", 272.426, 84.000],
+    ["M9", 280.052, 84.000], ["M9", 376.052, 84.000], ["M9", 384.052, 84.000],
+    ["M9", 24.052, 122.000], ["M9", 32.052, 122.000], ["M9", 128.052, 122.000],
+    ["M9", 136.052, 122.000], ["M9", 224.052, 122.000], ["M9", 232.052, 122.000],
+    ["M9", 328.052, 122.000], ["M9", 336.052, 122.000], ["M9", 424.052, 122.000],
+    ["M9", 432.052, 122.000], ["M9", 24.052, 125.000], ["M9", 32.052, 125.000],
+    ["M9", 128.052, 125.000], ["M9", 136.052, 125.000], ["M9", 224.052, 125.000],
+    ["M9", 232.052, 125.000], ["M9", 328.052, 125.000], ["M9", 336.052, 125.000],
+    ["M9", 424.052, 125.000], ["M9", 432.052, 125.000], ["M9", 24.052, 128.000],
+    ["M9", 32.052, 128.000], ["M9", 128.052, 128.000], ["M9", 136.052, 128.000],
+    ["M9", 224.052, 128.000], ["M9", 232.052, 128.000], ["M9", 328.052, 128.000],
+    ["M9", 336.052, 128.000], ["M9", 424.052, 128.000], ["M9", 432.052, 128.000],
+    ["M9", 24.052, 131.000], ["M9", 32.052, 131.000], ["M9", 128.052, 131.000],
+    ["M9", 136.052, 131.000], ["M9", 224.052, 131.000], ["M9", 232.052, 131.000],
+    ["M9", 328.052, 131.000], ["M9", 336.052, 131.000], ["M9", 424.052, 131.000],
+    ["M9", 432.052, 131.000], ["M9", 24.052, 134.000], ["M9", 32.052, 134.000],
+    ["M9", 128.052, 134.000], ["M9", 136.052, 134.000], ["M9", 224.052, 134.000],
+    ["M9", 232.052, 134.000], ["M9", 328.052, 134.000], ["M9", 336.052, 134.000],
+    ["M9", 424.052, 134.000], ["M9", 432.052, 134.000], ["M9", 72.426, 172.000],
+    ["M9", 80.052, 172.000], ["M9", 176.052, 172.000], ["M9", 184.052, 172.000],
+    ["M9", 272.426, 172.000], ["M9", 280.052, 172.000], ["M9", 376.052, 172.000],
+    ["M9", 384.052, 172.000], ["M9", 72.426, 175.000], ["M9", 80.052, 175.000],
+    ["M9", 176.052, 175.000], ["M9", 184.052, 175.000], ["M9", 272.426, 175.000],
+    ["M9", 280.052, 175.000], ["M9", 376.052, 175.000], ["M9", 384.052, 175.000],
+    ["M9", 72.426, 178.000], ["M9", 80.052, 178.000], ["M9", 176.052, 178.000],
+    ["M9", 184.052, 178.000], ["M9", 272.426, 178.000], ["M9", 280.052, 178.000],
+    ["M9", 376.052, 178.000], ["M9", 384.052, 178.000], ["M9", 72.426, 181.000],
+    ["M9", 80.052, 181.000], ["M9", 176.052, 181.000], ["M9", 184.052, 181.000],
+    ["M9", 272.426, 181.000], ["M9", 280.052, 181.000], ["M9", 376.052, 181.000],
+    ["M9", 384.052, 181.000], ["M9", 72.426, 184.000], ["M9", 80.052, 184.000],
+    ["M9", 176.052, 184.000], ["M9", 184.052, 184.000], ["M9", 272.426, 184.000],
+    ["M9", 280.052, 184.000], ["M9", 376.052, 184.000], ["M9", 384.052, 184.000],
+    ["M9", 24.052, 222.000], ["M9", 32.052, 222.000], ["M9", 128.052, 222.000],
+    ["M9", 136.052, 222.000], ["M9", 224.052, 222.000], ["M9", 232.052, 222.000],
+    ["M9", 328.052, 222.000], ["M9", 336.052, 222.000], ["M9", 424.052, 222.000],
+    ["M9", 432.052, 222.000], ["M9", 24.052, 225.000], ["M9", 32.052, 225.000],
+    ["M9", 128.052, 225.000], ["M9", 136.052, 225.000], ["M9", 224.052, 225.000],
+    ["M9", 232.052, 225.000], ["M9", 328.052, 225.000], ["M9", 336.052, 225.000],
+    ["M9", 424.052, 225.000], ["M9", 432.052, 225.000], ["M9", 24.052, 228.000],
+    ["M9", 32.052, 228.000], ["M9", 128.052, 228.000], ["M9", 136.052, 228.000],
+    ["M9", 224.052, 228.000], ["M9", 232.052, 228.000], ["M9", 328.052, 228.000],
+    ["M9", 336.052, 228.000], ["M9", 424.052, 228.000], ["M9", 432.052, 228.000],
+    ["M9", 24.052, 231.000], ["M9", 32.052, 231.000], ["M9", 128.052, 231.000],
+    ["M9", 136.052, 231.000], ["M9", 224.052, 231.000], ["M9", 232.052, 231.000],
+    ["M9", 328.052, 231.000], ["M9", 336.052, 231.000], ["M9", 424.052, 231.000],
+    ["M9", 432.052, 231.000], ["M9", 24.052, 234.000], ["M9", 32.052, 234.000],
+    ["M9", 128.052, 234.000], ["M9", 136.052, 234.000], ["M9", 224.052, 234.000],
+    ["M9", 232.052, 234.000], ["M9", 328.052, 234.000], ["M9", 336.052, 234.000],
+    ["M9", 424.052, 234.000], ["M9", 432.052, 234.000], ["M9", 72.426, 272.000],
+    ["M9", 80.052, 272.000], ["M9", 176.052, 272.000], ["M9", 184.052, 272.000],
+    ["M9", 272.426, 272.000], ["M9", 280.052, 272.000], ["M9", 376.052, 272.000],
+    ["M9", 384.052, 272.000], ["M9", 72.426, 275.000], ["M9", 80.052, 275.000],
+    ["M9", 176.052, 275.000], ["M9", 184.052, 275.000], ["M9", 272.426, 275.000],
+    ["M9", 280.052, 275.000], ["M9", 376.052, 275.000], ["M9", 384.052, 275.000],
+    ["M9", 72.426, 278.000], ["M9", 80.052, 278.000], ["M9", 176.052, 278.000],
+    ["M9", 184.052, 278.000], ["M9", 272.426, 278.000], ["M9", 280.052, 278.000],
+    ["M9", 376.052, 278.000], ["M9", 384.052, 278.000], ["M9", 72.426, 281.000],
+    ["M9", 80.052, 281.000], ["M9", 176.052, 281.000], ["M9", 184.052, 281.000],
+    ["M9", 272.426, 281.000], ["M9", 280.052, 281.000], ["M9", 376.052, 281.000],
+    ["M9", 384.052, 281.000], ["M9", 72.426, 284.000], ["M9", 80.052, 284.000],
+    ["M9", 176.052, 284.000], ["M9", 184.052, 284.000], ["M9", 272.426, 284.000],
+    ["M9", 280.052, 284.000], ["M9", 376.052, 284.000], ["M9", 384.052, 284.000]]
+sources.VSS = [["M9", 76.052, 22.000], ["M9", 84.052, 22.000], ["M9", 172.426, 22.000],
+    ["M9", 180.052, 22.000], ["M9", 276.052, 22.000], ["M9", 284.052, 22.000],
+    ["M9", 372.426, 22.000], ["M9", 380.052, 22.000], ["M9", 76.052, 25.000],
+    ["M9", 84.052, 25.000], ["M9", 172.426, 25.000], ["M9", 180.052, 25.000],
+    ["M9", 276.052, 25.000], ["M9", 284.052, 25.000], ["M9", 372.426, 25.000],
+    ["M9", 380.052, 25.000], ["M9", 76.052, 28.000], ["M9", 84.052, 28.000],
+    ["M9", 172.426, 28.000], ["M9", 180.052, 28.000], ["M9", 276.052, 28.000],
+    ["M9", 284.052, 28.000], ["M9", 372.426, 28.000], ["M9", 380.052, 28.000],
+    ["M9", 76.052, 31.000], ["M9", 84.052, 31.000], ["M9", 172.426, 31.000],
+    ["M9", 180.052, 31.000], ["M9", 276.052, 31.000], ["M9", 284.052, 31.000],
+    ["M9", 372.426, 31.000], ["M9", 380.052, 31.000], ["M9", 76.052, 34.000],
+    ["M9", 84.052, 34.000], ["M9", 172.426, 34.000], ["M9", 180.052, 34.000],
+    ["M9", 276.052, 34.000], ["M9", 284.052, 34.000], ["M9", 372.426, 34.000],
+    ["M9", 380.052, 34.000], ["M9", 28.052, 72.000], ["M9", 36.052, 72.000],
+    ["M9", 124.052, 72.000], ["M9", 132.052, 72.000], ["M9", 228.052, 72.000],
+    ["M9", 236.052, 72.000], ["M9", 324.052, 72.000], ["M9", 332.052, 72.000],
+    ["M9", 428.052, 72.000], ["M9", 436.052, 72.000], ["M9", 28.052, 75.000],
+    ["M9", 36.052, 75.000], ["M9", 124.052, 75.000], ["M9", 132.052, 75.000],
+    ["M9", 228.052, 75.000], ["M9", 236.052, 75.000], ["M9", 324.052, 75.000],
+    ["M9", 332.052, 75.000], ["M9", 428.052, 75.000], ["M9", 436.052, 75.000],
+    ["M9", 28.052, 78.000], ["M9", 36.052, 78.000], ["M9", 124.052, 78.000],
+    ["M9", 132.052, 78.000], ["M9", 228.052, 78.000], ["M9", 236.052, 78.000],
+    ["M9", 324.052, 78.000], ["M9", 332.052, 78.000], ["M9", 428.052, 78.000],
+    ["M9", 436.052, 78.000], ["M9", 28.052, 81.000], ["M9", 36.052, 81.000],
+    ["M9", 124.052, 81.000], ["M9", 132.052, 81.000], ["M9", 228.052, 81.000],
+    ["M9", 236.052, 81.000], ["M9", 324.052, 81.000], ["M9", 332.052, 81.000],
+    ["M9", 428.052, 81.000], ["M9", 436.052, 81.000], ["M9", 28.052, 84.000],
+    ["M9", 36.052, 84.000], ["M9", 124.052, 84.000], ["M9", 132.052, 84.000],
+    ["M9", 228.052, 84.000], ["M9", 236.052, 84.000], ["M9", 324.052, 84.000],
+    ["M9", 332.052, 84.000], ["M9", 428.052, 84.000], ["M9", 436.052, 84.000],
+    ["M9", 76.052, 122.000], ["M9", 84.052, 122.000], ["M9", 172.426, 122.000],
+    ["M9", 180.052, 122.000], ["M9", 276.052, 122.000], ["M9", 284.052, 122.000],
+    ["M9", 372.426, 122.000], ["M9", 380.052, 122.000], ["M9", 76.052, 125.000],
+    ["M9", 84.052, 125.000], ["M9", 172.426, 125.000], ["M9", 180.052, 125.000],
+    ["M9", 276.052, 125.000], ["M9", 284.052, 125.000], ["M9", 372.426, 125.000],
+    ["M9", 380.052, 125.000], ["M9", 76.052, 128.000], ["M9", 84.052, 128.000],
+    ["M9", 172.426, 128.000], ["M9", 180.052, 128.000], ["M9", 276.052, 128.000],
+    ["M9", 284.052, 128.000], ["M9", 372.426, 128.000], ["M9", 380.052, 128.000],
+    ["M9", 76.052, 131.000], ["M9", 84.052, 131.000], ["M9", 172.426, 131.000],
+    ["M9", 180.052, 131.000], ["M9", 276.052, 131.000], ["M9", 284.052, 131.000],
+    ["M9", 372.426, 131.000], ["M9", 380.052, 131.000], ["M9", 76.052, 134.000],
+    ["M9", 84.052, 134.000], ["M9", 172.426, 134.000], ["M9", 180.052, 134.000],
+    ["M9", 276.052, 134.000], ["M9", 284.052, 134.000], ["M9", 372.426, 134.000],
+    ["M9", 380.052, 134.000], ["M9", 28.052, 172.000], ["M9", 36.052, 172.000],
+    ["M9", 124.052, 172.000], ["M9", 132.052, 172.000], ["M9", 228.052, 172.000],
+    ["M9", 236.052, 172.000], ["M9", 324.052, 172.000], ["M9", 332.052, 172.000],
+    ["M9", 428.052, 172.000], ["M9", 436.052, 172.000], ["M9", 28.052, 175.000],
+    ["M9", 36.052, 175.000], ["M9", 124.052, 175.000], ["M9", 132.052, 175.000],
+    ["M9", 228.052, 175.000], ["M9", 236.052, 175.000], ["M9", 324.052, 175.000],
+    ["M9", 332.052, 175.000], ["M9", 428.052, 175.000], ["M9", 436.052, 175.000],
+    ["M9", 28.052, 178.000], ["M9", 36.052, 178.000], ["M9", 124.052, 178.000],
+    ["M9", 132.052, 178.000], ["M9", 228.052, 178.000], ["M9", 236.052, 178.000],
+    ["M9", 324.052, 178.000], ["M9", 332.052, 178.000], ["M9", 428.052, 178.000],
+    ["M9", 436.052, 178.000], ["M9", 28.052, 181.000], ["M9", 36.052, 181.000],
+    ["M9", 124.052, 181.000], ["M9", 132.052, 181.000], ["M9", 228.052, 181.000],
+    ["M9", 236.052, 181.000], ["M9", 324.052, 181.000], ["M9", 332.052, 181.000],
+    ["M9", 428.052, 181.000], ["M9", 436.052, 181.000], ["M9", 28.052, 184.000],
+    ["M9", 36.052, 184.000], ["M9", 124.052, 184.000], ["M9", 132.052, 184.000],
+    ["M9", 228.052, 184.000], ["M9", 236.052, 184.000], ["M9", 324.052, 184.000],
+    ["M9", 332.052, 184.000], ["M9", 428.052, 184.000], ["M9", 436.052, 184.000],
+    ["M9", 76.052, 222.000], ["M9", 84.052, 222.000], ["M9", 172.426, 222.000],
+    ["M9", 180.052, 222.000], ["M9", 276.052, 222.000], ["M9", 284.052, 222.000],
+    ["M9", 372.426, 222.000], ["M9", 380.052, 222.000], ["M9", 76.052, 225.000],
+    ["M9", 84.052, 225.000], ["M9", 172.426, 225.000], ["M9", 180.052, 225.000],
+    ["M9", 276.052, 225.000], ["M9", 284.052, 225.000], ["M9", 372.426, 225.000],
+    ["M9", 380.052, 225.000], ["M9", 76.052, 228.000], ["M9", 84.052, 228.000],
+    ["M9", 172.426, 228.000], ["M9", 180.052, 228.000], ["M9", 276.052, 228.000],
+    ["M9", 284.052, 228.000], ["M9", 372.426, 228.000], ["M9", 380.052, 228.000],
+    ["M9", 76.052, 231.000], ["M9", 84.052, 231.000], ["M9", 172.426, 231.000],
+    ["M9", 180.052, 231.000], ["M9", 276.052, 231.000], ["M9", 284.052, 231.000],
+    ["M9", 372.426, 231.000], ["M9", 380.052, 231.000], ["M9", 76.052, 234.000],
+    ["M9", 84.052, 234.000], ["M9", 172.426, 234.000], ["M9", 180.052, 234.000],
+    ["M9", 276.052, 234.000], ["M9", 284.052, 234.000], ["M9", 372.426, 234.000],
+    ["M9", 380.052, 234.000], ["M9", 28.052, 272.000], ["M9", 36.052, 272.000],
+    ["M9", 124.052, 272.000], ["M9", 132.052, 272.000], ["M9", 228.052, 272.000],
+    ["M9", 236.052, 272.000], ["M9", 324.052, 272.000], ["M9", 332.052, 272.000],
+    ["M9", 428.052, 272.000], ["M9", 436.052, 272.000], ["M9", 28.052, 275.000],
+    ["M9", 36.052, 275.000], ["M9", 124.052, 275.000], ["M9", 132.052, 275.000],
+    ["M9", 228.052, 275.000], ["M9", 236.052, 275.000], ["M9", 324.052, 275.000],
+    ["M9", 332.052, 275.000], ["M9", 428.052, 275.000], ["M9", 436.052, 275.000],
+    ["M9", 28.052, 278.000], ["M9", 36.052, 278.000], ["M9", 124.052, 278.000],
+    ["M9", 132.052, 278.000], ["M9", 228.052, 278.000], ["M9", 236.052, 278.000],
+    ["M9", 324.052, 278.000], ["M9", 332.052, 278.000], ["M9", 428.052, 278.000],
+    ["M9", 436.052, 278.000], ["M9", 28.052, 281.000], ["M9", 36.052, 281.000],
+    ["M9", 124.052, 281.000], ["M9", 132.052, 281.000], ["M9", 228.052, 281.000],
+    ["M9", 236.052, 281.000], ["M9", 324.052, 281.000], ["M9", 332.052, 281.000],
+    ["M9", 428.052, 281.000], ["M9", 436.052, 281.000], ["M9", 28.052, 284.000],
+    ["M9", 36.052, 284.000], ["M9", 124.052, 284.000], ["M9", 132.052, 284.000],
+    ["M9", 228.052, 284.000], ["M9", 236.052, 284.000], ["M9", 324.052, 284.000],
+    ["M9", 332.052, 284.000], ["M9", 428.052, 284.000], ["M9", 436.052, 284.000]]

@@ -103,6 +103,14 @@ if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 1000
     # asynchronous clocks have no hold relation
     set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+} else {
+    # In shift every scanned flop takes SI and the synchronizers feed no chain, so the
+    # apb requests into the core's data pins carry nothing. The core's registers are
+    # clocked about 300 ps after the apb registers, which would fail the hold of these
+    # idle paths, so the core's data pins lose the hold check from pclk. The lockup
+    # latches from pclk into the core's scan inputs keep theirs.
+    set_false_path -hold -from [get_clocks pclk] \
+        -to [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "direction == input && name == D"]
 }
 # the tap's mbist request into the core is bounded by one clk period
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] 1000

@@ -166,7 +166,10 @@ create_blockage -region [list $channel_west [to_microns $partition_top] $channel
 
 # memory pairs
 # Each descriptor memory faces a ring memory across a channel for their
-# wrappers, and the pairs flank the issuer at the middle of the band.
+# wrappers. Both pairs stand in the west half of the band, because a ring
+# memory leaves only 9 um of the band's height to the horizontal layers under
+# M6, and east of the channel the west partitions' 540 stream signals already
+# cross the band toward the east edge.
 proc instances_of { master_name } {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -182,10 +185,8 @@ lassign [instances_of fakeram7_256x32] ring0 ring1
 set descriptor [[$block findInst $descriptor0] getMaster]
 set ring [[$block findInst $ring0] getMaster]
 set band_middle [expr { ($band_bottom + $band_top) / 2 }]
-set pair_offset [to_dbu $::env(TOP_MEMORY_PAIR_OFFSET)]
 set pair_channel [to_dbu $::env(TOP_MEMORY_PAIR_CHANNEL)]
-set west_pair [expr { $die_width / 2 - $pair_offset }]
-set east_pair [expr { $die_width / 2 + $pair_offset }]
+lassign [lmap centre $::env(TOP_MEMORY_PAIR_CENTRES) { to_dbu $centre }] west_pair east_pair
 
 foreach { name x master orientation } [list \
   $descriptor0 [expr { $west_pair - $pair_channel / 2 - [$descriptor getWidth] }] $descriptor MY \

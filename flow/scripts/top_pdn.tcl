@@ -11,7 +11,9 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.7 -extend_to_boundary
+# M7 straps stand every 5.4 um at twice the usual width, since each partition's
+# current enters its M6 pins only through the vias where they cross.
+add_pdn_stripe -grid top -layer M7 -width 1.088 -pitch 5.4 -offset 2.7 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 2.0 -extend_to_boundary
 
 # M8 straps count from the band's lower edge, so the offset reaches back to
