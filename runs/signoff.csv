@@ -1,17 +1,19 @@
 name,figure,value
 redm_antenna,bench_first_re_latency,7
+redm_antenna,bench_mbist_end_ns,19399
+redm_antenna,bench_mbist_start_ns,16832
 redm_antenna,bench_symbol_cycles,964
 redm_antenna,bench_traffic_end_ns,49863
 redm_antenna,bench_traffic_start_ns,3864
-redm_antenna,cell_area_um2,3224.19
+redm_antenna,cell_area_um2,3242.72
 redm_antenna,core_area_um2,27048.5
 redm_antenna,die_area_um2,27791.9
 redm_antenna,excepted_endpoints,0
 redm_antenna,exceptions,11
-redm_antenna,hold_slack_ns,0.004519
+redm_antenna,hold_slack_ns,0.005412
 redm_antenna,period_ns,1
-redm_antenna,power_mw,34.8753
-redm_antenna,setup_slack_ns,0.032907
+redm_antenna,power_mw,34.8301
+redm_antenna,setup_slack_ns,0.037296
 redm_antenna,synth_cells,12984
 redm_antenna,timed_endpoints,45871
-redm_antenna,wire_length_um,192218
+redm_antenna,wire_length_um,192913

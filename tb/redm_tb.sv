@@ -1893,6 +1893,10 @@ module redm_tb;
     if (previous) begin
       error("MBIST_CTRL captured run 1 before it was set");
     end
+
+    // power window of the all-macro run
+    $display("FIGURE mbist_start_ns %0d", int'(loaded));
+    $display("FIGURE mbist_end_ns %0d", int'(loaded + real'(MBIST_CYCLES) * clk_period));
     start_phase(1);
     wait_cycles(30);
     core_quiet_check = 1'b1;
