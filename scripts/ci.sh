@@ -32,13 +32,15 @@ step "top function" signoff run signoff/redm_top.toml --only lock,design,bench,m
 # partition layout through global placement, with the flow gate
 step "partition placement" make place-antenna
 step "partition equivalence" make prove-antenna
+
+# top through global placement on the placed partition's abstract
+step "top placement" make place-top
 step "floorplan check" python3 -m pytest -q tests/test_check_floorplan.py
 
 # constraints of every level before routing
-step "top synthesis" make synth-top
 step "partition early" signoff run signoff/redm_antenna.toml --early build/redm_antenna/results/3_3_place_gp.def \
     --out build/signoff/ci_antenna_early
-step "top early" signoff run signoff/redm_top.toml --early build/redm_top/synth/redm_top.v \
+step "top early" signoff run signoff/redm_top.toml --early build/redm_top/results/3_3_place_gp.def \
     --out build/signoff/ci_top_early
 
 for name in "${failures[@]}"; do

@@ -282,3 +282,52 @@ sources.VSS = [["M9", 76.052, 22.000], ["M9", 84.052, 22.000], ["M9", 172.426, 2
     ["M9", 36.052, 284.000], ["M9", 124.052, 284.000], ["M9", 132.052, 284.000],
     ["M9", 228.052, 284.000], ["M9", 236.052, 284.000], ["M9", 324.052, 284.000],
     ["M9", 332.052, 284.000], ["M9", 428.052, 284.000], ["M9", 436.052, 284.000]]
+
+# clock-domain crossings of the top, by scheme
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.core_state", "u_apb_bridge.request", "u_mbist_sequencer.mbist_active", "u_mbist_sequencer.mbist_done", "u_tap.mbist_run"]
+reason = "APB request and the core's Gray-coded handshake state, and the MBIST request, active and done levels, each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata", "u_apb_bridge.hold_addr"]
+reason = "the APB bridge holds the access from request to acknowledge, and the core samples it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_err", "u_apb_bridge.response_rdata"]
+reason = "the core's response is held until the APB side, through the synchronized handshake state, has taken it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_sequencer.mbist_fail"]
+reason = "the fail bits are latched when all engines are done and held until the next run's done, and the TAP shows them only while the synchronized done is high"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.state", "u_tap.instruction", "u_tap.mbist_run", "u_tap.tdo"]
+reason = "trst_n clears the TAP's state, instruction, MBIST request and tdo asynchronously, so that MBIST cannot start with tck stopped; the release lands in Test-Logic-Reset, which tms high holds, and every other TAP register stays in reset until its synchronized release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["func", "mbist"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain"
+
+# In jtag mode the BIST multiplexers are not held by case analysis, and the check
+# follows the synchronizer's asynchronous clear on into the wrappers' BIST bus
+# registers, whose synchronous reset it reaches through their D pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["jtag"]
+reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain; the assertion reaches the registers' synchronous reset while the reset is held for more than two cycles, so a register that samples it late is reset on the next edge"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn", "trst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the reset synchronizers are bypassed so that the tester drives each reset from its pin, and the tester holds the resets steady around every capture"
+
