@@ -558,7 +558,12 @@ skew over all ``clk`` sinks     under 100 ps
 ==============================  =============
 
 The budgets hold at the slow corner. The partitions are equidistant from the
-band centre, so the far partition sees no more trunk than the near one.
+band centre, so the far partition sees no more trunk than the near one. The
+trunk has four stages (three BUFx16f to the band centre and one branch buffer
+for each column of partitions) and reaches the partitions' clock pins at about
+246 ps. The top's own registers are clocked 40 ps ahead of the partitions'
+registers on purpose, because with both levels level the ready inputs to the
+west partitions missed setup by 17 ps (run record *Top route*).
 
 
 Floorplan
@@ -580,6 +585,13 @@ instance        place   orientation  band-facing edge
 ``u_antenna2``  SW      MX           north (south before mirror)
 ``u_antenna3``  SE      MX           north (south before mirror)
 ==============  ======  ===========  ============================
+
+Both pairs of top memories (a descriptor memory facing a ring memory) stand in
+the west half of the band, centred 70 um and 170 um from the west edge, because
+in the east half the pair sat where the streams of the west partitions cross to
+the east edge and global routing overflowed. The stream outputs of the two east
+partitions run from the partition pin to the port with no top buffer, since the
+4.6 um strip between those partitions and the die edge has no rows.
 
 The die follows from the partitions. The width is 2 x 220 um plus a 12 um
 channel plus 4 um at each edge, 460 um. The height is 2 x 124 um plus the 50 um

@@ -24,9 +24,9 @@ step() {
 
 # model and testbench
 step "reference model" python3 -m pytest -q tests/test_model.py
-step "partition function" signoff run signoff/redm_antenna.toml --only lock,design,bench,mutants \
+step "partition function" signoff run signoff/redm_antenna.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_antenna_function
-step "top function" signoff run signoff/redm_top.toml --only lock,design,bench,mutants \
+step "top function" signoff run signoff/redm_top.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_top_function
 
 # partition layout through global placement, with the flow gate
