@@ -122,6 +122,10 @@ $(antenna_views)/redm_antenna_%.lib: $(antenna_results)/6_final.gds flow/scripts
 signoff-antenna: route-antenna
 	signoff run signoff/redm_antenna.toml --out build/signoff/antenna_full
 
+# the partition's drop and power on the all-macro MBIST workload
+signoff-antenna-mbist: route-antenna
+	signoff run signoff/redm_antenna_mbist.toml --only lock,power,ir --out build/signoff/antenna_mbist
+
 clean-antenna:
 	rm -rf build/redm_antenna $(antenna_synth) $(antenna_equiv)
 
@@ -140,3 +144,13 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 		PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef" \
 		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1
 -include scripts/checks.mk
+
+# every level from the RTL to GDS, the sign-off command on each, then the
+# project's own checks on the final layouts
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-antenna
+	$(MAKE) signoff-antenna-mbist
+	$(MAKE) signoff-top
+	$(MAKE) -k checks
+

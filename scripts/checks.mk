@@ -11,7 +11,7 @@ ANTENNA_NETLIST ?= build/redm_antenna/results/6_final.v
 ANTENNA_SPEF ?= build/redm_antenna/results/6_final.spef
 TOP_NETLIST ?= build/redm_top/results/6_final.v
 TOP_SPEF ?= build/redm_top/results/6_final.spef
-TOP_DEF ?= build/redm_top/results/3_3_place_gp.def
+TOP_DEF ?= build/redm_top/results/6_final.def
 PARTITION_LEF ?= build/redm_top/abstract/redm_antenna.lef
 
 memory_models = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,--model models/$(macro).sv)

@@ -313,16 +313,16 @@ reason = "trst_n clears the TAP's state, instruction, MBIST request and tdo asyn
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "trst_n"]
-modes = ["func", "mbist"]
+modes = ["func"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain"
 
-# In jtag mode the BIST multiplexers are not held by case analysis, and the check
+# In mbist and jtag modes the BIST multiplexers are not held idle by case analysis, and the check
 # follows the synchronizer's asynchronous clear on into the wrappers' BIST bus
 # registers, whose synchronous reset it reaches through their D pins.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn", "trst_n"]
-modes = ["jtag"]
+modes = ["mbist", "jtag"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain; the assertion reaches the registers' synchronous reset while the reset is held for more than two cycles, so a register that samples it late is reset on the next edge"
 
 [[crossing]]
