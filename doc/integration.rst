@@ -76,7 +76,9 @@ a trunk runs to the centre of the top band and four equal branches run to the
 partitions. The insertion delay from the pin to the registers is budgeted at
 250 ps in the top and 300 ps in a partition, 550 ps in all against the limit of
 600 ps, with skew under 100 ps. The chip clock tree balances the block against
-the FFT and the detector with this figure. The measured insertion is (pending).
+the FFT and the detector with this figure. The routed layouts give 368 to
+435 ps from the pin to the registers at the slow corner, a skew of 67 ps over
+all 23,823 sinks (project flat clock check, run record *Top route*).
 
 ``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous to ``clk``. In scan
 shift, ``clk`` and ``pclk`` must be driven at 100 MHz with aligned edges,
@@ -90,8 +92,9 @@ The block is fed from bumps on a 50 um grid over its whole area, with VDD and
 VSS alternating. M8 and M9 of the top carry the bump current down to M7 and to
 the partitions' M6 supply pins. The static IR drop inside the block is held to
 2.4% of the rail at the computed power, so that the 3% limit holds at 1.25
-times the larger of full-rate demapping and all-macro MBIST. The power figures
-are (pending).
+times the larger of full-rate demapping and all-macro MBIST. Each partition
+takes 34.8 mW on the functional workload and 36.1 mW on all-macro MBIST (sign-off
+power, an estimate because the SRAM views are typical only).
 
 
 Resets
@@ -129,6 +132,9 @@ carries ``last``, and no other beat carries it.
 Status
 ======
 
-The layout has reached placement only, and sign-off is open. The figures
-marked (pending) in these notes and in *Kushiro-REDM specification* will come
-from the sign-off runs.
+The partition is signed off. The top is routed to GDS with the partitions
+merged, and its open sign-off items are listed in the repository's pending list:
+the east stream outputs have no top port buffer, the partitions' scan inputs
+through the lockup latches are outside the equivalence checks, and the top's
+drop on the MBIST workload is still to be confirmed. The hand-off views are
+built by ``make route-antenna views-antenna route-top`` and are not released.

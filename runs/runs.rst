@@ -12,26 +12,26 @@ violations. Area is the standard-cell area without macros, taps and fill.
 A ``-`` as commit marks a run made from a working tree between two commits; the
 next commit holds its scripts.
 
-=====================  =======  ==============  =======  =======  ========  ========  =====  ==========
-run                    commit   stage reached   WNS ps   TNS ps   hold ps   overflow  DRC    area um2
-=====================  =======  ==============  =======  =======  ========  ========  =====  ==========
-antenna-place-depth8   bc0159f  global place    0        0        -7.6      0.099     n/a    2,700
-antenna-place-depth12  bc0159f  global place    0        0        -7.8      0.100     n/a    2,825
-top-place-m4m6         0c717ed  floorplan       failed   failed   n/a       n/a       n/a    n/a
-top-place              0c717ed  global place    0        0        n/a       0.099     n/a    2,759
-antenna-route-first    2bb107a  routed          -1.7     -10.6    +5.7      0         0      3,265
-antenna-route          2bb107a  routed          +1.4     0        +0.2      0         0      3,257
-antenna-budget-200     0d15458  sign-off PASS   +32.9    0        +4.5      0         0      3,224
-antenna-straps-centred 25b8391  sign-off PASS   +37.3    0        +5.4      0         0      3,243
-top-trunk-seven        -        clock tree      -128     -515     +5.8      n/a       n/a    n/a
-top-trunk-four         -        clock tree      -17.0    -29      +6.3      n/a       n/a    n/a
-top-route-congested    -        global route    +6.8     0        +6.3      21,896    n/a    n/a
-top-memories-west      -        global route    +10.1    0        +6.2      7,049     n/a    n/a
-top-route              -        routed          +51.5    0        +9.0      0         0      3,418
-top-route-m7-narrow    -        routed          +45.1    0        +2.5      0         0      3,467
-top-route-final        2ce3b1c  routed          +31.0    0        +3.1      0         0      3,424
-top-route-rebuilt      25b8391  sign-off run    see the top's sign-off summary in runs/reports
-=====================  =======  ==============  =======  =======  ========  ========  =====  ==========
+======================  =======  =============  ======  ======  =======  ========  =========  ========
+run                     commit   stage reached  WNS ps  TNS ps  hold ps  overflow  DRC        area um2
+======================  =======  =============  ======  ======  =======  ========  =========  ========
+antenna-place-depth8    bc0159f  global place   0       0       -7.6     0.099     n/a        2,700
+antenna-place-depth12   bc0159f  global place   0       0       -7.8     0.100     n/a        2,825
+top-place-m4m6          0c717ed  floorplan      failed  failed  n/a      n/a       n/a        n/a
+top-place               0c717ed  global place   0       0       n/a      0.099     n/a        2,759
+antenna-route-first     2bb107a  routed         -1.7    -10.6   +5.7     0         0          3,265
+antenna-route           2bb107a  routed         +1.4    0       +0.2     0         0          3,257
+antenna-budget-200      0d15458  sign-off PASS  +32.9   0       +4.5     0         0          3,224
+antenna-straps-centred  25b8391  sign-off PASS  +37.3   0       +5.4     0         0          3,243
+top-trunk-seven         -        clock tree     -128    -515    +5.8     n/a       n/a        n/a
+top-trunk-four          -        clock tree     -17.0   -29     +6.3     n/a       n/a        n/a
+top-route-congested     -        global route   +6.8    0       +6.3     21,896    n/a        n/a
+top-memories-west       -        global route   +10.1   0       +6.2     7,049     n/a        n/a
+top-route               -        routed         +51.5   0       +9.0     0         0          3,418
+top-route-m7-narrow     -        routed         +45.1   0       +2.5     0         0          3,467
+top-route-final         2ce3b1c  routed         +31.0   0       +3.1     0         0          3,424
+top-route-rebuilt       25b8391  sign-off run   +       0       +        0         (DRC run)  (top)
+======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
 
