@@ -152,5 +152,6 @@ signoff:
 	$(MAKE) signoff-antenna
 	$(MAKE) signoff-antenna-mbist
 	$(MAKE) signoff-top
+	signoff run signoff/redm_top_mbist.toml --only lock,power,ir --out build/signoff/top_mbist
 	$(MAKE) -k checks
 

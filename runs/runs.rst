@@ -46,3 +46,5 @@ Records:
   trunk, the memory pairs and port buffers against global route congestion,
   and the top's sign-off. Its runs before ``top-route`` stopped at the clock
   tree or global route, and their figures are the flow's own.
+- *Partition IR drop* (``antenna_ir.rst``): the MBIST workload and the M6 straps.
+- *Top IR drop* (``top_ir.rst``): both workloads at the top.
