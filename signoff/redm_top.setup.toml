@@ -311,17 +311,18 @@ reason = "trst_n clears the TAP's state, instruction, MBIST request and tdo asyn
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn", "trst_n"]
-modes = ["func"]
+to = ["u_core_reset.*", "u_apb_bridge.u_core_ready.*", "u_apb_reset.*", "u_jtag_reset.*"]
+modes = ["func", "mbist", "jtag"]
 reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain"
 
-# In mbist and jtag modes the BIST multiplexers are not held idle by case analysis, and the check
-# follows the synchronizer's asynchronous clear on into the wrappers' BIST bus
-# registers, whose synchronous reset it reaches through their D pins.
+# The core reset's synchronizer asserts its output through the flops' asynchronous clear,
+# and every register behind them takes that output as a synchronous reset, so the
+# check follows the raw reset through the clear into the whole domain.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn", "trst_n"]
-modes = ["mbist", "jtag"]
-reason = "each reset is asserted asynchronously and released through a two-flop synchronizer of its own domain; the assertion reaches the registers' synchronous reset while the reset is held for more than two cycles, so a register that samples it late is reset on the next edge"
+from = ["rst_n"]
+modes = ["func", "mbist", "jtag"]
+reason = "behind its synchronizer the core reset reaches the registers' synchronous reset only through the synchronizer's asynchronous clear; the reset is held for more than two cycles, so a register that samples its assertion late is reset on the next edge, and its release is synchronous"
 
 [[crossing]]
 scheme = "other"
