@@ -11,9 +11,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 straps stand every 5.4 um at twice the usual width, since each partition's
-# current enters its M6 pins only through the vias where they cross.
-add_pdn_stripe -grid top -layer M7 -width 1.088 -pitch 5.4 -offset 2.7 -extend_to_boundary
+# M7 carries twice the usual metal, since each partition's current enters its M6
+# pins only through the vias where they cross. The deck caps an M7 wire at 0.64 um
+# across (M7.W.2), so the metal stands as two 0.544 um straps every 5.4 um rather
+# than one of 1.088 um.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 2.7 -offset 1.35 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 2.0 -extend_to_boundary
 
 # M8 straps count from the band's lower edge, so the offset reaches back to
