@@ -31,6 +31,24 @@ def kind(master):
     return None
 
 
+def event(master, inverted):
+    """Active edge of a flop or transparent level of a latch, after inversions on its clock."""
+    if master.startswith("SDFH"):
+        events = ("rise", "fall")
+    elif master.startswith("SDFL"):
+        events = ("fall", "rise")
+    elif master.startswith("DLL"):
+        events = ("low", "high")
+    elif master.startswith("DHL"):
+        events = ("high", "low")
+    else:
+        return "unknown"
+    return events[inverted]
+
+
+FLIP = {"rise": "fall", "fall": "rise", "low": "high", "high": "low"}
+
+
 class Level:
     def __init__(self, module, modules):
         self.module = module
@@ -116,15 +134,18 @@ def walk(level, start, inner, problems, label):
             if chain is None:
                 problems.append("%s enters %s.%s, which has no traced chain" % (label, instance, pin))
                 return None
-            root = level.source(level.pin_net.get((instance, "clk")))[0]
+            root, clock_inverted = level.source(level.pin_net.get((instance, "clk")))
             for element in chain["elements"]:
-                elements.append([element[0], [instance] + element[1], inverted ^ element[2], [root, instance]])
+                active = FLIP.get(element[4], element[4]) if clock_inverted else element[4]
+                elements.append([element[0], [instance] + element[1], inverted ^ element[2], [root, instance],
+                                 active])
             inverted ^= chain["inverted"]
             net = level.pin_net.get((instance, pin.replace("scan_in", "scan_out")))
         else:
             visited.add(item)
-            root = level.source(level.pin_net.get((item, "CLK")))[0]
-            elements.append([step, [item], inverted, [root, "top" if level.module.name == TOP else ""]])
+            root, clock_inverted = level.source(level.pin_net.get((item, "CLK")))
+            elements.append([step, [item], inverted, [root, "top" if level.module.name == TOP else ""],
+                             event(level.master(item), clock_inverted)])
             net = level.pin_net.get((item, "QN" if step == "flop" else "Q"))
             inverted ^= step == "flop"
         if net is None:
@@ -162,7 +183,7 @@ def check_chains(level, chains, count, expected, problems):
             problems.append("%s chain %d ends at %s" % (name, index, chain["output"]))
         previous = None
         latch = False
-        for step, path, inverted, branch in chain["elements"]:
+        for step, path, inverted, branch, _ in chain["elements"]:
             if step == "latch":
                 latch = True
                 continue
@@ -205,11 +226,67 @@ def check_enable(level, chains, problems):
         problems.append("%s has %d more enable pins not driven from scan_en" % (level.module.name, wrong - 1))
 
 
+def describe(element):
+    if element is None:
+        return "nothing"
+    step, path, inverted, clock, active = element
+    return "%s %s (%s, %s %s)" % (step, path, "inverted" if inverted else "not inverted", clock, active)
+
+
+def compare_definition(level, chains, count, path, problems):
+    """The traced chains against the hand-off scan definition: ports, length, order, inversion and clocks."""
+    name = level.module.name
+    try:
+        definition = json.load(open(path))
+        design = definition["design"]
+        defined = {chain["index"]: chain for chain in definition["chains"]}
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        problems.append("scan definition %s not read: %s" % (path, error))
+        return
+    if design != name:
+        problems.append("scan definition %s is for %s, not %s" % (path, design, name))
+        return
+    if sorted(defined) != list(range(count)):
+        problems.append("scan definition lists chains %s, %s has %d" % (sorted(defined), name, count))
+
+    for index, chain in sorted(chains.items()):
+        label = "%s chain %d" % (name, index)
+        entry = defined.get(index)
+        if entry is None:
+            continue
+        try:
+            stated = [(e["kind"], e["instance"], bool(e["inverted"]), e["clock"], e["active"])
+                      for e in entry["elements"]]
+            if entry["scan_in"] != "scan_in[%d]" % index or entry["scan_out"] != chain["output"]:
+                problems.append("%s runs to %s, the scan definition from %s to %s"
+                                % (label, chain["output"], entry["scan_in"], entry["scan_out"]))
+            flops = sum(1 for e in chain["elements"] if e[0] == "flop")
+            if entry["length"] != flops:
+                problems.append("%s has %d flops, the scan definition gives length %s"
+                                % (label, flops, entry["length"]))
+            if bool(entry["output_inverted"]) != bool(chain["inverted"]):
+                problems.append("%s %s the bit at scan_out, the scan definition says otherwise"
+                                % (label, "inverts" if chain["inverted"] else "does not invert"))
+        except (KeyError, TypeError) as error:
+            problems.append("%s: scan definition entry not read: %s" % (label, error))
+            continue
+        traced = [(e[0], "/".join(e[1]), bool(e[2]), e[3][0], e[4]) for e in chain["elements"]]
+        differ = [position for position in range(max(len(traced), len(stated)))
+                  if position >= len(traced) or position >= len(stated) or traced[position] != stated[position]]
+        if differ:
+            first = differ[0]
+            problems.append("%s element %d is %s, the scan definition has %s (%d of %d elements differ)"
+                            % (label, first, describe(traced[first] if first < len(traced) else None),
+                               describe(stated[first] if first < len(stated) else None), len(differ),
+                               len(traced)))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--partition", required=True, help="netlist of the partition")
     parser.add_argument("--top", help="netlist of the top, which instantiates the partition")
     parser.add_argument("--chains-out", help="chain file for the shift simulation")
+    parser.add_argument("--definition", help="scan definition of the outermost level to compare with the trace")
     args = parser.parse_args()
 
     problems = []
@@ -238,6 +315,8 @@ def main():
         chains, count = trace(level, inner, problems)
         check_chains(level, chains, count, 32, problems)
         check_enable(level, chains, problems)
+    if args.definition:
+        compare_definition(level, chains, count, args.definition, problems)
 
     if args.chains_out:
         os.makedirs(os.path.dirname(os.path.abspath(args.chains_out)), exist_ok=True)

@@ -55,20 +55,44 @@ check-scan:
 $(cells): scripts/sim_cells.py
 	python3 scripts/sim_cells.py --out $@
 
+# scan-chain definitions of both levels for the hand-off, from the chains of
+# the routed databases
+.PHONY: scan-definition
+antenna_scan_definition = build/handoff/redm_antenna/redm_antenna_scan.json
+top_scan_definition = build/handoff/redm_top/redm_top_scan.json
+
+scan-definition: $(antenna_scan_definition) $(top_scan_definition)
+
+$(antenna_scan_definition): $(antenna_chains) constraints/redm_antenna/shift.sdc scripts/scan_definition.py
+	python3 scripts/scan_definition.py --design redm_antenna --chains $(antenna_chains) \
+		--sdc constraints/redm_antenna/shift.sdc --out $@
+
+$(top_scan_definition): $(top_chains) constraints/redm_top/shift.sdc scripts/scan_definition.py
+	python3 scripts/scan_definition.py --design redm_top --chains $(top_chains) \
+		--sdc constraints/redm_top/shift.sdc --out $@
+
+# the definitions that the shift check holds the netlists to, unless given on
+# the command line
+ANTENNA_SCAN_DEFINITION ?= $(antenna_scan_definition)
+TOP_SCAN_DEFINITION ?= $(top_scan_definition)
+
 # The chain file is written even when the scan check fails, and marked
 # incomplete, so that the shift simulation can refuse it with its own message.
-check-scan-shift: $(cells)
+# A trace that disagrees with the scan definition fails the scan check.
+check-scan-shift: $(cells) $(ANTENNA_SCAN_DEFINITION) $(TOP_SCAN_DEFINITION)
 	mkdir -p $(checks_folder)/scan
-	python3 scripts/check_scan.py --partition $(ANTENNA_NETLIST) --chains-out $(checks_folder)/scan/antenna.json \
-		> $(checks_folder)/scan/antenna_trace.log 2>&1 || true
-	python3 scripts/scan_shift.py --chains $(checks_folder)/scan/antenna.json --netlist $(ANTENNA_NETLIST) \
-		--cells $(cells) $(memory_models) --folder $(checks_folder)/scan_shift/antenna \
+	python3 scripts/check_scan.py --partition $(ANTENNA_NETLIST) --definition $(ANTENNA_SCAN_DEFINITION) \
+		--chains-out $(checks_folder)/scan/antenna.json > $(checks_folder)/scan/antenna_trace.log 2>&1 \
+		|| grep '^FAIL' $(checks_folder)/scan/antenna_trace.log || true
+	python3 scripts/scan_shift.py --definition $(ANTENNA_SCAN_DEFINITION) --chains $(checks_folder)/scan/antenna.json \
+		--netlist $(ANTENNA_NETLIST) --cells $(cells) $(memory_models) --folder $(checks_folder)/scan_shift/antenna \
 		--simulate "$(call check_simulate,scan_shift_tb)"
-	python3 scripts/check_scan.py --partition $(ANTENNA_NETLIST) --top $(TOP_NETLIST) \
-		--chains-out $(checks_folder)/scan/top.json > $(checks_folder)/scan/top_trace.log 2>&1 || true
-	python3 scripts/scan_shift.py --chains $(checks_folder)/scan/top.json --netlist $(ANTENNA_NETLIST) \
-		--netlist $(TOP_NETLIST) --cells $(cells) $(memory_models) --folder $(checks_folder)/scan_shift/top \
-		--simulate "$(call check_simulate,scan_shift_tb)"
+	python3 scripts/check_scan.py --partition $(ANTENNA_NETLIST) --top $(TOP_NETLIST) --definition $(TOP_SCAN_DEFINITION) \
+		--chains-out $(checks_folder)/scan/top.json > $(checks_folder)/scan/top_trace.log 2>&1 \
+		|| grep '^FAIL' $(checks_folder)/scan/top_trace.log || true
+	python3 scripts/scan_shift.py --definition $(TOP_SCAN_DEFINITION) --chains $(checks_folder)/scan/top.json \
+		--netlist $(ANTENNA_NETLIST) --netlist $(TOP_NETLIST) --cells $(cells) $(memory_models) \
+		--folder $(checks_folder)/scan_shift/top --simulate "$(call check_simulate,scan_shift_tb)"
 
 # four-state simulation from power-up, each level
 check-reset-x: $(cells)

@@ -28,6 +28,51 @@ proc next_stop {net inverted} {
     return $found
 }
 
+# A clock pin is followed back through the tree's buffers, inverters and gates
+# to its port. An odd number of inversions swaps the element's active edge or
+# transparent level.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [list [$bterm getName] $inverted]
+                }
+            }
+            break
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[regexp {^(INV|CKINV)} $master]} {
+            set inverted [expr {!$inverted}]
+            set net [[$gate findITerm A] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$gate findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+            set net [[$gate findITerm CLK] getNet]
+        } else {
+            error "clock of [[$iterm getInst] getName] comes from [$gate getName] ($master), which is no clock buffer or gate"
+        }
+    }
+    error "clock of [[$iterm getInst] getName] reaches no input port"
+}
+
+proc clock_event {inst} {
+    lassign [clock_port [$inst findITerm CLK]] clock inverted
+    set master [[$inst getMaster] getName]
+    switch -regexp -- $master {
+        {^SDFH} {set events {rise fall}}
+        {^SDFL} {set events {fall rise}}
+        {^DLL} {set events {low high}}
+        {^DHL} {set events {high low}}
+        default {error "[$inst getName] ($master) is no scan flop or latch"}
+    }
+    return [list $clock [lindex $events $inverted]]
+}
+
 set chains {}
 set index 0
 while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
@@ -43,7 +88,7 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
         if {$kind eq "port"} {
             break
         }
-        lappend flops [list [string map {\\ {}} [$object getName]] $inverted]
+        lappend flops [list [string map {\\ {}} [$object getName]] $inverted {*}[clock_event $object]]
         set net [[$object findITerm QN] getNet]
         set inverted [expr {!$inverted}]
     }
@@ -56,13 +101,13 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set file [open $::env(SCAN_FILE) w]
 puts $file "# chain INDEX INPUT OUTPUT FLOPS INVERTED: INVERTED is 1 where OUTPUT gives the complement of the bit shifted in at INPUT"
-puts $file "# flop INDEX POSITION INSTANCE INVERTED: POSITION counts from INPUT, INSTANCE is the flat netlist name, INVERTED is 1 where the flop holds the complement of the bit shifted in"
+puts $file "# flop INDEX POSITION INSTANCE INVERTED CLOCK EDGE: POSITION counts from INPUT, INSTANCE is the flat netlist name, INVERTED is 1 where the flop holds the complement of the bit shifted in, CLOCK is the port that clocks it and EDGE the edge it takes"
 foreach chain $chains {
     lassign $chain index output inverted flops
     puts $file "chain $index scan_in\[$index\] $output [llength $flops] $inverted"
     set position 0
     foreach flop $flops {
-        puts $file "flop $index $position [lindex $flop 0] [lindex $flop 1]"
+        puts $file "flop $index $position [join $flop]"
         incr position
     }
 }

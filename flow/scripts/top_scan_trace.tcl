@@ -11,8 +11,11 @@ foreach line [split [read $handle] \n] {
             dict set partition_chains [lindex $line 1] flops {}
         }
         flop {
+            if {[llength $line] != 7} {
+                error "partition chain file line '$line' has no clock and edge, trace the partition again"
+            }
             set members [dict get $partition_chains [lindex $line 1] flops]
-            lappend members [list [lindex $line 3] [lindex $line 4]]
+            lappend members [lrange $line 3 6]
             dict set partition_chains [lindex $line 1] flops $members
         }
     }
@@ -50,6 +53,51 @@ proc next_stop {net inverted} {
     return $found
 }
 
+# A clock pin is followed back through the tree's buffers, inverters and gates
+# to its port. An odd number of inversions swaps the element's active edge or
+# transparent level.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    set inverted 0
+    for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    return [list [$bterm getName] $inverted]
+                }
+            }
+            break
+        }
+        set gate [$driver getInst]
+        set master [[$gate getMaster] getName]
+        if {[regexp {^(INV|CKINV)} $master]} {
+            set inverted [expr {!$inverted}]
+            set net [[$gate findITerm A] getNet]
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            set net [[$gate findITerm A] getNet]
+        } elseif {[regexp {^ICG} $master]} {
+            set net [[$gate findITerm CLK] getNet]
+        } else {
+            error "clock of [[$iterm getInst] getName] comes from [$gate getName] ($master), which is no clock buffer or gate"
+        }
+    }
+    error "clock of [[$iterm getInst] getName] reaches no input port"
+}
+
+proc clock_event {inst} {
+    lassign [clock_port [$inst findITerm CLK]] clock inverted
+    set master [[$inst getMaster] getName]
+    switch -regexp -- $master {
+        {^SDFH} {set events {rise fall}}
+        {^SDFL} {set events {fall rise}}
+        {^DLL} {set events {low high}}
+        {^DHL} {set events {high low}}
+        default {error "[$inst getName] ($master) is no scan flop or latch"}
+    }
+    return [list $clock [lindex $events $inverted]]
+}
+
 set chains {}
 set index 0
 while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
@@ -69,13 +117,14 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
                 break
             }
             flop {
-                lappend flops [list [string map {\\ {}} [$object getName]] $inverted]
+                lappend flops [list [string map {\\ {}} [$object getName]] $inverted {*}[clock_event $object]]
                 incr top_flops
                 set net [[$object findITerm QN] getNet]
                 set inverted [expr {!$inverted}]
             }
             latch {
-                lappend latches [list [llength $flops] [$object getName]]
+                lappend latches [list [llength $flops] [string map {\\ {}} [$object getName]] $inverted \
+                    {*}[clock_event $object]]
                 set net [[$object findITerm Q] getNet]
             }
             partition {
@@ -85,8 +134,12 @@ while {[set port [$block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
                     error "chain $index enters $instance scan_in\[$partition_chain\], which the partition file lacks"
                 }
                 foreach flop [dict get $partition_chains $partition_chain flops] {
-                    lassign $flop name flop_inverted
-                    lappend flops [list $instance/$name [expr {$inverted ^ $flop_inverted}]]
+                    lassign $flop name flop_inverted clock event
+                    lassign [clock_port [[$object getInst] findITerm $clock]] top_clock clock_inverted
+                    if {$clock_inverted} {
+                        set event [string map {rise fall fall rise} $event]
+                    }
+                    lappend flops [list $instance/$name [expr {$inverted ^ $flop_inverted}] $top_clock $event]
                 }
                 set inverted [expr {$inverted ^ [dict get $partition_chains $partition_chain inverted]}]
                 set net [[[$object getInst] findITerm "scan_out\[$partition_chain\]"] getNet]
@@ -102,18 +155,18 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 set file [open $::env(SCAN_FILE) w]
 puts $file "# chain INDEX INPUT OUTPUT FLOPS INVERTED: INVERTED is 1 where OUTPUT gives the complement of the bit shifted in at INPUT"
-puts $file "# flop INDEX POSITION INSTANCE INVERTED: POSITION counts from INPUT, INSTANCE is the flat netlist name, INVERTED is 1 where the flop holds the complement of the bit shifted in"
-puts $file "# latch INDEX AFTER INSTANCE: a lockup latch follows the flop at position AFTER - 1 and holds its bit through the high phase"
+puts $file "# flop INDEX POSITION INSTANCE INVERTED CLOCK EDGE: POSITION counts from INPUT, INSTANCE is the flat netlist name, INVERTED is 1 where the flop holds the complement of the bit shifted in, CLOCK is the port that clocks it and EDGE the edge it takes"
+puts $file "# latch INDEX AFTER INSTANCE INVERTED CLOCK LEVEL: a lockup latch follows the flop at position AFTER - 1, INVERTED as for a flop, and is transparent while CLOCK is at LEVEL"
 foreach chain $chains {
     lassign $chain index output inverted flops latches
     puts $file "chain $index scan_in\[$index\] $output [llength $flops] $inverted"
     set position 0
     foreach flop $flops {
-        puts $file "flop $index $position [lindex $flop 0] [lindex $flop 1]"
+        puts $file "flop $index $position [join $flop]"
         incr position
     }
     foreach latch $latches {
-        puts $file "latch $index [lindex $latch 0] [lindex $latch 1]"
+        puts $file "latch $index [join $latch]"
     }
 }
 close $file
