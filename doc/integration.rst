@@ -2,7 +2,7 @@
 Kushiro-REDM integration notes
 ================================
 
-Kushiro-REDM is delivered as one hard block, ``redm_top``, about 460 x 306 um,
+Kushiro-REDM is delivered as one hard block, ``redm_top``, of 470 x 306 um,
 which contains four placed copies of the hardened partition ``redm_antenna``.
 It serves four receive antennas between the FFT and the detector and runs its
 core at 1.0 GHz. The ports, registers and timing rules are given in
@@ -44,97 +44,382 @@ The Makefile builds the views from a clean checkout.
    * - scan-chain definition
      - top
      - 32 chains from ``scan_in[i]`` to ``scan_out[i]``, with flop order and
-       lockup latches
+       lockup latches (section Scan-chain definition)
    * - BIST and TAP register map
      - top
-     - *Kushiro-REDM interface*, sections TAP and MBIST registers
+     - *Kushiro-REDM interface*, sections TAP, MBIST registers and March C-
+       through the TAP
 
 The SRAM macros have typical timing views only, so the Liberty arcs that pass
 through them are estimates.
 
 
-Placement
-=========
+Outline and pins
+================
 
-The top outline is fixed. The partition is placed four times in the corners of
-the block, ``u_antenna0`` north-west and ``u_antenna1`` north-east at R0,
-``u_antenna2`` south-west and ``u_antenna3`` south-east mirrored about the X
-axis (MX), so that the band-facing edge of each copy faces the top band in the
-middle. The FFT ports are on the west edge of the block, the pilot and data
-streams on the east edge, and APB, JTAG, scan, test and reset ports on the
-south edge near the middle. ``clk`` enters at the south-west corner.
+The die is 470 x 306 um. The four partitions sit in its corners,
+``u_antenna0`` north-west and ``u_antenna1`` north-east at R0, ``u_antenna2``
+south-west and ``u_antenna3`` south-east mirrored about the X axis (MX), so
+that the band-facing edge of each copy faces the top band in the middle. A
+strip of 9 um along the east and the west edge holds rows for the port
+buffers.
 
-The block uses M1 to M7 for signals, and M8 and M9 for its power grid up to
-the bumps, so chip-level signals must not be routed across it.
+=========================================================  ======  ============  ======
+ports                                                      count   edge          layer
+=========================================================  ======  ============  ======
+``fft_*``                                                  140     west          M4, M6
+``pilot_*``, ``data_*``                                    1,080   east          M4, M6
+``apb_*``, ``jtag_*``, ``pclk``, ``tck``, ``rst_n``,       155     south, at     M5
+``presetn``, ``trst_n``, ``scan_*``, ``test_mode``                 the foot of
+                                                                   the channel
+``clk``                                                    1       south, at     M5
+                                                                   the west end
+=========================================================  ======  ============  ======
+
+On the east and west edges each port stands at the height of its partition pin
+where that partition lies on the same edge, and in the band for the two
+partitions on the far side, so all side ports lie near the band. The LEF
+abstract gives every pin's position. The block routes signals on M1 to M7 and
+uses M8 and M9 for its power grid up to the bumps, so chip-level signals must
+not be routed across it.
 
 
 Clock
 =====
 
-``clk`` must be delivered to the pin at the south-west corner. Inside the block
-a trunk runs to the centre of the top band and four equal branches run to the
-partitions. The insertion delay from the pin to the registers is budgeted at
-250 ps in the top and 300 ps in a partition, 550 ps in all against the limit of
-600 ps, with skew under 100 ps. The chip clock tree balances the block against
-the FFT and the detector with this figure. The routed layouts give 368 to
-435 ps from the pin to the registers at the slow corner, a skew of 67 ps over
-all 23,823 sinks (project flat clock check, run record *Top route*).
+``clk`` enters at the south-west corner. A buffered trunk runs to the centre of
+the band and four equal branches run to the partitions' clock pins, so the far
+partition sees no more trunk than the near one (run record *Top route*,
+section Scan and clock structure). The top's own registers are clocked 40 ps
+ahead of the partitions' registers on purpose. The ready inputs count their
+500 ps port delay from the block's mean register clock and cross the band to
+the west partitions, and with both levels' registers level they missed setup
+by 17 ps (run record *Top route*, section Ready inputs against the reference
+register).
 
-``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous to ``clk``. In scan
-shift, ``clk`` and ``pclk`` must be driven at 100 MHz with aligned edges,
-because some chains pass between the two domains.
+==============================  =============
+item                            budget
+==============================  =============
+insertion in the top            250 ps
+insertion in the partition      300 ps
+total insertion                 550 ps
+limit                           600 ps
+skew over all ``clk`` sinks     under 100 ps
+==============================  =============
+
+The project's flat clock check reads 368 to 435 ps from the pin to the
+registers at the slow corner, a skew of 67 ps over all 23,823 sinks, with the
+top's own registers at the early end (report *project checks on the routed
+partition and top*, kept with the run records). The port budgets count from
+the mean clock arrival at the block's registers, so the chip clock tree must
+balance that mean against the FFT's and the detector's registers. At the slow
+corner it lies about 415 ps after the pin, 378 ps for the top's own registers
+and 422 ps for the partitions', as read with the same set-up on the last
+routed layout.
+
+``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous to ``clk``. ``pclk``
+clocks only the APB bridge and the scan lockup latches behind it, and ``tck``
+only the TAP. In scan shift, ``clk`` and ``pclk`` must be driven at 100 MHz
+with aligned edges, because some chains pass between the two domains.
+
+
+Port budgets
+============
+
+Each budget is the time outside the block, counted from the clock's mean
+arrival at the block's registers. The minimum delays are 0.
+
+===========================================  ========  ==========  ==================================
+ports                                        clock     each way    note
+===========================================  ========  ==========  ==================================
+``fft_valid``, ``fft_last``, ``fft_re``,     ``clk``   400 ps
+``fft_ready``
+``pilot_*``, ``data_*``                      ``clk``   500 ps      ready inputs included
+``apb_*``                                    ``pclk``  4.5 ns
+``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``     ``tck``   20 ns       ``jtag_tdo`` against the falling
+                                                                   edge
+``scan_in``, ``scan_out``                    ``clk``   2 ns        in shift, 400 ps in other modes
+``scan_en``, ``test_mode``                   ``clk``   0 ps        constant within a mode
+``rst_n``, ``presetn``, ``trst_n``           none                  asynchronous, released through
+                                                                   synchronizers
+===========================================  ========  ==========  ==================================
+
+The partition's own budgets, and the share of the cycle left to the top's
+routes, are derived in *Kushiro-REDM specification*, section Port budgets.
 
 
 Power
 =====
 
-The block is fed from bumps on a 50 um grid over its whole area, with VDD and
-VSS alternating. M8 and M9 of the top carry the bump current down to M7 and to
-the partitions' M6 supply pins. The static IR drop inside the block is held to
-2.4% of the rail at the computed power, so that the 3% limit holds at 1.25
-times the larger of full-rate demapping and all-macro MBIST. Each partition
-takes 34.8 mW on the functional workload and 36.1 mW on all-macro MBIST (sign-off
-power, an estimate because the SRAM views are typical only).
+The block is fed from bumps at a pitch of 50 um over its whole area, with VDD
+and VSS alternating. Each bump pad is 16 um wide on two M9 straps of its net.
+M8 and M9 of the top carry the bump current down to M7 and to the partitions'
+M6 supply pins. The static IR drop must stay within 3% of the rail at 1.25
+times the larger of full-rate demapping and all-macro MBIST, which is 2.4% at
+the computed power. Because the drops of the two levels add, 0.6% goes to the
+partition and 1.8% to the top.
+
+=====================  =============  ==========  ===========
+level                  share          functional  MBIST
+=====================  =============  ==========  ===========
+partition              0.6%           0.34%       0.50%
+top                    1.8%           1.61%       1.68%
+=====================  =============  ==========  ===========
+
+The measured drops are the worst rail of each workload in the sign-off runs
+(run records *Partition IR drop* and *Top IR drop*).
+
+Each partition takes 34.8 mW on the functional workload and 36.1 mW on
+all-macro MBIST, and the whole block about 158 mW and 164 mW. These figures are
+estimates, because the SRAM views are typical only, and the top's figures
+come from the last routed layout, which still had the 460 um outline.
 
 
 Resets
 ======
 
-Each of ``rst_n``, ``presetn`` and ``trst_n`` may be asserted at any time and
-is released through a synchronizer in its clock domain. A reset must be
-released only after its clock is running, because the release needs clock
-edges to pass the synchronizer. ``trst_n`` needs no ``tck`` edge to clear the
-TAP, and it must be asserted at power-up so that MBIST cannot take the SRAMs.
+Each of ``rst_n``, ``presetn`` and ``trst_n`` may be asserted at any time, and
+is released through a two-flop synchronizer of its own clock. A reset must be
+released only while its clock is running, because the release needs two edges
+of that clock. No order between the three is needed. ``trst_n`` must be low at
+power-up, because ``MBIST_CTRL.run`` is otherwise cleared only by ``tck`` edges
+in Test-Logic-Reset, and a random 1 there would start MBIST and take the SRAMs.
+It is released with ``jtag_tms`` high, so that the TAP stays in
+Test-Logic-Reset, and it can stay low through functional operation. The
+testbench releases ``trst_n``, ``presetn`` and ``rst_n`` in that order.
 
-While ``rst_n`` is low and for two ``pclk`` edges after it rises, APB accesses
-other than ``ID`` answer ``PSLVERR``. An access that is waiting for the core
-when ``rst_n`` is asserted also ends with ``PSLVERR``, and must be repeated
-after the reset. Software waits for the core reset to end, writes ``NUM_RB``
-and the descriptors, sets ``DESC_READY`` and then sets ``CTRL.ENABLE``.
+============  ========  ===============================================================
+reset         clock     effect of this reset alone
+============  ========  ===============================================================
+``rst_n``     ``clk``   The partitions and the top's control return to their reset
+                        state. ``fft_ready`` and the stream valids fall two ``clk``
+                        edges after the assertion, and a beat on show is withdrawn.
+                        ``CTRL``, ``NUM_RB`` and ``DESC_READY`` take their reset
+                        values, and the SRAMs keep their contents. A run of MBIST
+                        stops, and starts again at the release if ``run`` is still 1.
+``presetn``   ``pclk``  The APB bridge returns to idle. The core registers keep their
+                        values and the streams keep running.
+``trst_n``    ``tck``   The TAP enters Test-Logic-Reset and ``run`` is cleared. A run
+                        of MBIST stops, and the SRAM contents are then undefined, so
+                        the core must be reset before use.
+============  ========  ===============================================================
 
-After an MBIST run the SRAM contents are undefined. ``MBIST_CTRL.run`` must be
-cleared before the core is reset with ``rst_n``, because a run bit still set
-when the reset ends starts MBIST again. The descriptors are then written again
-before functional use.
+The APB outcomes at a reset, including the accesses that answer ``PSLVERR``
+around a core reset, are given in *Kushiro-REDM interface*, sections APB
+registers and Shared resources, and the full effect of each reset in
+*Kushiro-REDM specification*, section Resets. After a core reset, software
+waits until accesses stop answering ``PSLVERR``, writes ``NUM_RB`` and the
+descriptors, sets ``DESC_READY`` and then sets ``CTRL.ENABLE``. The testbench
+runs ``reset_core``, ``reset_apb`` and ``reset_tap`` each assert one reset
+alone in mid-traffic and access the block right after its release.
 
 
-Detector interface
-==================
+Streams
+=======
 
 ``data_ready`` must never wait for pilots that are still to be delivered. Both
-streams of an antenna are fed by one sequencer, so a detector that holds
-``data_ready`` until it has received the pilots of a symbol stalls the pilots
-as well and deadlocks the partition. A detector that needs the pilots first
-must buffer the data. Each symbol ends on each stream with an empty beat that
-carries ``last``, and no other beat carries it.
+streams of an antenna are fed by one sequencer, so a stall on either stream
+stops both. A detector that holds ``data_ready`` until it has received the
+pilots of a symbol stalls the pilots behind the held data beats and deadlocks
+the partition. A detector that needs the pilots first must buffer the data.
+Holding ``pilot_ready`` low is allowed, and the data stream then waits with
+it.
+
+
+Descriptor ready flags
+======================
+
+The two descriptor memories hold alternate slots of 14 symbols, memory 0 the
+first slot after a core reset, and each has its flag in ``DESC_READY``. The
+driver keeps one slot ahead of the merge. It writes a slot into a memory whose
+flag is clear and then sets the flag by writing 1 to its bit. The hardware
+clears the flag once the slot's last symbol has been merged, and the driver can
+then write the next-but-one slot into that memory while the other one is read.
+A memory whose flag is set refuses writes with ``PSLVERR``, and the flag must
+be set only once the slot is complete, because the merge may start on it at
+once. When the next memory's flag is still clear, the merge waits (``STATUS``
+bit 1), and the readout and with it the FFT input wait too, with no data
+lost. The register details are in *Kushiro-REDM interface*, section
+Descriptor window.
+
+
+Test modes
+==========
+
+=============  ===============  =============  ==============  ==================  ===================
+mode           ``test_mode``    ``scan_en``    ``clk``         resets              TAP
+=============  ===============  =============  ==============  ==================  ===================
+scan shift     1                1              100 MHz, edges  ``rst_n`` and       ``trst_n`` low
+                                               aligned with    ``presetn`` high
+                                               ``pclk``
+capture        1                0              1.0 GHz,        ``rst_n`` and       ``trst_n`` low
+                                               launch on       ``presetn`` high
+                                               capture
+MBIST          0                0              1.0 GHz         all three           ``tck`` up to
+                                                               released            25 MHz
+=============  ===============  =============  ==============  ==================  ===================
+
+In test mode the reset synchronizers are bypassed, so the reset pins drive
+the resets directly and are held high from the last shift through launch and
+capture. The TAP and the synchronizer flops
+are not scanned, and ``trst_n`` low keeps the TAP in Test-Logic-Reset so that
+MBIST cannot start during scan.
+
+For MBIST the core runs at speed with the functional set-up, because the
+sequencer and the engines are reset by ``rst_n`` like the rest of the core.
+MBIST holds off the FFT input, the streams and the descriptor window, as
+*Kushiro-REDM interface*, section Shared resources, gives. The TAP sequence,
+the expected ``jtag_tdo``, the run time and the steps after the run are given
+in *Kushiro-REDM interface*, section March C- through the TAP.
+
+
+Scan-chain definition
+=====================
+
+The block has 32 scan chains. Chain i runs from ``scan_in[i]`` through a
+segment of the top's own flops, a lockup latch, and chain i mod 8 of partition
+i/8 (``u_antenna0`` to ``u_antenna3``), to ``scan_out[i]``. Every scanned flop
+is a rising-edge scan flop clocked from ``clk`` or ``pclk``. A lockup latch
+follows each top segment, and one more stands wherever a top segment passes
+between ``clk`` and ``pclk`` flops. Each latch is clocked by the flop that
+launches into it and is transparent while that clock is low, so it adds no
+shift cycle. The kit's scan flop has only an inverted output, so each flop
+passes on the complement of what it holds.
+
+The partition is also delivered with a definition of its own 8 chains, from
+``scan_in[k]`` to ``scan_out[k]`` of ``redm_antenna``, without lockup latches.
+
+
+Format
+------
+
+``make scan-definition`` writes the definition of each level from the chains
+traced in its routed database, together with the case analysis and clock
+periods of the level's ``shift`` constraints. The files are
+``build/handoff/redm_top/redm_top_scan.json`` and
+``build/handoff/redm_antenna/redm_antenna_scan.json``. Both are JSON with one
+line per element. ``make check-scan-shift`` compares every chain traced in the
+final netlists with the definition and fails on any difference in ports,
+length, order, inversion, clock or active edge. Its shift simulation then takes
+the expected lengths, order and inversions from the definition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - level
+     - field
+     - meaning
+   * - file
+     - ``design``
+     - ``redm_top`` or ``redm_antenna``
+   * - file
+     - ``shift.constants``
+     - value of each input held by case analysis in shift (``scan_en`` 1,
+       ``test_mode`` 1)
+   * - file
+     - ``shift.clocks``
+     - each clock port used by a chain element, with its shift period in ps
+   * - file
+     - ``chain_count``, ``longest``
+     - number of chains, and the length of the longest one in flops
+   * - file
+     - ``generator``, ``sources``
+     - script and inputs that wrote the file
+   * - chain
+     - ``index``, ``scan_in``, ``scan_out``
+     - chain number and its input and output ports
+   * - chain
+     - ``length``
+     - number of flops, which is the number of shift cycles from
+       ``scan_in`` to ``scan_out``
+   * - chain
+     - ``output_inverted``
+     - true where ``scan_out`` gives the complement of the bit shifted in at
+       ``scan_in``
+   * - chain
+     - ``elements``
+     - flops and lockup latches in shift order, the element nearest
+       ``scan_in`` first
+   * - element
+     - ``kind``
+     - ``flop`` or ``latch``
+   * - element
+     - ``instance``
+     - instance path in the netlist of the level. A slash separates the
+       partition instance from the cell name, and the dots inside a cell name
+       belong to the name (``u_antenna2/u_bank_read.g_bank[0].word[23]$_DFF_P_``).
+   * - element
+     - ``inverted``
+     - true where the element holds the complement of the bit shifted in at
+       ``scan_in``
+   * - element
+     - ``clock``
+     - clock port of the element
+   * - element
+     - ``active``
+     - ``rise`` for a flop that takes data on the rising edge, ``low`` for a
+       latch that is transparent while its clock is low
+
+To load the value v into an element, shift in v XOR ``inverted`` at the
+element's position. A value h held in an element leaves at ``scan_out`` as
+h XOR ``inverted`` XOR ``output_inverted``.
+
+
+Shift and capture
+-----------------
+
+Scan runs with the following inputs held for the whole test:
+
+=================  =========================================================
+input              value
+=================  =========================================================
+``test_mode``      1, so the core and APB resets come straight from their pins
+``rst_n``          1
+``presetn``        1
+``trst_n``         0, so the TAP stays in Test-Logic-Reset and MBIST is idle
+``tck``            stopped
+=================  =========================================================
+
+In shift, ``scan_en`` is 1 and ``clk`` and ``pclk`` run at 100 MHz with their
+rising edges aligned at the ports. The lockup crossings between them are timed
+as synchronous in the ``shift`` constraints, so the two clocks must not be
+skewed at the pins. The ``shift`` constraints take ``scan_in`` to be stable
+from 2 ns after a rising edge of ``clk``, and ``scan_out`` to be valid 2 ns
+before the next rising edge, where the tester strobes it.
+
+A pattern is applied as follows:
+
+#. With ``scan_en`` at 1, give ``longest`` shift cycles. A chain shorter than
+   the longest takes its first bits as padding. The bits that leave
+   ``scan_out`` in these cycles are the previous pattern's unload.
+#. Set ``scan_en`` to 0 while ``clk`` is low, at least half a shift period
+   before the next rising edge. ``scan_en`` is set by case analysis in every
+   mode, so its buffer tree is not timed.
+#. Capture. In ``capture`` mode ``clk`` gives a launch edge and a capture edge
+   1.0 ns apart, with every input unchanged between them. ``pclk`` stays at
+   its 10 ns period, and its crossings with ``clk`` are asynchronous in
+   capture, so a pattern must mask any value that crosses between the two
+   clocks.
+#. Set ``scan_en`` back to 1 while ``clk`` is low and unload the chains while
+   the next pattern is loaded.
+
+The shift simulation runs this procedure on the final netlists of the
+partition and of the top, without cell delays. It loads every chain twice over, checks the output of each chain and, over the
+last 16 shift cycles, the state of every flop against the definition. It then
+gives one capture edge on ``clk`` and ``pclk`` together at the shift rate and
+checks every unloaded bit against the value the flop captured. The at-speed
+launch and capture pair was not simulated. Its timing is signed off in the
+``capture`` mode.
 
 
 Status
 ======
 
-The partition is signed off. The top is routed to GDS with the partitions
-merged, and its open sign-off items are listed in the repository's pending list:
-the east stream outputs have no top port buffer, the partitions' scan inputs
-through the lockup latches are outside the equivalence checks, and the top's
-drop on the MBIST workload is still to be confirmed. The hand-off views are
-built by ``make route-antenna views-antenna route-top`` and are not released.
+The partition is signed off. The top has been routed to GDS with the
+partitions merged on the 460 um outline, and its open sign-off items are
+listed in the repository's pending list: the east stream outputs have no top
+port buffer there, which the 9 um strips of the 470 um outline are for, and
+the partitions' scan inputs through the lockup latches are outside the
+equivalence checks. The hand-off views are built by ``make route-antenna
+views-antenna route-top`` and are not released.

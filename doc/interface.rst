@@ -548,59 +548,225 @@ is in use.
 TAP
 ===
 
-The TAP follows IEEE 1149.1 with a 4-bit IR. The IR captures 0001, and it
-holds IDCODE after Test-Logic-Reset. Data registers shift LSB first from
-``jtag_tdi`` toward ``jtag_tdo``. ``jtag_tdo`` is registered on the falling
-edge of ``tck`` and is 0 outside Shift-IR and Shift-DR. The IR and
-``MBIST_CTRL`` are loaded on the rising edge of ``tck`` that leaves Update-IR
-and Update-DR. ``trst_n`` low forces Test-Logic-Reset and clears ``MBIST_CTRL``
-and ``jtag_tdo``, with no ``tck`` edge. Entering Test-Logic-Reset through
-``jtag_tms`` also clears ``MBIST_CTRL``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It has no
+boundary-scan register and none of the boundary-scan instructions, and it
+serves only to identify the block and to run MBIST. ``jtag_tms`` and
+``jtag_tdi`` are sampled on the rising edge of ``tck``. ``jtag_tdo`` is
+registered on the falling edge and always driven. It is 0 in every state but
+Shift-IR and Shift-DR, so a tester compares it only at the rising edges that
+shift. The IR and ``MBIST_CTRL`` are loaded on the rising edge of ``tck`` that
+leaves Update-IR or Update-DR, not on the falling edge within those states.
 
-=========  ================  ======  =========================================
-IR         instruction       length  data register
-=========  ================  ======  =========================================
-1111       ``BYPASS``        1       captures 0
-0001       ``IDCODE``        32      captures 0x1524_4001
-0010       ``MBIST_CTRL``    1       [0] run, captures the current value
-0011       ``MBIST_STATUS``  38      read only
-others     ``BYPASS``        1       captures 0
-=========  ================  ======  =========================================
+``trst_n`` low forces Test-Logic-Reset at once, with no ``tck`` edge. It loads
+``IDCODE`` into the IR and clears ``MBIST_CTRL`` and ``jtag_tdo``.
+Test-Logic-Reset reached through ``jtag_tms`` (five rising edges with
+``jtag_tms`` high, from any state) does the same at the first rising edge in
+that state. ``rst_n`` and ``presetn`` do not reset the TAP.
 
-``IDCODE`` holds version 1 in bits 31:28, part number 0x5244 in bits 27:12,
-manufacturer 0 in bits 11:1 and 1 in bit 0.
+=======  ================  ======  ============================  ==========================
+IR       instruction       length  captured in Capture-DR        loaded in Update-DR
+=======  ================  ======  ============================  ==========================
+0001     ``IDCODE``        32      0x1524_4001                   nothing
+0010     ``MBIST_CTRL``    1       ``run`` as it stands          ``run``
+0011     ``MBIST_STATUS``  38      done, active and fail bits    nothing
+1111     ``BYPASS``        1       0                             nothing
+others   ``BYPASS``        1       0                             nothing
+=======  ================  ======  ============================  ==========================
+
+Every register, the IR included, shifts from ``jtag_tdi`` toward ``jtag_tdo``
+LSB first. The first bit on ``jtag_tdo`` in Shift is bit 0 of the captured
+value, and the first bit given on ``jtag_tdi`` ends in bit 0. IR codes in this
+document are written MSB first, so ``MBIST_CTRL`` (0010) is shifted in as 0, 1,
+0, 0. The IR captures 0001, so every IR scan shows 1, 0, 0, 0 on ``jtag_tdo``.
+A scan longer than its register leaves the last bits shifted in, which for
+``MBIST_CTRL`` is the last ``jtag_tdi`` bit. ``IDCODE`` holds version 1 in bits
+31:28, part number 0x5244 in bits 27:12, manufacturer 0 in bits 11:1 and 1 in
+bit 0.
 
 MBIST registers
 ---------------
 
-A rise of ``MBIST_CTRL.run`` starts a run of March C- on all 36 macros, and a
-fall ends MBIST and returns the memories to the core. If ``run`` is still set
-when a core reset ends, the run starts again.
+=====  =========  =====  ==================================================================
+bit    name       reset  ``MBIST_CTRL``
+=====  =========  =====  ==================================================================
+0      ``run``    0      A rise starts March C- on all 36 macros. A fall ends MBIST and
+                         returns the memories to the core. Reset by ``trst_n`` and in
+                         Test-Logic-Reset, not by ``rst_n``.
+=====  =========  =====  ==================================================================
 
-=========  =============================================================
-bits       ``MBIST_STATUS``
-=========  =============================================================
-0          done, high from the end of the run until ``run`` is cleared
-1          MBIST active (``STATUS`` bit 0 brought into ``tck``)
-9:2        ``u_antenna0`` macros 0 to 7
-17:10      ``u_antenna1`` macros 0 to 7
-25:18      ``u_antenna2`` macros 0 to 7
-33:26      ``u_antenna3`` macros 0 to 7
-34         descriptor memory 0
-35         descriptor memory 1
-36         ring memory 0
-37         ring memory 1
-=========  =============================================================
+=====  ==========  =========================================================================
+bits   name        ``MBIST_STATUS``, read only
+=====  ==========  =========================================================================
+0      done        1 from the end of a run until ``run`` is cleared
+1      active      ``STATUS`` bit 0 of the APB registers, 1 from the request until 4
+                   ``clk`` cycles after ``bist_run`` falls
+37:2   fail        fail bit n in bit n + 2, 1 if macro n failed
+=====  ==========  =========================================================================
 
-A fail bit is 1 if its macro failed. Macro m of a partition is bank m mod 4
-of half m/4. The fail bits are latched when all five engines are done and held
-until done of the next run, and they read 0 while done is 0. After a TAP reset
-alone, done and the fail bits read 0 until the next run.
+Done and active pass a two-flop synchronizer on ``tck``, so they follow the
+core by two ``tck`` edges. The fail bits are latched in the ``clk`` domain when
+all five engines are done and held until done of the next run. They are read
+through done, so they read 0 while done is 0 and need no synchronizer. After a
+core reset or a TAP reset, done and the fail bits read 0 until the next run
+ends. If ``run`` is still set when a core reset ends, the run starts again.
 
-A run is made as follows. ``MBIST_CTRL`` is loaded with 1, ``MBIST_STATUS`` is
-read until done is 1, the fail bits are read, and ``MBIST_CTRL`` is loaded with
-0. The core is then reset with ``rst_n`` and the descriptors are written again
-before functional use.
+Macro m of a partition is bank m mod 4 of buffer half m/4 (0 ping, 1 pong), and
+its fail bit also leaves the partition on ``bist_fail[m]``. The table gives
+each macro's instance as the RTL names it. In the final netlists each wrapper
+is flattened into its level, so the macro instance carries its path as one
+escaped name, such as ``\u_bank_h1_b3.u_macro`` in ``redm_antenna`` and
+``\u_control.u_list_ring.u_ring_mem0.u_macro`` in ``redm_top``. A partition
+macro seen from the top netlist is then ``u_antenna2/\u_bank_h1_b3.u_macro``.
+
+====  ======  ====================================================  ===============================================  ===================
+fail  status  instance in ``redm_top``                              instance in ``redm_antenna``, ``bist_fail`` bit  macro
+====  ======  ====================================================  ===============================================  ===================
+0     2       ``u_antenna0.u_bank_h0_b0.u_macro``                   ``u_bank_h0_b0.u_macro``, bit 0                  ``fakeram_256x128``
+1     3       ``u_antenna0.u_bank_h0_b1.u_macro``                   ``u_bank_h0_b1.u_macro``, bit 1                  ``fakeram_256x128``
+2     4       ``u_antenna0.u_bank_h0_b2.u_macro``                   ``u_bank_h0_b2.u_macro``, bit 2                  ``fakeram_256x128``
+3     5       ``u_antenna0.u_bank_h0_b3.u_macro``                   ``u_bank_h0_b3.u_macro``, bit 3                  ``fakeram_256x128``
+4     6       ``u_antenna0.u_bank_h1_b0.u_macro``                   ``u_bank_h1_b0.u_macro``, bit 4                  ``fakeram_256x128``
+5     7       ``u_antenna0.u_bank_h1_b1.u_macro``                   ``u_bank_h1_b1.u_macro``, bit 5                  ``fakeram_256x128``
+6     8       ``u_antenna0.u_bank_h1_b2.u_macro``                   ``u_bank_h1_b2.u_macro``, bit 6                  ``fakeram_256x128``
+7     9       ``u_antenna0.u_bank_h1_b3.u_macro``                   ``u_bank_h1_b3.u_macro``, bit 7                  ``fakeram_256x128``
+8     10      ``u_antenna1.u_bank_h0_b0.u_macro``                   ``u_bank_h0_b0.u_macro``, bit 0                  ``fakeram_256x128``
+9     11      ``u_antenna1.u_bank_h0_b1.u_macro``                   ``u_bank_h0_b1.u_macro``, bit 1                  ``fakeram_256x128``
+10    12      ``u_antenna1.u_bank_h0_b2.u_macro``                   ``u_bank_h0_b2.u_macro``, bit 2                  ``fakeram_256x128``
+11    13      ``u_antenna1.u_bank_h0_b3.u_macro``                   ``u_bank_h0_b3.u_macro``, bit 3                  ``fakeram_256x128``
+12    14      ``u_antenna1.u_bank_h1_b0.u_macro``                   ``u_bank_h1_b0.u_macro``, bit 4                  ``fakeram_256x128``
+13    15      ``u_antenna1.u_bank_h1_b1.u_macro``                   ``u_bank_h1_b1.u_macro``, bit 5                  ``fakeram_256x128``
+14    16      ``u_antenna1.u_bank_h1_b2.u_macro``                   ``u_bank_h1_b2.u_macro``, bit 6                  ``fakeram_256x128``
+15    17      ``u_antenna1.u_bank_h1_b3.u_macro``                   ``u_bank_h1_b3.u_macro``, bit 7                  ``fakeram_256x128``
+16    18      ``u_antenna2.u_bank_h0_b0.u_macro``                   ``u_bank_h0_b0.u_macro``, bit 0                  ``fakeram_256x128``
+17    19      ``u_antenna2.u_bank_h0_b1.u_macro``                   ``u_bank_h0_b1.u_macro``, bit 1                  ``fakeram_256x128``
+18    20      ``u_antenna2.u_bank_h0_b2.u_macro``                   ``u_bank_h0_b2.u_macro``, bit 2                  ``fakeram_256x128``
+19    21      ``u_antenna2.u_bank_h0_b3.u_macro``                   ``u_bank_h0_b3.u_macro``, bit 3                  ``fakeram_256x128``
+20    22      ``u_antenna2.u_bank_h1_b0.u_macro``                   ``u_bank_h1_b0.u_macro``, bit 4                  ``fakeram_256x128``
+21    23      ``u_antenna2.u_bank_h1_b1.u_macro``                   ``u_bank_h1_b1.u_macro``, bit 5                  ``fakeram_256x128``
+22    24      ``u_antenna2.u_bank_h1_b2.u_macro``                   ``u_bank_h1_b2.u_macro``, bit 6                  ``fakeram_256x128``
+23    25      ``u_antenna2.u_bank_h1_b3.u_macro``                   ``u_bank_h1_b3.u_macro``, bit 7                  ``fakeram_256x128``
+24    26      ``u_antenna3.u_bank_h0_b0.u_macro``                   ``u_bank_h0_b0.u_macro``, bit 0                  ``fakeram_256x128``
+25    27      ``u_antenna3.u_bank_h0_b1.u_macro``                   ``u_bank_h0_b1.u_macro``, bit 1                  ``fakeram_256x128``
+26    28      ``u_antenna3.u_bank_h0_b2.u_macro``                   ``u_bank_h0_b2.u_macro``, bit 2                  ``fakeram_256x128``
+27    29      ``u_antenna3.u_bank_h0_b3.u_macro``                   ``u_bank_h0_b3.u_macro``, bit 3                  ``fakeram_256x128``
+28    30      ``u_antenna3.u_bank_h1_b0.u_macro``                   ``u_bank_h1_b0.u_macro``, bit 4                  ``fakeram_256x128``
+29    31      ``u_antenna3.u_bank_h1_b1.u_macro``                   ``u_bank_h1_b1.u_macro``, bit 5                  ``fakeram_256x128``
+30    32      ``u_antenna3.u_bank_h1_b2.u_macro``                   ``u_bank_h1_b2.u_macro``, bit 6                  ``fakeram_256x128``
+31    33      ``u_antenna3.u_bank_h1_b3.u_macro``                   ``u_bank_h1_b3.u_macro``, bit 7                  ``fakeram_256x128``
+32    34      ``u_control.u_descriptor_store.u_desc_mem0.u_macro``  top only                                         ``fakeram7_128x64``
+33    35      ``u_control.u_descriptor_store.u_desc_mem1.u_macro``  top only                                         ``fakeram7_128x64``
+34    36      ``u_control.u_list_ring.u_ring_mem0.u_macro``         top only                                         ``fakeram7_256x32``
+35    37      ``u_control.u_list_ring.u_ring_mem1.u_macro``         top only                                         ``fakeram7_256x32``
+====  ======  ====================================================  ===============================================  ===================
+
+March C- through the TAP
+------------------------
+
+A test program runs MBIST in the set-up given in *Kushiro-REDM integration
+notes*, section Test modes, with ``clk`` at 1.0 GHz and ``tck`` at up to 25
+MHz. Starting from any TAP state, the sequence below reads ``IDCODE``, sets
+``run``, waits, reads ``MBIST_STATUS`` and clears ``run``. Bits are listed in
+the order of the rising ``tck`` edges. ``jtag_tdi`` and ``jtag_tdo`` are listed
+only for the edges at which the TAP is in Shift-IR or Shift-DR, where the
+tester compares ``jtag_tdo``. At all other edges ``jtag_tdi`` is free and
+``jtag_tdo`` is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 27 22 28
+
+   * - step
+     - ``tck``
+     - ``jtag_tms``
+     - ``jtag_tdi`` in Shift
+     - expected ``jtag_tdo`` in Shift
+   * - Test-Logic-Reset, then Run-Test/Idle
+     - 6
+     - 11111 0
+     -
+     -
+   * - read ``IDCODE`` (IR holds it after reset)
+     - 37
+     - 100, 31 x 0, 1, 10
+     - 32 x 0
+     - 1000 0000 0000 0010 0010 0100 1010 1000 (0x1524_4001)
+   * - IR = ``MBIST_CTRL``
+     - 10
+     - 1100, 0001, 10
+     - 0100
+     - 1000
+   * - ``MBIST_CTRL`` = 1
+     - 6
+     - 100, 1, 10
+     - 1
+     - 0 (``run`` was 0)
+   * - IR = ``MBIST_STATUS``
+     - 10
+     - 1100, 0001, 10
+     - 1100
+     - 1000
+   * - wait in Run-Test/Idle
+     - 55
+     - 55 x 0
+     -
+     -
+   * - read ``MBIST_STATUS``
+     - 43
+     - 100, 37 x 0, 1, 10
+     - 38 x 0
+     - 11, then 36 x 0 (0x00_0000_0003, a pass)
+   * - IR = ``MBIST_CTRL``
+     - 10
+     - 1100, 0001, 10
+     - 0100
+     - 1000
+   * - ``MBIST_CTRL`` = 0
+     - 6
+     - 100, 1, 10
+     - 0
+     - 1 (``run`` was 1)
+
+The whole sequence takes 183 ``tck`` cycles, 7.32 us at 25 MHz. ``run`` is set
+on the last edge of the ``MBIST_CTRL`` = 1 step, the one that leaves Update-DR,
+and the memory test itself takes 2.57 us of the sequence. A failing macro n
+turns bit n + 2 of the status read to 1, so a stuck bit in
+``u_antenna2.u_bank_h1_b2.u_macro`` (fail bit 22) reads 0x00_0100_0003. A read
+that shows done 0 and active 1 (0x00_0000_0002) comes too early and is
+repeated. Once ``run`` is 0, a status capture from the third ``tck`` edge on
+reads done and active as 0. The core must then be reset with ``rst_n`` and the
+descriptors written again before functional use, because the SRAM contents are
+undefined.
+
+=================================================  ==========================  ======================
+event                                              ``clk`` cycles              1.0 GHz and 25 MHz
+=================================================  ==========================  ======================
+``run`` loaded (``tck`` edge leaving Update-DR)    0
+``bist_run`` rises, after the request              3rd ``clk`` edge
+synchronizer
+top engine done                                    ``bist_run`` + 2,567
+partition engines done, behind the ``bist_run``    ``bist_run`` + 2,569
+pin register and the ``bist_done`` register
+MBIST done in the ``clk`` domain                   2,573rd ``clk`` edge        2,572 to 2,573 ns
+done seen in a status capture                      3rd ``tck`` edge after      67 ``tck`` cycles
+                                                   MBIST done
+=================================================  ==========================  ======================
+
+Each engine makes 10 x 256 = 2,560 accesses, with one cycle to start and six to
+drain its compare pipeline. A status capture therefore shows done if the
+rising edge that leaves Capture-DR is the third ``tck`` edge or a later one
+after the first 2,573 ``clk`` edges. At 1.0 GHz and 25 MHz this is edge 67
+after the one that set ``run``, for any phase between the clocks, and the wait
+of 55 cycles above puts the capture on edge 68, one in hand for clock
+tolerance. A tester with other clock rates counts by that rule, or repeats the
+status read until done is 1.
+
+The cycle counts follow from the RTL. They were measured in the testbench's
+``mbist_pass`` run on the RTL at 1.0 GHz and 25 MHz, with the sequencer's done
+probed: ``run`` was loaded at 16,832 ns (``FIGURE mbist_start_ns``) and MBIST
+done rose in the ``clk`` domain 2,572.2 ns later. The project's gate-level
+MBIST check runs the ``MBIST_CTRL`` and ``MBIST_STATUS`` scans on the final
+netlists of both levels and reads 0x00_0000_0003 from a clean run and
+0x00_0100_0003 with a stuck bit planted in ``u_antenna2.u_bank_h1_b2.u_macro``.
 
 
 Shared resources
@@ -670,17 +836,3 @@ resource.
      - An access that has reached the core completes there, and its response
        is dropped. The first access after the APB reset waits until the core
        has finished.
-
-
-Integration rules
-=================
-
-Both streams of an antenna are fed by one sequencer, so a stall on either
-stream stops both. ``data_ready`` must never wait for pilots that are still to
-be delivered. A detector that holds ``data_ready`` until it has received the
-pilots of a symbol deadlocks the partition, because the pilots behind the
-stalled data beats are never read. Such a detector must buffer the data.
-
-Descriptors follow the slot rule in section Descriptor window. Software must
-not write a memory whose ``DESC_READY`` flag is set, and sets the flag only
-when the memory holds the whole slot.
