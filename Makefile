@@ -155,3 +155,5 @@ signoff:
 	signoff run signoff/redm_top_mbist.toml --only lock,power,ir --out build/signoff/top_mbist
 	$(MAKE) -k checks
 
+# hand-off views of both routed levels
+include flow/handoff.mk

@@ -416,10 +416,7 @@ launch and capture pair was not simulated. Its timing is signed off in the
 Status
 ======
 
-The partition is signed off. The top has been routed to GDS with the
-partitions merged on the 460 um outline, and its open sign-off items are
-listed in the repository's pending list: the east stream outputs have no top
-port buffer there, which the 9 um strips of the 470 um outline are for, and
-the partitions' scan inputs through the lockup latches are outside the
-equivalence checks. The hand-off views are built by ``make route-antenna
-views-antenna route-top`` and are not released.
+The hand-off views are built by ``make handoff`` from the routed databases
+that ``make signoff`` leaves, into ``build/handoff``, with a manifest that
+gives each file's run, commit and checksum. The sign-off state of each level
+is given in the repository's README.
