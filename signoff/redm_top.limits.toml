@@ -80,3 +80,10 @@ max = 999
 [[goal]]
 figure = "bench_first_re_latency"
 max = 8
+
+# outline, fixed at RTL freeze: partitions of 219.94 x 126.36 um at 52%
+# starting utilization, a 50 um band, a channel of at most 12 um, and edge
+# strips with rows for the port buffers, about 470 x 306 um (1.5:1)
+[[goal]]
+figure = "die_area_um2"
+max = 144000
