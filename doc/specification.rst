@@ -572,10 +572,12 @@ Floorplan
 Top
 ---
 
-The die is about 460 x 306 um (1.5:1). The four partitions sit in its corners.
-A top band about 50 um high runs from the west edge to the east edge between
+The die is 470 x 306 um (1.5:1). The four partitions sit in its corners. A
+top band about 50 um high runs from the west edge to the east edge between
 the two rows of partitions and holds the top's logic and its four macros. A
-plain channel of at most 12 um separates the west and east partitions.
+plain channel of at most 12 um separates the west and east partitions, and a
+strip of about 9 um with rows runs along the east and west edges beside the
+partitions.
 
 ==============  ======  ===========  ============================
 instance        place   orientation  band-facing edge
@@ -589,15 +591,34 @@ instance        place   orientation  band-facing edge
 Both pairs of top memories (a descriptor memory facing a ring memory) stand in
 the west half of the band, centred 70 um and 170 um from the west edge, because
 in the east half the pair sat where the streams of the west partitions cross to
-the east edge and global routing overflowed. The stream outputs of the two east
-partitions run from the partition pin to the port with no top buffer, since the
-4.6 um strip between those partitions and the die edge has no rows.
+the east edge and global routing overflowed.
 
-The die follows from the partitions. The width is 2 x 220 um plus a 12 um
-channel plus 4 um at each edge, 460 um. The height is 2 x 124 um plus the 50 um
-band plus 4 um at each edge, 306 um. The band height is set by the 42 um ring
-macros with their halos and by the routes of the two west partitions' streams
-(540 signals) to the east edge.
+Every signal port has a buffer of its own. A port on a side edge faces its
+partition pin at the same height and on the same layer (M4), and its buffer
+stands in the edge strip between the two. The ports of the far partitions
+(the west partitions' streams on the east edge, the east partitions' FFT
+inputs on the west edge) stand in the band at the edge, with their buffers in
+the band's end rows. The south ports sit at the foot of the channel, which has
+no rows, so their buffers stand in the band at the channel's head and the nets
+run up the channel.
+
+The strip width follows from the east partitions' stream pins, which are the
+densest. Each partition has 270 of them on M4 within 37.4 um of its
+band-facing corner, 138 rows of 0.27 um, so the strip holds two BUFx2 (0.27 um
+each) a row there, with a tap cell (0.108 um) at each row end, 0.76 um in all.
+The rows must also be at least one M5 strap pitch (5.4 um) wide, so that every
+row's rails reach a strap. With a 2 um keep-out beside the partition and 1.08
+um between core and die edge, a strip needs at least 8.5 um. The outline goal
+of 144,000 um2 at a height of 306 um allows 470.5 um of width, so 2 x 9.3 um
+beside the partitions and the 12 um channel. The partitions are placed with
+every pin on its track, which leaves strips of 8.6 um (west) and 9.8 um (east),
+with rows 5.56 and 6.75 um wide, and a channel of 11.6 um.
+
+The die follows from the partitions. The width is 2 x 219.94 um plus the
+channel plus the two strips, 470 um. The height is 2 x 126.36 um plus the
+50 um band plus 1.6 um at each edge, 306 um. The band height is set by the
+42 um ring macros with their halos and by the routes of the two west
+partitions' streams (540 signals) to the east edge.
 
 =========================================================  ======================
 top ports                                                  edge

@@ -22,12 +22,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(ABSTRACT_DIR)/redm
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(ABSTRACT_DIR)/redm_antenna_fast.lib
 
 # floorplan
-# The die is fixed at 460 x 306 um. The floorplan script places the partitions
-# by their LEF outline and narrows the core to the band between their rows.
-# The rows stop 2 um short of the east and west edges, where the stream and
-# FFT pins are.
-export DIE_AREA = 0 0 460 306
-export CORE_AREA = 2 0 458 306
+# The die is fixed at 470 x 306 um. The floorplan script places the partitions
+# by their LEF outline, centred, which leaves a strip of about 9 um at the east
+# and west edges. Rows stand in the band and in those strips, where the port
+# buffers sit beside their ports.
+export DIE_AREA = 0 0 470 306
+export CORE_AREA = 1.08 0 468.92 306
 export TOP_BAND_HEIGHT = 50
 export TOP_CHANNEL_WIDTH = 12
 export TOP_MEMORY_PAIR_CENTRES = 70 170

@@ -145,17 +145,41 @@ set band_top [expr { $partition_top / $row_height * $row_height }]
 utl::info FLW 904 "channel [to_microns $channel] um, band [to_microns $band_bottom]\
   to [to_microns $band_top] um"
 
-# rows only in the band
-# The core is narrowed to the band too, so that the band's rails and straps
-# stay in it. The partitions then lie outside the core.
-set core [$block getCoreArea]
+# rows in the band and in the edge strips
+# Outside the band a row is split into its west and east strip, which hold the
+# port buffers beside the side edges. The channel keeps no row.
+set halo_x [to_dbu $::env(MACRO_ROWS_HALO_X)]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set west_end [expr { $x_west - $halo_x }]
+set east_start [expr { $x_east + $antenna_width + $halo_x }]
+set strip_rows 0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if { [$box yMin] < $band_bottom || [$box yMax] > $band_top } {
-    odb::dbRow_destroy $row
+  if { [$box yMin] >= $band_bottom && [$box yMax] <= $band_top } {
+    continue
   }
+  set name [$row getName]
+  set site [$row getSite]
+  set orientation [$row getOrient]
+  set origin_x [$box xMin]
+  set origin_y [$box yMin]
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+
+  set west_sites [expr { ($west_end - $origin_x) / $site_width }]
+  set east_origin [expr { $origin_x + ($east_start - $origin_x + $site_width - 1) / $site_width * $site_width }]
+  set east_sites [expr { ($row_end - $east_origin) / $site_width }]
+  if { $west_sites <= 0 || $east_sites <= 0 } {
+    utl::error FLW 905 "no room for a strip row beside the partitions at [to_microns $origin_y] um"
+  }
+  odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orientation HORIZONTAL \
+    $west_sites $site_width
+  odb::dbRow_create $block ${name}_east $site $east_origin $origin_y $orientation HORIZONTAL \
+    $east_sites $site_width
+  incr strip_rows
 }
-$block setCoreArea [odb::new_Rect [$core xMin] $band_bottom [$core xMax] $band_top]
+utl::info FLW 906 "$strip_rows rows split into strips of [to_microns [expr { $west_end - [[$block getCoreArea] xMin] }]]\
+  and [to_microns [expr { [[$block getCoreArea] xMax] - $east_start }]] um"
 
 # no top cells in the channels
 set channel_west [to_microns [expr { $x_west + $antenna_width }]]

@@ -3,9 +3,10 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# band grid
-# The core is the band, so rails and the M5/M6 mesh stay there. M7 to M9 run
-# out to the die edges over the partitions, and only supply uses M8 and M9.
+# core grid
+# Rails follow the rows of the band and the edge strips, and the M5/M6 mesh
+# stops at the partitions' obstructions. M7 to M9 run out to the die edges
+# over the partitions, and only supply uses M8 and M9.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
@@ -18,10 +19,10 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 2.7 -offset 1.35 -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 2.0 -extend_to_boundary
 
-# M8 straps count from the band's lower edge, so the offset reaches back to
-# 2 um above the die's south edge to cover the southern partitions as well.
-set band [[ord::get_db_block] getCoreArea]
-set m8_offset [expr { 2.0 - [$band yMin] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
+# M8 straps count from the core's lower edge and start 2 um above the die's
+# south edge.
+set core [[ord::get_db_block] getCoreArea]
+set m8_offset [expr { 2.0 - [$core yMin] / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 8.0 -offset $m8_offset -allow_out_of_core \
   -extend_to_boundary
 
