@@ -1,6 +1,6 @@
 include tools/checks_tools.mk
 
-.PHONY: checks check-flat-timing check-clock check-vt check-floorplan-top check-scan check-scan-shift \
+.PHONY: check-bump-sources checks check-flat-timing check-clock check-vt check-floorplan-top check-scan check-scan-shift \
 	check-reset-x check-mbist netlist-top
 
 checks_folder = build/checks
@@ -18,7 +18,7 @@ memory_models = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,
 cells = $(checks_folder)/cells/asap7_cells.v
 
 checks: check-flat-timing check-clock check-vt check-floorplan-top check-scan check-scan-shift \
-	check-reset-x check-mbist
+	check-reset-x check-mbist check-bump-sources
 
 # flat timing of both levels, a session for each mode and corner
 flat_runs = $(foreach mode,func shift capture mbist jtag,$(mode)-slow $(mode)-fast)
@@ -82,6 +82,16 @@ check-reset-x: $(cells)
 check-mbist: $(cells)
 	python3 scripts/mbist_sim.py --netlist $(ANTENNA_NETLIST) --netlist $(TOP_NETLIST) --cells $(cells) \
 		$(memory_models) --folder $(checks_folder)/mbist --simulate "$(call check_simulate,mbist_tb)"
+
+# the top's supply sources for the IR analysis against the bumps of its layout
+# (make bump-sources writes them after a floorplan change)
+bump_points = build/redm_top/reports/bump_points.txt
+
+check-bump-sources:
+	python3 scripts/bump_sources.py --points $(bump_points) --config signoff/redm_top.setup.toml --check
+
+bump-sources:
+	python3 scripts/bump_sources.py --points $(bump_points) --config signoff/redm_top.setup.toml
 
 # a netlist of a top stage before routing, for running the checks early
 # (make netlist-top TOP_STAGE=4_cts, then TOP_NETLIST=build/checks/top_4_cts/redm_top.v)
