@@ -83,3 +83,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by placement, so the RTL ties the scan outputs low"
+
+# A partition bench of its own, for what the top's ports cannot show: a march
+# stopped while a read is in flight must set no fail bit.
+[[extra_bench]]
+top = "redm_antenna_tb"
+files = ["tb/redm_antenna_tb.sv"]
+plusargs = ["+test=mbist_stop"]
