@@ -753,17 +753,26 @@ partitions has the full 770 ps.
 Sizes
 =====
 
-==========================  ==========  ========  ============
-level                       planned     ceiling   synthesized
-==========================  ==========  ========  ============
-partition (each)            22,000      44,000    12,982
-top, own logic              15,000      30,000    16,273
-whole design                103,000               68,201
-==========================  ==========  ========  ============
+The planned sizes count instances as placed and routed, tap cells and fill
+aside, because synthesis leaves out the buffers, the clock tree, the hold
+buffers and the port buffers that layout adds. At depth 12 layout added about
+6,400 cells to each partition and 8,300 to the top.
 
-The ceilings are twice the plan, because synthesis settings alone move the count
-by about half. The planned sizes are tracked at each synthesis and steered by
-``OUTPUT_FIFO_DEPTH``, which moves the size most. SLVT cells are held to at most
+==========================  ==========  ========  ============  ==============
+level                       planned     ceiling   synthesized   routed
+==========================  ==========  ========  ============  ==============
+partition (each)            19,400      44,000    12,982        19,352
+top, own logic              24,500      30,000    16,273        24,531
+whole design                102,000               68,201        101,939
+==========================  ==========  ========  ============  ==============
+
+The plan first put the partition at 22,000 and the top at 15,000 instances,
+from an average of about 0.135 um2 a cell, and the sizes above replace those
+figures with what synthesis and layout gave. The routed counts come from the
+layouts of the run record *Closure*. The tap cells (3,404 in each partition
+and 6,549 in the top) come on top. The ceilings, in the sign-off limits, stay
+at twice the first plan. Synthesis settings alone move the count by about
+half, and ``OUTPUT_FIFO_DEPTH`` moves it most. SLVT cells are held to at most
 28% of the instances, and LVT is unrestricted.
 
 

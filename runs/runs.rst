@@ -9,8 +9,9 @@ and overflow is the global placer's final density overflow. For routed runs,
 timing and hold are sign-off's with extracted parasitics over all modes and
 corners, overflow is the global router's, and DRC counts the router's
 violations. Area is the standard-cell area without macros, taps and fill.
-A ``-`` as commit marks a run made from a working tree between two commits; the
-next commit holds its scripts.
+``n/r`` marks a figure that was not recorded. A run whose commit is ``n/r``
+was made from a working tree between two commits, whose hash was not written
+down, and the next commit holds its scripts.
 
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 run                     commit   stage reached  WNS ps  TNS ps  hold ps  overflow  DRC        area um2
@@ -23,14 +24,14 @@ antenna-route-first     2bb107a  routed         -1.7    -10.6   +5.7     0      
 antenna-route           2bb107a  routed         +1.4    0       +0.2     0         0          3,257
 antenna-budget-200      0d15458  sign-off PASS  +32.9   0       +4.5     0         0          3,224
 antenna-straps-centred  25b8391  sign-off PASS  +37.3   0       +5.4     0         0          3,243
-top-trunk-seven         -        clock tree     -128    -515    +5.8     n/a       n/a        n/a
-top-trunk-four          -        clock tree     -17.0   -29     +6.3     n/a       n/a        n/a
-top-route-congested     -        global route   +6.8    0       +6.3     21,896    n/a        n/a
-top-memories-west       -        global route   +10.1   0       +6.2     7,049     n/a        n/a
-top-route               -        routed         +51.5   0       +9.0     0         0          3,418
-top-route-m7-narrow     -        routed         +45.1   0       +2.5     0         0          3,467
+top-trunk-seven         n/r      clock tree     -128    -515    +5.8     n/a       n/a        n/a
+top-trunk-four          n/r      clock tree     -17.0   -29     +6.3     n/a       n/a        n/a
+top-route-congested     n/r      global route   +6.8    0       +6.3     21,896    n/a        n/a
+top-memories-west       n/r      global route   +10.1   0       +6.2     7,049     n/a        n/a
+top-route               n/r      routed         +51.5   0       +9.0     0         0          3,418
+top-route-m7-narrow     n/r      routed         +45.1   0       +2.5     0         0          3,467
 top-route-final         2ce3b1c  routed         +31.0   0       +3.1     0         0          3,424
-top-route-rebuilt       25b8391  sign-off run   +       0       +        0         (DRC run)  (top)
+top-route-rebuilt       25b8391  sign-off run   +45.8   0       +2.0     0         0          n/r
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:

@@ -8,6 +8,10 @@ set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 puts "flat timing $mode $corner"
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
+
+# five worst over every group
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -format end
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 puts [format "setup WNS %.1f ps TNS %.1f ps" $setup_wns $setup_tns]
