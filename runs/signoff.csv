@@ -23,16 +23,16 @@ redm_top,bench_mbist_start_ns,16832
 redm_top,bench_symbol_cycles,964
 redm_top,bench_traffic_end_ns,49863
 redm_top,bench_traffic_start_ns,3864
-redm_top,cell_area_um2,3336.72
-redm_top,core_area_um2,23142.6
-redm_top,die_area_um2,140760
-redm_top,excepted_endpoints,6776
+redm_top,cell_area_um2,3413.51
+redm_top,core_area_um2,143105
+redm_top,die_area_um2,143820
+redm_top,excepted_endpoints,6808
 redm_top,exceptions,28
-redm_top,hold_slack_ns,0.002624
+redm_top,hold_slack_ns,0.001601
 redm_top,max_delays_ns,31
 redm_top,period_ns,1
 redm_top,power_mw,158.389
-redm_top,setup_slack_ns,0.031436
+redm_top,setup_slack_ns,0.051568
 redm_top,synth_cells,16265
-redm_top,timed_endpoints,47659
-redm_top,wire_length_um,362505
+redm_top,timed_endpoints,47679
+redm_top,wire_length_um,358767
