@@ -134,16 +134,21 @@ clean-antenna:
 
 # continuous integration: model, testbench and mutants, partition placement with
 # its gate and equivalence, floorplan check, and the early sign-off of both levels
-.PHONY: ci picture-antenna picture-top
+.PHONY: ci picture-antenna picture-top picture-antenna-routed
 ci:
 	scripts/ci.sh
 
-# layout picture of the routed top with the partitions merged, M1 to M6
+# layout pictures of the routed top with the partitions merged (M1 to M6) and
+# of the routed partition
 PYTHON_EXE ?= /opt/eda/bin/python
 
 picture-top: $(call flow_results,redm_top)/6_final.gds
 	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		--png doc/images/redm_top_routed.png --width 640 --hide-from 70
+
+picture-antenna-routed: $(call flow_results,redm_antenna)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--png doc/images/redm_antenna_routed.png --width 900
 
 # layout picture of the placed partition
 picture-antenna: $(antenna_results)/3_3_place_gp.def

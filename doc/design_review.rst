@@ -5,8 +5,9 @@ Kushiro-REDM design review
 The architecture was reviewed before design work, from the requirements and
 the plan alone, by working concrete cases through it. Each row below gives a
 case that failed, the change made in the specification, and the test or run
-that covers it. Rows 1 to 11 come from that review, and rows 12 to 16 from a
-second reading of the plan. Testbench runs are named as in the testbench, and
+that covers it. Rows 1 to 11 come from that review, rows 12 to 16 from a
+second reading of the plan, and rows 17 to 20 from the same kind of review of
+the edge strips that the outline of 470 x 306 um brought. Testbench runs are named as in the testbench, and
 sign-off runs are those of the partition and the top.
 
 .. list-table::
@@ -159,3 +160,34 @@ sign-off runs are those of the partition and the top.
      - Each symbol ends on each stream with its own empty beat (``keep`` 0,
        ``last`` 1), and beats with REs never carry ``last``.
      - testbench run workload (``last`` count per stream and antenna)
+   * - 17
+     - An FFT input of a west partition now passes only its port buffer and a
+       few um of wire before the partition pin. With an input delay of 0 and
+       the top's registers clocked 40 ps early, hold at that pin comes out
+       negative unless the top adds delay.
+     - medium
+     - The layout repairs hold on the top's side with buffers in the strip
+       rows, which the strip has room for. The specification's section
+       Floorplan says so.
+     - top sign-off, hold at FF (+1.6 ps on ``fft_re`` into ``u_antenna2``)
+   * - 18
+     - A strip row only one M5 strap pitch wide need not hold a whole VDD and
+       VSS strap pair, and a rail in it would then reach no strap.
+     - low
+     - The specification gives the top's M5 straps, and each strip row (5.56
+       and 6.75 um) holds one whole pair.
+     - top sign-off, grid
+   * - 19
+     - The ready inputs of the west partitions run from the east edge across
+       the band, up to 300 um against the route budget's 150 ps.
+     - low
+     - None. The strips add about 5 um to that route, and the ready paths are
+       the worst setup paths in sign-off and flat timing, with margin.
+     - top sign-off setup (+51.6 ps) and flat timing (+24.0 ps)
+   * - 20
+     - The partition pin table gave M4 and M6 for the side pins, while the
+       floorplan put every side port on M4.
+     - low
+     - The table says M4, and the far partitions' ports in the band use M4 and
+       M6 tracks.
+     - floorplan check in CI (side pins on M4 or M6)

@@ -107,15 +107,20 @@ limit                           600 ps
 skew over all ``clk`` sinks     under 100 ps
 ==============================  =============
 
-The project's flat clock check reads 368 to 435 ps from the pin to the
-registers at the slow corner, a skew of 67 ps over all 23,823 sinks, with the
-top's own registers at the early end (report *project checks on the routed
-partition and top*, kept with the run records). The port budgets count from
-the mean clock arrival at the block's registers, so the chip clock tree must
-balance that mean against the FFT's and the detector's registers. At the slow
-corner it lies about 415 ps after the pin, 378 ps for the top's own registers
-and 422 ps for the partitions', as read with the same set-up on the last
-routed layout.
+The project's flat clock check reads 401 to 461 ps from the pin to the
+registers at the slow corner, a skew of 60 ps over all 23,823 sinks (run
+record *Closure*).
+
+==================  ======  ==================
+registers           sinks   insertion (slow)
+==================  ======  ==================
+top's own           3,739   401 to 413 ps
+each partition      5,021   431 to 461 ps
+==================  ======  ==================
+
+The port budgets count from the mean clock arrival at the block's registers,
+so the chip clock tree must balance that mean, about 440 ps after the pin at
+the slow corner, against the FFT's and the detector's registers.
 
 ``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous to ``clk``. ``pclk``
 clocks only the APB bridge and the scan lockup latches behind it, and ``tck``
@@ -163,16 +168,15 @@ partition and 1.8% to the top.
 level                  share          functional  MBIST
 =====================  =============  ==========  ===========
 partition              0.6%           0.34%       0.50%
-top                    1.8%           1.61%       1.68%
+top                    1.8%           1.47%       1.52%
 =====================  =============  ==========  ===========
 
 The measured drops are the worst rail of each workload in the sign-off runs
-(run records *Partition IR drop* and *Top IR drop*).
+of the run record *Closure*.
 
 Each partition takes 34.8 mW on the functional workload and 36.1 mW on
-all-macro MBIST, and the whole block about 158 mW and 164 mW. These figures are
-estimates, because the SRAM views are typical only, and the top's figures
-come from the last routed layout, which still had the 460 um outline.
+all-macro MBIST, and the whole block 158.4 mW and 164.0 mW. These figures are
+estimates, because the SRAM views are typical only.
 
 
 Resets

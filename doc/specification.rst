@@ -597,8 +597,10 @@ Every signal port has a buffer of its own. A port on a side edge faces its
 partition pin at the same height and on the same layer (M4), and its buffer
 stands in the edge strip between the two. The ports of the far partitions
 (the west partitions' streams on the east edge, the east partitions' FFT
-inputs on the west edge) stand in the band at the edge, with their buffers in
-the band's end rows. The south ports sit at the foot of the channel, which has
+inputs on the west edge) stand in the band at the edge, on M4 and M6 tracks,
+with their buffers in the band's end rows. An input whose buffer stands beside
+its partition pin has little delay on the top, so the layout repairs hold
+there with buffers in the strip rows, which have room for them. The south ports sit at the foot of the channel, which has
 no rows, so their buffers stand in the band at the channel's head and the nets
 run up the channel.
 
@@ -606,8 +608,9 @@ The strip width follows from the east partitions' stream pins, which are the
 densest. Each partition has 270 of them on M4 within 37.4 um of its
 band-facing corner, 138 rows of 0.27 um, so the strip holds two BUFx2 (0.27 um
 each) a row there, with a tap cell (0.108 um) at each row end, 0.76 um in all.
-The rows must also be at least one M5 strap pitch (5.4 um) wide, so that every
-row's rails reach a strap. With a 2 um keep-out beside the partition and 1.08
+The rows must also be at least one M5 strap pitch (5.4 um) wide, with one
+whole VDD and VSS strap pair inside, so that every row's rails reach both nets
+(section Power grid and IR drop). With a 2 um keep-out beside the partition and 1.08
 um between core and die edge, a strip needs at least 8.5 um. The outline goal
 of 144,000 um2 at a height of 306 um allows 470.5 um of width, so 2 x 9.3 um
 beside the partitions and the 12 um channel. The partitions are placed with
@@ -666,25 +669,31 @@ BIST in the middle, and the packer and FIFOs at the east end.
 ===============================================  ===========================  ===========
 partition pins                                   edge                         layer
 ===============================================  ===========================  ===========
-``fft_*`` (35)                                   west, at the band end        M4, M6
-``pilot_*``, ``data_*`` (270)                    east, at the band end        M4, M6
+``fft_*`` (35)                                   west, at the band end        M4
+``pilot_*``, ``data_*`` (270)                    east, at the band end        M4
 ``clk``                                          band-facing, middle          M5
 ``rst_n``, ``cmd_*``, ``cmd_credit``,            band-facing                  M5
 ``half_full``, ``bist_*``, ``scan_*``,
 ``test_mode`` (91 with ``clk``)
 ===============================================  ===========================  ===========
 
-Pins on the horizontal edges are on M5 and pins on the vertical edges on M4 or
-M6, because M6 runs horizontally and cannot reach a horizontal edge. The
-partition routes M1 to M6.
+Pins on the horizontal edges are on M5 and pins on the vertical edges on M4,
+because only the horizontal layers can reach a vertical edge, and the 270
+stream pins in 37.4 um take one M4 track in three. The partition routes M1 to
+M6.
 
 
 Power grid and IR drop
 ======================
 
 The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. M5 straps over the SRAMs reach the macros' M4 supply pins. The top adds M7,
-M8 and M9, fed from bumps on a 50 um grid over the whole die with VDD and VSS
+M6. M5 straps over the SRAMs reach the macros' M4 supply pins. The top's band
+and edge strips have M1 and M2 rails and an M5 and M6 mesh, a VDD and VSS pair
+of M5 straps (0.12 um, 0.072 um apart) every 5.4 um from 0.3 um inside the
+core. The mesh stops at the partitions. Each strip row is 5.56 or 6.75 um
+wide, so it holds one whole M5 pair, at 1.38 um in the west and 465.78 um in
+the east, and every row's rails reach both nets. The top adds M7, M8 and M9
+over the whole die, fed from bumps on a 50 um grid with VDD and VSS
 alternating. M8 and M9 carry only power.
 
 Static IR drop must stay within 3% of the rail at 1.25 times the larger of
@@ -698,10 +707,22 @@ Every macro is counted as accessed. The kit's Liberty gives each fakeram
 2.82 mW when clocked at 1.0 GHz (1.345 pJ on each clock edge and 0.13 mW
 leakage). 1.2 mW is added to each ``fakeram_256x128`` to reach the 4 mW assumed
 for it, and nothing to the smaller macros, whose Liberty figure already exceeds
-their assumed 2 mW. The macros then take 32 x 4 + 4 x 2.82 = 139 mW. The
-partition's sign-off run gives 34.9 mW per partition on the workload and a
-drop of 0.39% against its 0.6% (run record *Partition routing*). The top's
-power and drop, and the MBIST workload, are still to be run.
+their assumed 2 mW. The macros then take 32 x 4 + 4 x 2.82 = 139 mW.
+
+The drops below come from the run of the record *Closure*. They are
+estimates, because the macros' power is what their typical-only Liberty and
+the added 1.2 mW state.
+
+=============================  ==========  ============  ==========
+level and workload             power mW    VDD drop      limit
+=============================  ==========  ============  ==========
+partition, functional          34.8        0.34%         0.6%
+partition, all-macro MBIST     36.1        0.50%         0.6%
+top, functional                158.4       1.47%         1.8%
+top, all-macro MBIST           164.0       1.52%         1.8%
+=============================  ==========  ============  ==========
+
+The top's power counts each partition at its own run's figure.
 
 
 Port budgets
@@ -717,7 +738,7 @@ top ports                        each way       note
 ``apb_*``                        4.5 ns
 ``jtag_*``                       20 ns          ``jtag_tdo`` against the falling
                                                 edge of ``tck``
-``scan_in``, ``scan_out``        5 ns           ``shift`` only
+``scan_in``, ``scan_out``        2 ns           ``shift`` only
 ``scan_en``, ``test_mode``       constant       case analysis in each mode
 ``rst_n``, ``presetn``,          asynchronous   reset synchronizers
 ``trst_n``
@@ -739,11 +760,14 @@ partition ports                                              port delay (max)  p
 ``fft_ready``, ``pilot_*`` and ``data_*`` outputs,           770 ps            200 ps
 ``cmd_credit``, ``half_full``, ``bist_done``, ``bist_fail``
 ``pilot_ready``, ``data_ready``                              650 ps            320 ps
-``scan_in``, ``scan_out``                                    5 ns (shift)
+``scan_in``, ``scan_out``                                    see below
 ``scan_en``, ``test_mode``                                   constant
 ===========================================================  ================  ============
 
-The minimum delays are 0. Within the top's 770 ps the FFT inputs spend 400 ps
+In shift a partition's scan inputs take 5.55 ns, since they enter behind the
+top's lockup latch, which opens at the falling edge, and its scan outputs take
+2.5 ns, the top's 2 ns tester budget and its route. The minimum delays are 0.
+Within the top's 770 ps the FFT inputs spend 400 ps
 outside and up to 370 ps on the route. The streams spend 200 ps in the
 partition, up to 150 ps on the route and 500 ps outside, 850 ps in all, which
 leaves 120 ps. The command broadcast from the issue register to the four
