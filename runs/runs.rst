@@ -32,6 +32,11 @@ top-route               n/r      routed         +51.5   0       +9.0     0      
 top-route-m7-narrow     n/r      routed         +45.1   0       +2.5     0         0          3,467
 top-route-final         2ce3b1c  routed         +31.0   0       +3.1     0         0          3,424
 top-route-rebuilt       25b8391  sign-off run   +45.8   0       +2.0     0         0          n/r
+top-strips-groute       51d85e4  global route   +26.0   0       n/r      0         n/a        n/r
+top-strips              7d8b5c7  sign-off run   +51.6   0       +1.6     0         n/r        3,414
+closure-first           3510a6d  sign-off FAIL  +51.6   0       +1.6     0         0          3,414
+closure                 1b64a06  sign-off PASS  +51.6   0       +1.6     0         0          3,414
+release-1.0             1b64a06  release PASS   +51.6   0       +1.6     0         0          3,414
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -49,3 +54,8 @@ Records:
   tree or global route, and their figures are the flow's own.
 - *Partition IR drop* (``antenna_ir.rst``): the MBIST workload and the M6 straps.
 - *Top IR drop* (``top_ir.rst``): both workloads at the top.
+- *Closure* (``closure.rst``): the edge strips and port buffers, the
+  partitions' scan inputs in the equivalence checks, the worst paths, and the
+  clean ``make signoff`` of both levels from which the README's figures come.
+  The partition rows of that run equal ``antenna-straps-centred``.
+- *Release 1.0* (``release.rst``): the release runs of both levels.
