@@ -48,7 +48,12 @@ set_layout_estimate -figures {latency 0 latency_growth 0}
 foreach module $blackboxes {
     read_rtl -blackbox $module
 }
-read_rtl -top $top -library_dir rtl -ignore_assertions rtl/$top.sv
+# sources from rtl/, or from a patched copy of it
+set rtl_dir rtl
+if {[info exists ::env(SYNTH_RTL_DIR)]} {
+    set rtl_dir $::env(SYNTH_RTL_DIR)
+}
+read_rtl -top $top -library_dir $rtl_dir -ignore_assertions $rtl_dir/$top.sv
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
