@@ -1,6 +1,6 @@
 name,figure,value
 redm_antenna,bench_first_re_latency,7
-redm_antenna,bench_mbist_end_ns,19399
+redm_antenna,bench_mbist_end_ns,19632
 redm_antenna,bench_mbist_start_ns,16832
 redm_antenna,bench_symbol_cycles,964
 redm_antenna,bench_traffic_end_ns,49863
@@ -18,7 +18,7 @@ redm_antenna,synth_cells,12984
 redm_antenna,timed_endpoints,45871
 redm_antenna,wire_length_um,192913
 redm_top,bench_first_re_latency,7
-redm_top,bench_mbist_end_ns,19399
+redm_top,bench_mbist_end_ns,19632
 redm_top,bench_mbist_start_ns,16832
 redm_top,bench_symbol_cycles,964
 redm_top,bench_traffic_end_ns,49863

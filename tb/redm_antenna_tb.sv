@@ -220,6 +220,19 @@ module redm_antenna_tb;
       end
     end
 
+    // a run stopped on the first read of element 1 (operation 256, two after the wait). the runs
+    // stopped in element 2 left ones at the top address, so the macro output still holds a word
+    // unlike the expected zeros when the read is cut off
+    start_run();
+    wait_cycles(ADDRESSES - 2);
+    stop_run("after a run stopped on the first read of element 1");
+    repeat (STOP_WATCH_CYCLES) begin
+      @(negedge clk);
+      if (bist_done) begin
+        error("bist_done after a run stopped on the first read of element 1");
+      end
+    end
+
     // a full run after the stopped ones
     start_run();
     wait_cycles(MBIST_CYCLES + 10);

@@ -1851,6 +1851,8 @@ module redm_tb;
     realtime all_stuck_until;
     realtime loaded;
     realtime captured_at;
+    realtime done_limit;
+    logic [63:0] captured;
     bit done;
     bit previous;
     expected = '0;
@@ -1894,9 +1896,8 @@ module redm_tb;
       error("MBIST_CTRL captured run 1 before it was set");
     end
 
-    // power window of the all-macro run
+    // power window of the all-macro run, up to the capture that first reads done
     $display("FIGURE mbist_start_ns %0d", int'(loaded));
-    $display("FIGURE mbist_end_ns %0d", int'(loaded + real'(MBIST_CYCLES) * clk_period));
     start_phase(1);
     wait_cycles(30);
     core_quiet_check = 1'b1;
@@ -1909,12 +1910,20 @@ module redm_tb;
     if (done) begin
       error($sformatf("MBIST done already %0.1f ns after MBIST_CTRL was loaded", captured_at - loaded));
     end
-    mbist_done_at(loaded + real'(MBIST_CYCLES + MBIST_CROSSING_CYCLES) * clk_period + 3.0 * TCK_PERIOD, done,
-                  captured_at);
+
+    // status is captured back to back, one scan every five tck cycles, so that the window ends on
+    // the first tck edge at which the run is seen complete
+    done_limit = loaded + real'(MBIST_CYCLES + MBIST_CROSSING_CYCLES) * clk_period + 3.0 * TCK_PERIOD;
+    while (!done && captured_at < done_limit) begin
+      tap_data(1, 64'h0, 1'b0, captured, 1'b1);
+      done = captured[0];
+      captured_at = tap_capture_time;
+    end
     if (!done) begin
       error($sformatf("MBIST not done %0.1f ns after MBIST_CTRL was loaded", captured_at - loaded));
     end
     $display("MBIST done seen %0.1f ns after MBIST_CTRL was loaded", captured_at - loaded);
+    $display("FIGURE mbist_end_ns %0d", int'($ceil(captured_at)));
 
     mbist_wait_done(status);
     if (status[37:2] !== first_expected) begin
