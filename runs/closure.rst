@@ -197,10 +197,9 @@ in the partition (the bars are 85% and 70%), and 96.7% and
 - Top 20 (the rotator's lane-register clock enable held on in
   ``u_antenna1``) survives and is an equivalent mutant: a packer uses a lane
   only when its lane bits are set, and those follow the same issue signals
-  as the enable, so every lane in use was just loaded in both designs. A
-  temporal induction over the rotator and both packers, run outside the
-  repository with the clock gates modelled as load enables, proved it, and
-  the same proof failed with the enable stuck at 0 instead.
+  as the enable, so every lane in use was just loaded in both designs. The
+  proof by k-induction is the target ``make prove-mutant-top-20``, recorded
+  in *Proof of top mutant 20*.
 
 What failed or was not run
 ==========================
