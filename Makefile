@@ -169,3 +169,7 @@ signoff:
 
 # hand-off views of both routed levels
 include flow/handoff.mk
+
+# release 1.1
+-include eco/eco.mk
+-include proofs/proofs.mk

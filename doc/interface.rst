@@ -487,7 +487,8 @@ error.
      - ``CTRL``
      - RW
      - 0x0000_0000
-     - [0] ``ENABLE``, the merge and the issuer run
+     - [0] ``ENABLE``, the merge and the issuer run, [1] ``SLOT_STOP``,
+       stop at the end of a slot (section Slot stop)
    * - 0x008
      - ``NUM_RB``
      - RW
@@ -507,7 +508,8 @@ error.
      - 0x0000_0000
      - [0] MBIST active, from the synchronized request until 4 cycles after
        ``bist_run`` falls, [1] merge waiting for descriptors, [2] ring full
-       (511 words), [24:16] ring level in words (0 to 511)
+       (511 words), [3] slot stop complete, [4] descriptor memory of the
+       merge's next slot or symbol, [24:16] ring level in words (0 to 511)
    * - 0x014
      - ``SYMBOLS_DONE``
      - RO
@@ -521,7 +523,9 @@ error.
 
 Software writes ``NUM_RB`` and the first descriptors before it sets
 ``ENABLE``, and changes ``NUM_RB`` only while ``ENABLE`` is 0. The merge and
-the issuer hold while ``ENABLE`` is 0 or MBIST is active.
+the issuer hold while ``ENABLE`` is 0 or MBIST is active. Clearing ``ENABLE``
+holds them wherever they are, in the middle of a symbol if need be. To stop
+the carrier between slots, software sets ``SLOT_STOP`` instead.
 
 Descriptor window
 -----------------
@@ -543,6 +547,133 @@ symbol of a slot and clears it once the slot's last symbol (13) has been
 merged. Software writes only a memory whose flag is clear and sets the flag
 when the slot is complete. It can rewrite the freed memory while the other one
 is in use.
+
+
+Slot stop
+---------
+
+A write to ``CTRL`` loads ``ENABLE`` with bit 0 and ``SLOT_STOP`` with bits 1
+and 0 ANDed, so ``SLOT_STOP`` is 1 only while ``ENABLE`` is 1. A write takes
+effect at the clock edge that ends the core's access cycle.
+
+A slot is under way from the clock edge at which the merge begins its symbol 0
+until the end-of-symbol command of its symbol 13 has been issued. The merge
+begins a slot before the slot's first command is issued, because it runs
+ahead of the issuer, so a slot that the merge has begun is under way even
+while no command of it has been issued. While ``SLOT_STOP`` is 1, the carrier
+runs to the end of the slot that the merge has begun last and stops there:
+
+* The merge completes that slot and clears its ``DESC_READY`` flag as usual.
+  It does not begin symbol 0 of the next slot, even when that slot's flag is
+  set.
+* The ring and the issuer go on until every word in the ring has been issued.
+
+The carrier is drained when the merge waits at symbol 0 of a slot and holds no
+entry, the ring and its entry and word buffers are empty, and the issuer holds
+no word, entry or command. At the first clock edge at which ``SLOT_STOP`` is 1
+and the carrier is drained, the stop completes: the hardware clears
+``ENABLE`` and ``SLOT_STOP`` and sets ``STATUS`` bit 3 (stop complete).
+Software polls ``STATUS`` until bit 3 reads 1. Then:
+
+* The last command issued is the end-of-symbol command of symbol 13 of the
+  slot that ended, and every RE of that slot has been or will be delivered on
+  both streams of every antenna. If no slot has been begun since the core
+  reset, no command has been issued.
+* No word, entry or command of a later slot is in the ring, in the issuer or
+  in its command queue. The next slot's commands are formed after ``ENABLE``
+  is set again, with ``NUM_RB`` as it then stands.
+* The merge waits at symbol 0 of the next slot, in the memory that
+  ``STATUS`` bit 4 shows. That slot's ``DESC_READY`` flag is not changed, so a
+  flag that was already set stays set, and setting ``ENABLE`` resumes with
+  that slot.
+
+If no slot is under way when ``SLOT_STOP`` is set, because none has been
+begun since the core reset or because the last command was the end-of-symbol
+command of symbol 13 and the merge has not begun the next slot, the carrier
+is drained and the stop completes at the next clock edge. This is also the
+case while the merge waits for a descriptor, and after a reset, before any
+command has been issued.
+
+The slot that ends is the merge's, not the issuer's. The merge runs ahead by
+about three symbols of the reference symbol. With short lists it runs ahead by
+as many slots as software has made ready and the ring holds: a slot of
+end-of-symbol words alone takes 14 of the ring's 511 words. If the merge has
+begun the next slot when ``SLOT_STOP`` is set, that slot is merged and issued
+in full before the stop completes, and it needs its FFT symbols. A slot that
+the merge begins at the same clock edge as the write of ``SLOT_STOP`` is
+begun. After the stop, ``STATUS`` bit 4 gives the memory of the next slot, so
+the slot that ended used the other memory. ``SYMBOLS_DONE`` counts modulo
+2\ :sup:`32`, so software counts the slots issued between two reads as their
+difference modulo 2\ :sup:`32`, divided by 14. Every completed stop ends on a
+slot boundary, so the difference is a multiple of 14 between two completed
+stops.
+
+Except at the clock edge at which a stop completes, a stop is abandoned,
+with no further effect, by any write to ``CTRL`` that leaves ``SLOT_STOP`` at
+0. A write of ``ENABLE`` = 0 holds the carrier at once
+wherever it is, as without a stop, and a later write of ``ENABLE`` = 1
+resumes from there. A write of ``ENABLE`` = 1 with ``SLOT_STOP`` = 0 lets the
+merge go on to the next slot. ``STATUS`` bit 3 is cleared by the core reset and by
+every write to ``CTRL`` except one at the edge at which a stop completes, so
+``ENABLE`` at 0 with bit 3 at 0 is not a completed stop.
+
+When the stop is complete, each partition may still hold up to four commands
+and the beats in its output FIFOs. They are delivered as the streams accept
+them. A core reset or an MBIST run right after the stop cuts them, so software
+that needs every RE waits for the streams first (*Kushiro-REDM integration
+notes*). The FFT may already have written the first symbols of the next slot
+into the partitions' buffer halves. They are read with ``NUM_RB`` as it
+stands when ``ENABLE`` is set again, so a change of ``NUM_RB`` must match the
+symbols of the next slot, including those that the FFT sent before the stop
+completed.
+
+The outcome where a stop meets other requests is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - request
+     - outcome
+   * - ``SLOT_STOP`` set while the merge waits for a descriptor at symbol 0
+     - The merge is at a slot boundary. The stop completes once the issuer
+       has issued the ring's last word, at the next clock edge if it already
+       has. A ``DESC_READY`` flag set meanwhile stays set, and the merge does
+       not begin the slot.
+   * - ``SLOT_STOP`` written together with ``ENABLE`` = 0
+     - Both read 0 after the write. The carrier holds at once, in the middle
+       of a symbol if need be, as for ``ENABLE`` = 0 alone. No stop is made,
+       and ``STATUS`` bit 3 reads 0.
+   * - ``SLOT_STOP`` set in the cycle in which a slot ends
+     - If the merge begins the next slot at the same clock edge as the
+       write, the stop ends that next slot. If the issuer issues the slot's
+       last command at that edge and the merge has not begun the next slot,
+       the stop completes at the next clock edge.
+   * - ``SLOT_STOP`` set while MBIST is active
+     - The bit is set. If the carrier is drained, the stop completes at the
+       next clock edge, also during MBIST. Otherwise the carrier holds during
+       MBIST and the stop stays pending. MBIST leaves the memories and the
+       carrier undefined, and the core reset that must follow clears both
+       bits.
+   * - APB write to ``CTRL`` at the edge at which a stop completes
+     - The write wins. ``ENABLE`` and ``SLOT_STOP`` take the written values,
+       and ``STATUS`` bit 3 is set. With ``ENABLE`` = 1 and ``SLOT_STOP`` = 0
+       the merge goes on to the next slot. With both 1 the carrier is still
+       drained, so a second stop completes at the next edge. With ``ENABLE``
+       = 0 both bits read 0, as after the stop.
+   * - ``rst_n`` during a stop
+     - The core reset clears ``ENABLE``, ``SLOT_STOP``, ``STATUS`` bit 3 and
+       the carrier, and the partitions drop their commands and beats, as in
+       *Kushiro-REDM specification*, section Resets. The merge starts again
+       at symbol 0 of memory 0.
+   * - ``presetn`` during a stop
+     - The APB bridge alone is reset. The stop goes on and completes in the
+       core. A ``CTRL`` write that has reached the core takes effect, and its
+       response is dropped.
+   * - ``trst_n`` during a stop
+     - The TAP alone is reset, and the stop goes on and completes. If MBIST
+       is active, ``trst_n`` ends it, and the carrier is undefined until the
+       core reset, as for MBIST above.
 
 
 TAP

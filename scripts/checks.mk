@@ -112,10 +112,10 @@ check-mbist: $(cells)
 bump_points = build/redm_top/reports/bump_points.txt
 
 check-bump-sources:
-	python3 scripts/bump_sources.py --points $(bump_points) --config signoff/redm_top.setup.toml --check
+	python3 scripts/bump_sources.py --points $(bump_points) --config signoff/redm_top.common.toml --check
 
 bump-sources:
-	python3 scripts/bump_sources.py --points $(bump_points) --config signoff/redm_top.setup.toml
+	python3 scripts/bump_sources.py --points $(bump_points) --config signoff/redm_top.common.toml
 
 # a netlist of a top stage before routing, for running the checks early
 # (make netlist-top TOP_STAGE=4_cts, then TOP_NETLIST=build/checks/top_4_cts/redm_top.v)

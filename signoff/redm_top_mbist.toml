@@ -1,4 +1,4 @@
-include = ["signoff/redm_top.limits.toml", "signoff/redm_top.setup.toml"]
+include = ["signoff/redm_top.limits.toml", "signoff/redm_top.setup.toml", "signoff/redm_top.common.toml"]
 name = "redm_top-mbist"
 
 # all-macro MBIST, the other workload that the IR-drop limit names; each
