@@ -345,6 +345,14 @@ these actions is taken:
 When all generators are done, R is emitted if it holds an entry, the
 end-of-symbol word is written and the next symbol starts.
 
+From release 1.1 the merge does not begin symbol 0 of a slot while
+``CTRL.SLOT_STOP`` is set. The carrier counts as drained when the merge waits
+at symbol 0 with no entry in its output register, the ring's entry FIFO, ring
+and word FIFO are empty with no read in flight, and the issuer holds no
+pending, decoded, clipped or queued entry. A stop completes at the first edge
+at which both hold, and the core registers then clear ``ENABLE`` and
+``SLOT_STOP`` (*Kushiro-REDM interface*, section Slot stop).
+
 The list of a symbol is sorted by start and has no overlap. The class of each RE
 is the OR over all entries that cover it, with skip over pilot over data.
 Adjacent entries with equal masks are joined, and so are adjacent skip
@@ -816,3 +824,66 @@ multiplexers and compare. The macros have pins on one vertical edge on M4. They
 have typical timing views only, so their arcs are derated by 10% at all
 corners and all figures that rest on them are estimates. The SRAM clock-to-output
 is 218 ps typical.
+
+
+Release 1.1
+===========
+
+Release 1.1 adds the slot stop to the released top as an engineering change
+order (ECO). The 1.0 RTL, constraints and layout scripts are kept, so make
+still builds the 1.0 databases and views. The RTL change is a patch
+(``eco/slot_stop_rtl.patch``) that make applies to a copy of the sources,
+with the testbench patch, and the testbench, coverage and mutants run on that
+copy. The partition does not change, and its 1.0 sign-off stands.
+
+The change is made on the routed 1.0 top in these steps:
+
+1. The patched copy is synthesized with the 1.0 script.
+2. Every register, latch, macro and partition input and every output port of
+   the new netlist is compared with its counterpart in the routed netlist,
+   matched by register and instance name. Nets are first proved equal from
+   the sources up by an SMT solver, and an input counts as changed only if
+   the solver shows a difference. Inputs that already differ between the
+   routed netlist and the 1.0 netlist that it was built from (the scan
+   stitching) are left alone.
+3. For each changed input, the new logic is copied gate by gate down to nets
+   that the routed netlist already carries, and the input is reconnected.
+   New registers become scan flops on the clock leaf and scan chain of a
+   register of their module. Gates of the routed netlist left without loads
+   are removed.
+4. Fillers are removed and the new cells are placed beside what they
+   connect to. Every other cell is locked while the placer legalizes them in
+   free sites, so no cell of the start moves.
+5. The changed nets are routed incrementally, and the fillers are placed
+   again.
+6. The design is timed with one extraction read at both corners, as sign-off
+   reads it, and repaired only where the change has cost slack (no margin).
+7. The flow's final report writes the netlist, extraction and DEF, and the
+   GDS is written with the partitions merged.
+
+The change comes out as follows on the trial run (the figures of the run
+record *Slot stop ECO* supersede them):
+
+=========================  ======  ==================================================
+figure                     trial   bound in the sign-off goals, and its reason
+=========================  ======  ==================================================
+changed register inputs    5       ``ENABLE``, the merge state bit 0 and read data
+                                   bits 1, 3 and 4
+new registers              2       ``SLOT_STOP`` and the stop-complete flag
+``cells_added``            46      46 to 60: the patch's 44 gates and 2 registers,
+                                   and two hold buffers at most on each of the
+                                   7 new or changed register inputs
+``cells_removed``          21      at most 25: the 19 gates and 2 slew buffers
+                                   of the replaced logic, with 4 for a repair
+                                   that replaces a buffer of the old logic
+``cells_resized``          0       at most 10, for a repair of the new paths
+``nets_rerouted``          182     at most 240: the trial's incremental route
+                                   with a third more for repair buffers
+=========================  ======  ==================================================
+
+The ECO's sign-off configuration includes the same locked limits and a
+``[frozen]`` table whose start is the routed 1.0 database. It keeps the pins,
+their order, the outline, the placement and the clock tree. The exceptions
+are the 21 removed cells and the two new registers, which are new sinks of
+the core clock tree.
+

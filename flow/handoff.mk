@@ -210,10 +210,50 @@ view_from = $(or \
 view_arguments = $(foreach view,$(3),--file $(2)/$(notdir $(view)) $(1) \
 	"$(call view_from,build/$(2)/results,$(2),$(notdir $(view)))")
 
+# release 1.1: the top's views from the database of the slot-stop ECO, made
+# by the rules of the 1.0 top
+eco_handoff = $(handoff_dir)/redm_top_1_1
+eco_routed = $(call flow_results,eco)
+eco_handoff_files = $(subst $(top_handoff)/,$(eco_handoff)/,$(top_handoff_files))
+
+$(eco_handoff)/redm_top.gds: $(eco_routed)/6_final.odb
+	$(call routed_copy,$(eco_routed)/6_final.gds)
+
+$(eco_handoff)/redm_top.v: $(eco_routed)/6_final.odb
+	$(call routed_copy,$(eco_routed)/6_final.v)
+
+$(eco_handoff)/redm_top_%.spef: $(eco_routed)/6_final.odb
+	$(call corner_spef,$(eco_routed)/6_final.spef)
+
+$(eco_handoff)/redm_top.lef $(eco_handoff)/redm_top_pg.v &: $(eco_routed)/6_final.odb \
+		$(antenna_handoff)/redm_antenna.lef flow/scripts/handoff_abstract.tcl flow/scripts/handoff_lef_edges.py
+	cmp -s <(grep -v '^#' $(top_partition_lef)) <(grep -v '^#' $(antenna_handoff)/redm_antenna.lef) \
+		|| { echo "the top was laid out against $(top_partition_lef), which differs from the partition's"; exit 1; }
+	$(call abstract,$(eco_routed),$(eco_handoff)/redm_top)
+	python3 flow/scripts/handoff_lef_edges.py $(eco_handoff)/redm_top.lef | tee $(handoff_work)/redm_top_1_1_edges.log
+
+$(eco_handoff)/redm_top_%.lib: $(eco_routed)/6_final.odb $(antenna_handoff)/redm_antenna_%.lib \
+		flow/scripts/handoff_liberty.tcl
+	$(call timing_model,$(eco_routed),$(call top_libs,$*))
+
+$(eco_handoff)/redm_top_%.sdc: constraints/redm_top/%.sdc constraints/redm_top/interface.sdc \
+		$(eco_routed)/6_final.odb $(foreach corner,slow fast,$(antenna_handoff)/redm_antenna_$(corner).lib) \
+		flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl
+	$(call mode_sdc,$(eco_routed),$(call top_libs,slow),$(call top_libs,fast))
+
+$(eco_handoff)/notes.txt: flow/handoff.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(subst (make route-top$(comma) build/redm_top/results/6_final.odb),(make route-eco$(comma) \
+		build/eco/results/6_final.odb$(comma) release 1.1 with the slot stop),$(top_notes)) > $@
+
+$(eco_handoff)/redm_top_scan.json: $(eco_scan_definition)
+	mkdir -p $(@D)
+	cp $< $@
+
 # The scan-chain definitions come from the chains traced in the routed
 # databases (scripts/checks.mk).
 handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition) $(top_scan_definition) \
-		flow/scripts/handoff_manifest.py
+		$(eco_handoff_files) $(eco_handoff)/redm_top_scan.json flow/scripts/handoff_manifest.py
 	python3 flow/scripts/handoff_manifest.py --out $(handoff_dir)/manifest.txt --base $(handoff_dir) \
 		--run route-antenna build/redm_antenna/results/6_final.odb \
 		--run route-top build/redm_top/results/6_final.odb --folder redm_antenna --folder redm_top \
@@ -221,7 +261,13 @@ handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition
 		--file redm_top/$(notdir $(top_scan_definition)) route-top "$(top_chains) $(antenna_chains)" \
 		$(call view_arguments,route-antenna,redm_antenna,$(antenna_handoff_files)) \
 		$(call view_arguments,route-top,redm_top,$(top_handoff_files))
+	python3 flow/scripts/handoff_manifest.py --out $(eco_handoff)/manifest.txt --base $(handoff_dir) \
+		--run route-eco build/eco/results/6_final.odb --folder redm_top_1_1 \
+		--file redm_top_1_1/redm_top_scan.json route-eco "$(eco_chains) $(antenna_chains)" \
+		$(foreach view,$(eco_handoff_files),--file redm_top_1_1/$(notdir $(view)) route-eco \
+			"$(call view_from,build/eco/results,redm_top,$(notdir $(view)))")
 
 # Other rules write into the same folders, so only these views are removed.
 clean-handoff:
-	rm -rf $(antenna_handoff_files) $(top_handoff_files) $(handoff_dir)/manifest.txt $(handoff_work)
+	rm -rf $(antenna_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(handoff_dir)/manifest.txt \
+		$(eco_handoff)/manifest.txt $(handoff_work)

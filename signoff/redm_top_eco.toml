@@ -35,3 +35,11 @@ max = 10
 [[goal]]
 figure = "nets_rerouted"
 max = 240
+
+# the slot-stop runs of the patched testbench, beside the twelve 1.0 runs
+# that the design's bench keeps
+[[extra_bench]]
+top = "redm_tb"
+files = ["build/eco/src/tb/redm_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=slot_stop", "+test=slot_stop_cases", "+test=slot_stop_resets", "+test=slot_stop_edges"]
