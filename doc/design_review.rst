@@ -7,7 +7,15 @@ the plan alone, by working concrete cases through it. Each row below gives a
 case that failed, the change made in the specification, and the test or run
 that covers it. Rows 1 to 11 come from that review, rows 12 to 16 from a
 second reading of the plan, and rows 17 to 20 from the same kind of review of
-the edge strips that the outline of 470 x 306 um brought. Testbench runs are named as in the testbench, and
+the edge strips that the outline of 470 x 306 um brought. Rows 21 to 31 come
+from two reviews of the slot stop of release 1.1, each from the requirements
+and the changed interface alone, before the RTL patch took its final form.
+Rows 21 to 27 are from the first draft, which is the one built. Rows 28 to
+31 are from a second draft, which discarded what the merge had formed beyond
+the issued slots and cleared ``DESC_READY`` only when a slot had been issued.
+That draft was dropped because two 1.0 testbench runs (``ring_fill``,
+``two_slots``) failed on the later flag clear, and the whole 1.0 testbench
+must pass on the patched RTL. Testbench runs are named as in the testbench, and
 sign-off runs are those of the partition and the top.
 
 .. list-table::
@@ -191,3 +199,95 @@ sign-off runs are those of the partition and the top.
      - The table says M4, and the far partitions' ports in the band use M4 and
        M6 tracks.
      - floorplan check in CI (side pins on M4 or M6)
+   * - 21
+     - A stop requested after the merge has begun the first slot, with no FFT
+       symbol yet and so no command issued, was said both to complete at once
+       (nothing issued since reset) and to wait for the drain, which needs
+       the whole slot's FFT symbols.
+     - serious
+     - A slot is under way from the edge at which the merge begins its symbol
+       0, so a stop with no slot begun since reset completes at once and one
+       with a begun slot ends that slot. Completing at once would discard
+       words already formed and re-arm a flag that software may have reused.
+     - testbench runs slot_stop_cases (stop right after reset, and with a
+       flag set and symbols waiting), slot_stop
+   * - 22
+     - With short lists the merge runs many slots ahead (a slot of
+       end-of-symbol words takes 14 ring words), so the slot that a stop ends
+       can lie well beyond the one being read out.
+     - medium
+     - The interface states that the merge's slot ends and gives the bound.
+       ``STATUS`` bit 4 shows the memory of the next slot.
+     - testbench run slot_stop (stop in slot 0 ends slot 1)
+   * - 23
+     - ``SYMBOLS_DONE`` wraps after about 42 hours, and 2\ :sup:`32` is not
+       a multiple of 14, so dividing the count by 14 names the wrong slot
+       and memory after a wrap.
+     - medium
+     - Software counts slots by differences modulo 2\ :sup:`32`, and
+       ``STATUS`` bit 4 gives the next memory directly.
+     - testbench run slot_stop (bit 4 after each stop); the wrap itself is
+       not simulated
+   * - 24
+     - A core reset during a stop leaves ``ENABLE`` at 0, which looks like a
+       completed stop although the partitions dropped their commands.
+     - medium
+     - ``STATUS`` bit 3 (stop complete) is set only by a completed stop and
+       cleared by the core reset and by ``CTRL`` writes. The reset row says
+       that the partitions drop their commands and beats.
+     - testbench run slot_stop_resets
+   * - 25
+     - A stop pending through MBIST need not complete after it, since MBIST
+       leaves the ring words and the credits undefined, and ``trst_n`` ends
+       a run of MBIST.
+     - medium
+     - The interface specifies only that a drained carrier completes the
+       stop at once, also during MBIST, and that otherwise the carrier is
+       undefined until the core reset, also after ``trst_n``.
+     - testbench run slot_stop_resets (MBIST drained, and with a slot under
+       way)
+   * - 26
+     - A slot that the merge begins at the edge of the ``SLOT_STOP`` write
+       turns a stop that could complete at once into one that waits for a
+       whole slot.
+     - low
+     - None. A begun slot is under way, as the request's own case (the merge
+       has not started the next slot) implies, and the interface says so.
+     - testbench run slot_stop_edges (the race bisected to one run)
+   * - 27
+     - After the stop the partitions may still hold commands and beats, so
+       a core reset or MBIST right after it cuts the last symbol.
+     - low
+     - The interface and the integration notes tell software to wait for
+       the streams' last beats, and that buffered FFT symbols of the next
+       slot are read at the size then in force.
+     - none in the block, the rule is given to the chip integration team
+   * - 28
+     - (second draft) The merge cleared its merged mark a cycle before the
+       flag, and began the just-issued memory's slot again from old
+       descriptors.
+     - serious
+     - The draft was dropped. The built design keeps the 1.0 flag clear and
+       has no merged marks.
+     - testbench runs ring_fill and two_slots, which pass on the built patch
+   * - 29
+     - (second draft) The flush left the generators' descriptor reads in
+       flight, and a resume soon after took a stale word.
+     - serious
+     - The draft was dropped. The built design flushes nothing, and the merge
+       begins a slot only with every generator idle, as in 1.0.
+     - testbench run slot_stop_edges (CTRL writes swept around the
+       completing edge)
+   * - 30
+     - The specification and integration notes did not describe the change.
+     - low
+     - The specification's sections Merge and Release 1.1 and the
+       integration notes' section Stopping between slots describe it.
+     - none, documents
+   * - 31
+     - Two sentences said that every ``CTRL`` write clears bit 3 and abandons
+       a stop, against the row for a write at the completing edge.
+     - low
+     - Both sentences except the completing edge.
+     - testbench run slot_stop_edges (writes of 1 and 0 at the completing
+       edge)

@@ -247,6 +247,27 @@ lost. The register details are in *Kushiro-REDM interface*, section
 Descriptor window.
 
 
+Stopping between slots
+======================
+
+From release 1.1 the driver stops the carrier at a slot boundary by writing
+``CTRL`` = 3 (``ENABLE`` and ``SLOT_STOP``) and polling ``STATUS`` until bit 3
+(stop complete) reads 1. The slot that ends is the one that the merge has
+begun last, which can lie beyond the slot being read out when the driver
+keeps more than one slot ready, so the driver reads ``STATUS`` bit 4 for the
+memory of the next slot and counts slots by ``SYMBOLS_DONE`` differences. It
+can then change ``NUM_RB`` and set ``ENABLE`` again, and the next slot is
+formed from symbol 0 at the new size. The partitions may still deliver up to
+four commands and their FIFOs' beats after the stop completes. Before a core
+reset or an MBIST run the driver waits until the streams have shown the
+last beat of symbol 13 on every antenna, which no register shows. The FFT
+symbols of the next slot that are already buffered are read at the size in
+force when ``ENABLE`` is set again. A write of ``ENABLE`` = 0 still holds the
+carrier at once, in the middle of a symbol, and ``ENABLE`` at 0 with bit 3 at
+0 after a core reset is not a completed stop (*Kushiro-REDM interface*,
+section Slot stop).
+
+
 Test modes
 ==========
 
