@@ -158,7 +158,8 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 -include scripts/checks.mk
 
 # every level from the RTL to GDS, the sign-off command on each, then the
-# project's own checks on the final layouts
+# project's own checks on the final layouts; then the slot-stop ECO of
+# release 1.1 on the routed top, its sign-off and the checks on it
 .PHONY: signoff
 signoff:
 	$(MAKE) signoff-antenna
@@ -166,6 +167,8 @@ signoff:
 	$(MAKE) signoff-top
 	signoff run signoff/redm_top_mbist.toml --only lock,power,ir --out build/signoff/top_mbist
 	$(MAKE) -k checks
+	$(MAKE) signoff-eco
+	$(MAKE) -k checks-eco
 
 # hand-off views of both routed levels
 include flow/handoff.mk

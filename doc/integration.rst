@@ -54,6 +54,37 @@ The SRAM macros have typical timing views only, so the Liberty arcs that pass
 through them are estimates.
 
 
+Parasitics
+----------
+
+Each level's SPEF files are one extraction of its routed layout by the open
+extractor, with the kit's rules file (``rcx_patterns.rules``) and the
+platform's cut resistances, made as sign-off makes its own. The manifest
+states, for each file, that it equals sign-off's extraction of the same
+layout but for its date, when a sign-off run of that layout is in the build.
+The kit holds a single extraction model, so the slow and the fast file of a
+level are the same file.
+
+Release 1.0 handed off the flow's own extraction instead, made in its final
+report by the router. The table gives the worst slack of the check that binds
+at each corner in the ``func`` mode, each corner timed alone on the routed
+1.0 netlist, with that file and with sign-off's extraction. The top is timed
+with the partition's timing view, so its figures are estimates.
+
+=========  ======  =====  ===============  ===============  ==========
+level      corner  check  flow's SPEF      sign-off         difference
+=========  ======  =====  ===============  ===============  ==========
+top        SS      setup  48.42 ps         51.77 ps         -3.35 ps
+top        FF      hold   3.74 ps          1.50 ps          +2.24 ps
+partition  SS      setup  35.39 ps         37.23 ps         -1.84 ps
+partition  FF      hold   4.99 ps          5.41 ps          -0.42 ps
+=========  ======  =====  ===============  ===============  ==========
+
+The flow's file thus read the top's hold at the fast corner 2.2 ps kinder
+than sign-off does, which is why the files handed off are now sign-off's.
+The Liberty views are still timed with the flow's extraction.
+
+
 Outline and pins
 ================
 

@@ -58,21 +58,42 @@ $(eco_results)/eco_apply.odb: $(eco_edits) flow/scripts/eco_apply.tcl flow/eco/c
 	test -s $@
 	cat $@.eco.txt | head -3
 
-# Timing repair of what the change has cost, then the flow's final report
-# and the GDS with the partitions merged. The repair aims at no margin, so
-# that only paths through the change are repaired.
-ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+# The edited layout is extracted as sign-off extracts it, by the open
+# extractor, and timed on that in the functional mode at both corners. Only
+# what the change has cost is repaired. Then the flow's final report and the
+# GDS with the partitions merged.
 route-eco: $(eco_results)/6_final.gds scan-eco
 
-$(eco_results)/6_1_fill.odb: $(eco_results)/eco_apply.odb flow/scripts/eco_repair.tcl
+eco_lefs = $(addprefix $(eco_kit)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram7_256x32.lef) $(top_abstract)/redm_antenna.lef
+
+$(eco_results)/eco_apply.spef: $(eco_results)/eco_apply.odb flow/scripts/extract_parasitics.tcl
+	PLATFORM_DIR=$(eco_kit) EXTRACT_LEFS="$(eco_lefs)" EXTRACT_DEF=$(eco_results)/eco_apply.def EXTRACT_SPEF=$@ \
+		openroad -no_splash -exit flow/scripts/extract_parasitics.tcl > $(call flow_dir,eco)/logs/eco_extract.log 2>&1 \
+		|| { tail -20 $(call flow_dir,eco)/logs/eco_extract.log; exit 1; }
+
+# The view that decides the repair is timed by the open timer, which is
+# sign-off's. The router's own reads the worst setup of the changed top about
+# 3 ps lower, on cell delays, and is kept beside it in the log.
+eco_view_libs = $(call cell_libs,$(call corner_code,$(1))) $(kit_libs)/fakeram7_128x64.lib \
+	$(kit_libs)/fakeram7_256x32.lib $(top_abstract)/redm_antenna_$(1).lib
+
+$(eco_results)/eco_view.txt: $(eco_results)/eco_apply.spef flow/scripts/eco_view.tcl \
+		$(wildcard constraints/redm_top/*.sdc)
+	SLOW_LIB_FILES="$(call eco_view_libs,slow)" FAST_LIB_FILES="$(call eco_view_libs,fast)" \
+		EXTRACT_LEFS="$(eco_lefs)" EXTRACT_DEF=$(eco_results)/eco_apply.def EXTRACT_SPEF=$< ECO_VIEW=$@ \
+		openroad -no_splash -exit flow/scripts/eco_view.tcl > $(call flow_dir,eco)/logs/eco_view.log 2>&1 \
+		|| { tail -20 $(call flow_dir,eco)/logs/eco_view.log; exit 1; }
+	cat $@
+
+$(eco_results)/6_1_fill.odb: $(eco_results)/eco_apply.odb $(eco_results)/eco_view.txt flow/scripts/eco_repair.tcl
 	rm -f $(eco_results)/6_*
-	ECO_IN_ODB=eco_apply.odb ECO_START_SDC=eco_start.sdc ECO_OUT_ODB=$@ \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_IN_ODB=eco_apply.odb ECO_SPEF=$(eco_results)/eco_apply.spef ECO_VIEW=$(eco_results)/eco_view.txt \
+		ECO_PROJECT=$(CURDIR) ECO_OUT_ODB=$@ \
 		$(call flow,eco,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair) \
 		> /dev/null
 	cp $(eco_results)/eco_start.sdc $(eco_results)/6_1_fill.sdc
-	grep -h '^eco view' $(call flow_dir,eco)/logs/eco_repair.log
+	grep -h '^eco ' $(call flow_dir,eco)/logs/eco_repair.log
 
 $(eco_results)/6_final.gds $(eco_results)/6_final.def &: $(eco_results)/6_1_fill.odb \
 		$(antenna_results)/6_final.gds flow/scripts/top_supply_rc.tcl

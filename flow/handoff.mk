@@ -56,22 +56,42 @@ $(top_handoff)/redm_top.v: $(top_routed)/6_final.odb
 	$(call routed_copy,$(top_routed)/6_final.v)
 
 # parasitics
-# The kit's extraction rules hold a single model, which serves the slow and
-# the fast corner alike, so both files are the flow's own extraction. Rules
-# with a model for each corner need an extraction a corner instead.
+# The routed layout is extracted again by the open extractor with the
+# platform's rules and cut resistances, as sign-off extracts it, so the files
+# are the parasitics that sign-off timed. The flow's own extraction read the
+# 1.0 top's hold 2.2 ps kinder. The kit's rules hold a single model, so one
+# extraction serves the slow and the fast corner alike.
 rc_rules = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_lefs = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef)
+antenna_extract_lefs = $(extract_lefs) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+top_extract_lefs = $(extract_lefs) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef fakeram7_256x32.lef) \
+	$(top_partition_lef)
 
-define corner_spef
+# $(call extraction,results,lefs,name)
+define extraction
+	mkdir -p $(handoff_work)
 	test "$$(grep -c '^DensityModel' $(rc_rules))" = 1 \
 		|| { echo "$(rc_rules) does not hold exactly one extraction model"; exit 1; }
-	$(call routed_copy,$(1))
+	$(call routed_current,$(1)/6_final.def)
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 EXTRACT_LEFS="$(2)" EXTRACT_DEF=$(1)/6_final.def \
+		EXTRACT_SPEF=$(handoff_work)/$(3).spef openroad -no_splash -exit flow/scripts/extract_parasitics.tcl \
+		> $(handoff_work)/$(3)_extract.log 2>&1 || { tail -20 $(handoff_work)/$(3)_extract.log; exit 1; }
 endef
 
-$(antenna_handoff)/redm_antenna_%.spef: $(antenna_routed)/6_final.odb
-	$(call corner_spef,$(antenna_routed)/6_final.spef)
+$(handoff_work)/redm_antenna.spef: $(antenna_routed)/6_final.odb flow/scripts/extract_parasitics.tcl
+	$(call extraction,$(antenna_routed),$(antenna_extract_lefs),redm_antenna)
 
-$(top_handoff)/redm_top_%.spef: $(top_routed)/6_final.odb
-	$(call corner_spef,$(top_routed)/6_final.spef)
+$(handoff_work)/redm_top.spef: $(top_routed)/6_final.odb flow/scripts/extract_parasitics.tcl
+	$(call extraction,$(top_routed),$(top_extract_lefs),redm_top)
+
+$(antenna_handoff)/redm_antenna_%.spef: $(handoff_work)/redm_antenna.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(top_handoff)/redm_top_%.spef: $(handoff_work)/redm_top.spef
+	mkdir -p $(@D)
+	cp $< $@
 
 # LEF abstract and the netlist with supply pins
 define abstract
@@ -151,8 +171,10 @@ antenna_notes = \
 	"driving cells, so that their clock-to-output equals that of flat timing." \
 	"Their delay arcs leave out the on-chip variation derates, which the" \
 	"reader applies through the SDC files, and their setup and hold arcs" \
-	"contain them. The kit has a single extraction model, so both SPEF files" \
-	"are the flow's own extraction. Each SDC file is one sign-off mode with" \
+	"contain them. Both SPEF files are one extraction of the routed layout" \
+	"by the open extractor, made as sign-off makes its own, since the kit" \
+	"has a single extraction model. The Liberty views were timed with the" \
+	"flow's extraction. Each SDC file is one sign-off mode with" \
 	"its sourced files resolved. Its port delays count from the register" \
 	"nearest the mean clock arrival at both corners, whereas sign-off picks" \
 	"that register at each corner apart." \
@@ -173,9 +195,12 @@ top_notes = \
 	"corner and the flow's constraints without driving cells, so that their" \
 	"clock-to-output equals that of flat timing. Their delay arcs leave out" \
 	"the on-chip variation derates, which the reader applies through the SDC" \
-	"files, and their setup and hold arcs contain them. The kit has a single" \
-	"extraction model, so both SPEF files are the flow's own extraction of the" \
-	"top's nets. Each SDC file is one sign-off mode with its sourced files" \
+	"files, and their setup and hold arcs contain them. Both SPEF files are" \
+	"one extraction of the top's nets by the open extractor, made as sign-off" \
+	"makes its own, since the kit has a single extraction model. The Liberty" \
+	"views were timed with the flow's extraction, which read the 1.0 top's" \
+	"hold at the fast corner 2.2 ps kinder. Each SDC file is one sign-off" \
+	"mode with its sourced files" \
 	"resolved. Its port delays count from the register nearest the mean clock" \
 	"arrival at both corners, whereas sign-off picks that register at each" \
 	"corner apart. The LEF pins are checked against the edges that the" \
@@ -202,7 +227,7 @@ view_from = $(or \
 	$(if $(filter %.gds,$(3)),$(1)/6_final.gds), \
 	$(if $(filter %_pg.v %.lef,$(3)),$(1)/6_final.odb), \
 	$(if $(filter %.v,$(3)),$(1)/6_final.v), \
-	$(if $(filter %.spef,$(3)),$(1)/6_final.spef), \
+	$(if $(filter %.spef,$(3)),$(1)/6_final.def flow/scripts/extract_parasitics.tcl), \
 	$(if $(filter %.lib,$(3)),$(strip $(1)/6_final.odb $(1)/6_final.spef $(1)/6_final.sdc \
 		$(if $(filter redm_top,$(2)),redm_antenna/$(subst redm_top,redm_antenna,$(3))))), \
 	$(if $(filter %.sdc,$(3)),constraints/$(2)/$(patsubst $(2)_%,%,$(3)) $(1)/6_final.odb), \
@@ -222,8 +247,12 @@ $(eco_handoff)/redm_top.gds: $(eco_routed)/6_final.odb
 $(eco_handoff)/redm_top.v: $(eco_routed)/6_final.odb
 	$(call routed_copy,$(eco_routed)/6_final.v)
 
-$(eco_handoff)/redm_top_%.spef: $(eco_routed)/6_final.odb
-	$(call corner_spef,$(eco_routed)/6_final.spef)
+$(handoff_work)/redm_top_1_1.spef: $(eco_routed)/6_final.odb flow/scripts/extract_parasitics.tcl
+	$(call extraction,$(eco_routed),$(top_extract_lefs),redm_top_1_1)
+
+$(eco_handoff)/redm_top_%.spef: $(handoff_work)/redm_top_1_1.spef
+	mkdir -p $(@D)
+	cp $< $@
 
 $(eco_handoff)/redm_top.lef $(eco_handoff)/redm_top_pg.v &: $(eco_routed)/6_final.odb \
 		$(antenna_handoff)/redm_antenna.lef flow/scripts/handoff_abstract.tcl flow/scripts/handoff_lef_edges.py
@@ -250,6 +279,8 @@ $(eco_handoff)/redm_top_scan.json: $(eco_scan_definition)
 	mkdir -p $(@D)
 	cp $< $@
 
+extraction_step = the open extractor on the routed DEF, flow/scripts/extract_parasitics.tcl, as sign-off extracts
+
 # The scan-chain definitions come from the chains traced in the routed
 # databases (scripts/checks.mk).
 handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition) $(top_scan_definition) \
@@ -260,12 +291,19 @@ handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition
 		--file redm_antenna/$(notdir $(antenna_scan_definition)) route-antenna "$(antenna_chains)" \
 		--file redm_top/$(notdir $(top_scan_definition)) route-top "$(top_chains) $(antenna_chains)" \
 		$(call view_arguments,route-antenna,redm_antenna,$(antenna_handoff_files)) \
-		$(call view_arguments,route-top,redm_top,$(top_handoff_files))
+		$(call view_arguments,route-top,redm_top,$(top_handoff_files)) \
+		--extraction redm_antenna "$(extraction_step)" $(rc_rules) --extraction redm_top "$(extraction_step)" $(rc_rules) \
+		$(foreach corner,slow fast,--spef-signoff redm_antenna/redm_antenna_$(corner).spef \
+			build/signoff/antenna_full/parasitics/$(call corner_code,$(corner)).spef \
+			--spef-signoff redm_top/redm_top_$(corner).spef build/signoff/top_full/parasitics/$(call corner_code,$(corner)).spef)
 	python3 flow/scripts/handoff_manifest.py --out $(eco_handoff)/manifest.txt --base $(handoff_dir) \
 		--run route-eco build/eco/results/6_final.odb --folder redm_top_1_1 \
 		--file redm_top_1_1/redm_top_scan.json route-eco "$(eco_chains) $(antenna_chains)" \
 		$(foreach view,$(eco_handoff_files),--file redm_top_1_1/$(notdir $(view)) route-eco \
-			"$(call view_from,build/eco/results,redm_top,$(notdir $(view)))")
+			"$(call view_from,build/eco/results,redm_top,$(notdir $(view)))") \
+		--extraction redm_top_1_1 "$(extraction_step)" $(rc_rules) \
+		$(foreach corner,slow fast,--spef-signoff redm_top_1_1/redm_top_$(corner).spef \
+			build/signoff/eco_full/parasitics/$(call corner_code,$(corner)).spef)
 
 # Other rules write into the same folders, so only these views are removed.
 clean-handoff:

@@ -36,3 +36,22 @@ redm_top,setup_slack_ns,0.051568
 redm_top,synth_cells,16265
 redm_top,timed_endpoints,47679
 redm_top,wire_length_um,358767
+redm_top-eco,bench_first_re_latency,7
+redm_top-eco,bench_mbist_end_ns,19632
+redm_top-eco,bench_mbist_start_ns,16832
+redm_top-eco,bench_symbol_cycles,964
+redm_top-eco,bench_traffic_end_ns,49863
+redm_top-eco,bench_traffic_start_ns,3864
+redm_top-eco,cell_area_um2,3416.44
+redm_top-eco,core_area_um2,143105
+redm_top-eco,die_area_um2,143820
+redm_top-eco,excepted_endpoints,6824
+redm_top-eco,exceptions,28
+redm_top-eco,hold_slack_ns,0.001615
+redm_top-eco,max_delays_ns,31
+redm_top-eco,period_ns,1
+redm_top-eco,power_mw,158.409
+redm_top-eco,setup_slack_ns,0.051536
+redm_top-eco,synth_cells,16345
+redm_top-eco,timed_endpoints,47699
+redm_top-eco,wire_length_um,360062

@@ -29,6 +29,11 @@ step "partition function" signoff run signoff/redm_antenna.toml --only lock,desi
 step "top function" signoff run signoff/redm_top.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_top_function
 
+# the slot-stop ECO on a patched copy of the sources
+step "ECO sources" make eco-sources
+step "ECO function" signoff run signoff/redm_top_eco.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_eco_function
+
 # partition layout through global placement, with the flow gate
 step "partition placement" make place-antenna
 step "partition equivalence" make prove-antenna

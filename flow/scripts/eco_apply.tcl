@@ -215,6 +215,7 @@ global_connect
 check_placement
 
 write_db $::env(ECO_OUT_ODB)
+write_def [file rootname $::env(ECO_OUT_ODB)].def
 set report [open $::env(ECO_OUT_ODB).eco.txt w]
 puts $report "cells_added [llength $::eco_added]"
 puts $report "cells_removed [llength $::eco_removed]"

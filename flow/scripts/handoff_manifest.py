@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Write the manifest of the hand-off views: the commit, the runs behind them, and each file's sha256."""
+"""Write the manifest of the hand-off views: the commit, the runs behind them, each file's sha256, and the extraction
+of each SPEF file against sign-off's."""
 
 import argparse
 import datetime
@@ -21,6 +22,13 @@ def git(*arguments):
     return subprocess.run(["git", *arguments], check=True, capture_output=True, text=True).stdout
 
 
+def same_extraction(first, second):
+    """Whether two SPEF files are equal but for their *DATE lines."""
+    with open(first) as one, open(second) as other:
+        return [line for line in one if not line.startswith("*DATE")] == \
+            [line for line in other if not line.startswith("*DATE")]
+
+
 def modified(path):
     stamp = datetime.datetime.fromtimestamp(os.path.getmtime(path), datetime.timezone.utc)
     return stamp.strftime("%Y-%m-%d %H:%M:%S UTC")
@@ -33,6 +41,10 @@ def main():
     parser.add_argument("--run", nargs=2, action="append", default=[], metavar=("TARGET", "DATABASE"))
     parser.add_argument("--file", nargs=3, action="append", default=[], metavar=("PATH", "TARGET", "FROM"))
     parser.add_argument("--folder", action="append", default=[], help="folder whose other files are listed too")
+    parser.add_argument("--extraction", nargs=3, action="append", default=[], metavar=("FOLDER", "STEP", "RULES"),
+                        help="the flow step and rules file that the SPEF files of a folder come from")
+    parser.add_argument("--spef-signoff", nargs=2, action="append", default=[], metavar=("PATH", "SIGNOFF"),
+                        help="sign-off's extraction of the same layout, which the SPEF file is compared with")
     arguments = parser.parse_args()
 
     commit = git("rev-parse", "HEAD").strip()
@@ -54,6 +66,7 @@ def main():
         lines.append("# run %s: %s, written %s, sha256 %s" % (target, database, modified(database), sha256(database)))
 
     lines += ["#", "# sha256  bytes  file  run  from"]
+    digests = {}
     for path, target, source in arguments.file:
         full = os.path.join(arguments.base, path)
         if not os.path.isfile(full) or os.path.getsize(full) == 0:
@@ -62,7 +75,8 @@ def main():
         if target not in runs and target != "handoff":
             print("manifest: %s names the unknown run %s" % (path, target))
             return 1
-        lines.append("%s  %d  %s  %s  %s" % (sha256(full), os.path.getsize(full), path, target, source))
+        digests[path] = sha256(full)
+        lines.append("%s  %d  %s  %s  %s" % (digests[path], os.path.getsize(full), path, target, source))
 
     # Files that other rules put into the folders are listed with their
     # digest, so that the manifest covers everything that is handed off.
@@ -77,6 +91,34 @@ def main():
             lines.append("%s  %d  %s  -  not made by make handoff" % (sha256(full), os.path.getsize(full), path))
             print("manifest: %s is not made by make handoff, listed without its run" % path)
             others += 1
+
+    # Each SPEF file names its extraction and is compared with sign-off's
+    # extraction of the same layout, where a sign-off run is in the build.
+    extraction = {folder: (step, rules) for folder, step, rules in arguments.extraction}
+    signoff = dict(arguments.spef_signoff)
+    spefs = [path for path in digests if path.endswith(".spef")]
+    if spefs:
+        lines += ["#", "# parasitics"]
+    for path in spefs:
+        folder = os.path.dirname(path)
+        if folder not in extraction or path not in signoff:
+            print("manifest: %s needs --extraction for %s and --spef-signoff" % (path, folder))
+            return 1
+        step, rules = extraction[folder]
+        shared = {digests[other] for other in spefs if os.path.dirname(other) == folder}
+        if len(shared) == 1:
+            corners = "one extraction for every corner (the SPEF files of %s are identical)" % folder
+        else:
+            corners = "an extraction for each corner"
+        lines.append("# %s: %s, rules %s, %s" % (path, step, rules, corners))
+        reference = signoff[path]
+        if not os.path.isfile(reference):
+            lines.append("# %s: not compared, no sign-off extraction %s in this build" % (path, reference))
+        elif same_extraction(os.path.join(arguments.base, path), reference):
+            lines.append("# %s: equal to sign-off's extraction %s but for its date" % (path, reference))
+        else:
+            print("manifest: %s differs from sign-off's extraction %s" % (path, reference))
+            return 1
 
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
