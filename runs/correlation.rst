@@ -111,8 +111,8 @@ higher by more than 0.9 ps. The largest gaps lie behind ``AO32x1`` and
 Hand-off parasitics
 ===================
 
-Both SPEF files of a level are the flow's one extraction. Timed one corner a
-session on the routed netlists, against sign-off's extraction:
+Both SPEF files of a level were the flow's one extraction. Timed one corner a
+session on the routed 1.0 netlists, against sign-off's extraction:
 
 =========  =====  ======  ========  ========  ==========
 level      check  corner  hand-off  sign-off  difference
@@ -123,11 +123,46 @@ partition  setup  SS      35.39     37.23     -1.84
 partition  hold   FF      4.99      5.41      -0.42
 =========  =====  ======  ========  ========  ==========
 
+From release 1.1 the hand-off SPEF files are made by the open extractor with
+the platform's rules and with the cut resistances of the platform's RC
+settings, V0 at 0 and V9 as V8 (``flow/scripts/extract_parasitics.tcl``). On
+the 1.0 top's DEF that gave sign-off's ``SS.spef`` of the 1.0 run byte for
+byte but for its date line, and the manifest checks that equality whenever a
+sign-off run of the same layout is in the build.
+
+ECO view
+========
+
+The ECO's repair is decided on the same extraction of the edited layout,
+read for each corner, with the ``func`` constraints, timed by the open timer
+in one session with both corners. The router's session of the recipe above
+is kept beside it in the log. On the changed top, before any repair, against
+the ECO's sign-off run of the same layout:
+
+==========  =========  ===========  =============  ===============
+check       sign-off   open timer   router, recipe  open timer diff.
+==========  =========  ===========  =============  ===============
+setup, SS   51.54      51.42        48.57           -0.12
+hold, SS    13.80      13.66        13.59           -0.14
+setup, FF   220.17     220.20       220.36          +0.03
+hold, FF    1.62       1.58         1.47            -0.04
+==========  =========  ===========  =============  ===============
+
+The router's session reads the worst setup at SS 2.97 ps lower, on
+``mbist_active`` into ``u_control.u_list_ring.level[8]`` (48.57 ps, which
+sign-off times at 53.96 ps): the change loads that path's nets, and the
+router's cell delays there are longer than sign-off's, as they are behind the
+``AO32x1`` and ``AO332x1`` gates above. Since that is outside about 2 ps, the
+open timer's view decides the repair. The 1.0 scripts are unchanged, and the
+comment in the top's flow settings that puts 5.6 ps on loading both corners
+stands as written there although the rows above show the cause to be the
+estimated wires.
+
 Not run
 =======
 
-The view was not used for a repair, and no layout was changed or signed off
-again. Only the ``func`` mode was compared. The repair views of rows 10 and 11
-are the databases after their repair, not before it. On an edited database
-the view keeps placement estimates on the nets that sign-off's files lack,
-which was not tried. The top's figures rest on the partition's timing view.
+The 1.0 view of the recipe was not used for a repair, and no 1.0 layout was
+changed. Only the ``func`` mode was compared, in the 1.0 view and in the ECO
+view. The repair views of rows 10 and 11 are the databases after their
+repair, not before it. The ECO needed no repair, so no view was timed after
+one. The top's figures rest on the partition's timing view.
