@@ -62,7 +62,7 @@ $(eco_results)/eco_apply.odb: $(eco_edits) flow/scripts/eco_apply.tcl flow/eco/c
 # extractor, and timed on that in the functional mode at both corners. Only
 # what the change has cost is repaired. Then the flow's final report and the
 # GDS with the partitions merged.
-route-eco: $(eco_results)/6_final.gds scan-eco
+route-eco: $(eco_results)/6_final.gds $(eco_results)/6_final.sdc scan-eco
 
 eco_lefs = $(addprefix $(eco_kit)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_128x64.lef fakeram7_256x32.lef) $(top_abstract)/redm_antenna.lef
@@ -100,6 +100,10 @@ $(eco_results)/6_final.gds $(eco_results)/6_final.def &: $(eco_results)/6_1_fill
 	rm -f $(eco_results)/6_final.*
 	$(call flow,eco,do-6_report do-gds) > $(call flow_dir,eco)/logs/6_final.make.log
 	test -s $(eco_results)/6_final.gds
+
+# the constraints of the final database, as the flow's final stage copies them
+$(eco_results)/6_final.sdc: $(eco_results)/6_final.gds
+	cp $(eco_results)/6_1_fill.sdc $@
 
 # scan chains of the changed top
 eco_chains = $(eco_dir)/redm_top.scan
