@@ -275,7 +275,7 @@ $(eco_handoff)/notes.txt: flow/handoff.mk
 	printf '%s\n' $(subst (make route-top$(comma) build/redm_top/results/6_final.odb),(make route-eco$(comma) \
 		build/eco/results/6_final.odb$(comma) release 1.1 with the slot stop),$(top_notes)) > $@
 
-$(eco_handoff)/redm_top_scan.json: $(eco_scan_definition)
+$(eco_handoff)/redm_top_scan.json: build/handoff/eco/redm_top_scan.json
 	mkdir -p $(@D)
 	cp $< $@
 
