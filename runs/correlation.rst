@@ -139,14 +139,14 @@ in one session with both corners. The router's session of the recipe above
 is kept beside it in the log. On the changed top, before any repair, against
 the ECO's sign-off run of the same layout:
 
-==========  =========  ===========  =============  ===============
+==========  =========  ===========  ==============  ================
 check       sign-off   open timer   router, recipe  open timer diff.
-==========  =========  ===========  =============  ===============
+==========  =========  ===========  ==============  ================
 setup, SS   51.54      51.42        48.57           -0.12
 hold, SS    13.80      13.66        13.59           -0.14
 setup, FF   220.17     220.20       220.36          +0.03
 hold, FF    1.62       1.58         1.47            -0.04
-==========  =========  ===========  =============  ===============
+==========  =========  ===========  ==============  ================
 
 The router's session reads the worst setup at SS 2.97 ps lower, on
 ``mbist_active`` into ``u_control.u_list_ring.level[8]`` (48.57 ps, which

@@ -37,6 +37,8 @@ top-strips              7d8b5c7  sign-off run   +51.6   0       +1.6     0      
 closure-first           3510a6d  sign-off FAIL  +51.6   0       +1.6     0         0          3,414
 closure                 1b64a06  sign-off PASS  +51.6   0       +1.6     0         0          3,414
 release-1.0             1b64a06  release PASS   +51.6   0       +1.6     0         0          3,414
+eco                     78c835f  sign-off PASS  +51.5   0       +1.6     0         0          3,416
+release-1.1             78c835f  release PASS   +51.5   0       +1.6     0         0          3,416
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -59,3 +61,11 @@ Records:
   clean ``make signoff`` of both levels from which the README's figures come.
   The partition rows of that run equal ``antenna-straps-centred``.
 - *Release 1.0* (``release.rst``): the release runs of both levels.
+- *Top timing against sign-off* (``correlation.rst``): why the flow's view of
+  the 1.0 top was kinder than sign-off's, and the ECO's timing view.
+- *Proof of top mutant 20* (``mutant_proof.rst``): the k-induction proof and
+  its negative run.
+- *Slot stop ECO* (``eco.rst``): the change of release 1.1 on the routed top
+  (run ``eco``).
+- *Release 1.1* (``release_1_1.rst``): the clean run of release 1.1 and the
+  release review's findings.
