@@ -157,11 +157,38 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1
 -include scripts/checks.mk
 
-# every level from the RTL to GDS, the sign-off command on each, then the
-# project's own checks on the final layouts; then the slot-stop ECO of
-# release 1.1 on the routed top, its sign-off and the checks on it
-.PHONY: signoff
+# Release 1.2: every level from the RTL to GDS, the earlier releases rebuilt
+# and compared, the sign-off command on the partition and the 1.2 top, the
+# project's checks on the 1.2 top, and the release run. Runs go side by side
+# as far as memory allows, each counted at its peak in the run record
+# Release 1.2 (GB); logs and measured peaks are in build/release.
+release_runs = \
+	antenna:2:-:route-antenna \
+	top-1-0:3:antenna:route-top \
+	synth-1-1:2:top-1-0:synth-eco \
+	eco:4:synth-1-1:route-eco \
+	top-1-2:4:synth-1-1:route-top-1-2 \
+	antenna-signoff:$(peak_antenna_signoff):antenna:signoff-antenna \
+	antenna-mbist:$(peak_antenna_mbist):antenna:signoff-antenna-mbist \
+	top-1-2-signoff:$(peak_top_signoff):top-1-2,top-1-0,antenna-signoff:signoff-top-1-2 \
+	top-1-2-mbist:$(peak_top_mbist):top-1-2:signoff-top-1-2-mbist \
+	top-1-2-checks:$(peak_top_checks):top-1-2:checks-top-1-2 \
+	rebuilt:$(peak_rebuilt):eco:check-rebuilt \
+	top-1-2-release:$(peak_top_signoff):top-1-2,top-1-0,antenna-signoff:release-top-1-2
+peak_antenna_signoff = 8
+peak_antenna_mbist = 4
+peak_top_signoff = 16
+peak_top_mbist = 6
+peak_top_checks = 8
+peak_rebuilt = 6
+
+.PHONY: signoff signoff-1-1
 signoff:
+	python3 scripts/run_within_memory.py --logs build/release $(release_runs)
+
+# release 1.1: every level, the sign-off command on each, the project's checks
+# on the 1.0 top, then the slot-stop ECO, its sign-off and the checks on it
+signoff-1-1:
 	$(MAKE) signoff-antenna
 	$(MAKE) signoff-antenna-mbist
 	$(MAKE) signoff-top
@@ -176,3 +203,6 @@ include flow/handoff.mk
 # release 1.1
 -include eco/eco.mk
 -include proofs/proofs.mk
+
+# release 1.2
+-include flow/redm_top_1_2/top_1_2.mk

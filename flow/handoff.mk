@@ -279,12 +279,58 @@ $(eco_handoff)/redm_top_scan.json: build/handoff/eco/redm_top_scan.json
 	mkdir -p $(@D)
 	cp $< $@
 
+# release 1.2: the top's views from the new base with spare cells, made by the
+# rules of the 1.0 top, with the list of spare cells
+top12_handoff = $(handoff_dir)/redm_top_1_2
+top12_routed = $(call flow_results,redm_top_1_2)
+top12_handoff_files = $(subst $(top_handoff)/,$(top12_handoff)/,$(top_handoff_files)) \
+	$(top12_handoff)/redm_top_spares.csv
+
+$(top12_handoff)/redm_top.gds: $(top12_routed)/6_final.odb
+	$(call routed_copy,$(top12_routed)/6_final.gds)
+
+$(top12_handoff)/redm_top.v: $(top12_routed)/6_final.odb
+	$(call routed_copy,$(top12_routed)/6_final.v)
+
+$(handoff_work)/redm_top_1_2.spef: $(top12_routed)/6_final.odb flow/scripts/extract_parasitics.tcl
+	$(call extraction,$(top12_routed),$(top_extract_lefs),redm_top_1_2)
+
+$(top12_handoff)/redm_top_%.spef: $(handoff_work)/redm_top_1_2.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(top12_handoff)/redm_top.lef $(top12_handoff)/redm_top_pg.v &: $(top12_routed)/6_final.odb \
+		$(antenna_handoff)/redm_antenna.lef flow/scripts/handoff_abstract.tcl flow/scripts/handoff_lef_edges.py
+	cmp -s <(grep -v '^#' $(top_partition_lef)) <(grep -v '^#' $(antenna_handoff)/redm_antenna.lef) \
+		|| { echo "the top was laid out against $(top_partition_lef), which differs from the partition's"; exit 1; }
+	$(call abstract,$(top12_routed),$(top12_handoff)/redm_top)
+	python3 flow/scripts/handoff_lef_edges.py $(top12_handoff)/redm_top.lef | tee $(handoff_work)/redm_top_1_2_edges.log
+
+$(top12_handoff)/redm_top_%.lib: $(top12_routed)/6_final.odb $(antenna_handoff)/redm_antenna_%.lib \
+		flow/scripts/handoff_liberty.tcl
+	$(call timing_model,$(top12_routed),$(call top_libs,$*))
+
+$(top12_handoff)/redm_top_%.sdc: constraints/redm_top/%.sdc constraints/redm_top/interface.sdc \
+		$(top12_routed)/6_final.odb $(foreach corner,slow fast,$(antenna_handoff)/redm_antenna_$(corner).lib) \
+		flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl
+	$(call mode_sdc,$(top12_routed),$(call top_libs,slow),$(call top_libs,fast))
+
+$(top12_handoff)/notes.txt: flow/handoff.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(subst (make route-top$(comma) build/redm_top/results/6_final.odb),(make route-top-1-2$(comma) \
+		build/redm_top_1_2/results/6_final.odb$(comma) release 1.2 with spare cells),$(top_notes)) > $@
+
+$(top12_handoff)/redm_top_spares.csv: build/redm_top_1_2/spares/redm_top_spares.csv
+	mkdir -p $(@D)
+	cp $< $@
+
 extraction_step = the open extractor on the routed DEF, flow/scripts/extract_parasitics.tcl, as sign-off extracts
 
 # The scan-chain definitions come from the chains traced in the routed
 # databases (scripts/checks.mk).
 handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition) $(top_scan_definition) \
-		$(eco_handoff_files) $(eco_handoff)/redm_top_scan.json flow/scripts/handoff_manifest.py
+		$(eco_handoff_files) $(eco_handoff)/redm_top_scan.json $(top12_handoff_files) $(top12_handoff)/redm_top_scan.json \
+		flow/scripts/handoff_manifest.py
 	python3 flow/scripts/handoff_manifest.py --out $(handoff_dir)/manifest.txt --base $(handoff_dir) \
 		--run route-antenna build/redm_antenna/results/6_final.odb \
 		--run route-top build/redm_top/results/6_final.odb --folder redm_antenna --folder redm_top \
@@ -304,8 +350,17 @@ handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition
 		--extraction redm_top_1_1 "$(extraction_step)" $(rc_rules) \
 		$(foreach corner,slow fast,--spef-signoff redm_top_1_1/redm_top_$(corner).spef \
 			build/signoff/eco_full/parasitics/$(call corner_code,$(corner)).spef)
+	python3 flow/scripts/handoff_manifest.py --out $(top12_handoff)/manifest.txt --base $(handoff_dir) \
+		--run route-top-1-2 build/redm_top_1_2/results/6_final.odb --folder redm_top_1_2 \
+		--file redm_top_1_2/redm_top_scan.json route-top-1-2 "$(top12_chains) $(antenna_chains)" \
+		--file redm_top_1_2/redm_top_spares.csv route-top-1-2 "build/redm_top_1_2/results/6_final.def scripts/spare_plan.py" \
+		$(foreach view,$(filter-out %.csv,$(top12_handoff_files)),--file redm_top_1_2/$(notdir $(view)) route-top-1-2 \
+			"$(call view_from,build/redm_top_1_2/results,redm_top,$(notdir $(view)))") \
+		--extraction redm_top_1_2 "$(extraction_step)" $(rc_rules) \
+		$(foreach corner,slow fast,--spef-signoff redm_top_1_2/redm_top_$(corner).spef \
+			build/signoff/top_1_2_full/parasitics/$(call corner_code,$(corner)).spef)
 
 # Other rules write into the same folders, so only these views are removed.
 clean-handoff:
-	rm -rf $(antenna_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(handoff_dir)/manifest.txt \
-		$(eco_handoff)/manifest.txt $(handoff_work)
+	rm -rf $(antenna_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(top12_handoff_files) \
+		$(handoff_dir)/manifest.txt $(eco_handoff)/manifest.txt $(top12_handoff)/manifest.txt $(handoff_work)

@@ -2,26 +2,34 @@
 """Spare-cell clusters of the top: where they go, and what was placed.
 
 plan    Chooses the cluster points in the band from the top's registers after
-        global placement. Every register must have a cluster point within the
-        distance rule (Manhattan, um). The points form a lattice of diamonds
-        of that radius on the band's middle and edge rows, offset from the
-        die's centre by the whole micron that leaves fewest registers out,
-        then needs fewest points; each moves to the nearest site on a row, at
+        global placement. The points form two lattices of diamonds of the
+        plan's distance (Manhattan, um), the second shifted by half a pitch
+        along the band, so that every register has a point of each lattice,
+        and so two clusters, within that distance. A lattice has points on
+        the band's middle line and, halfway between them, on its lowest and
+        highest rows of more than 20 um; it is offset from the die's centre
+        by the whole micron that leaves fewest registers out, then needs
+        fewest points. Each point moves to the nearest site on a row, at
         least two microns inside the row's ends, and is kept if it reaches a
-        register. Registers
-        that a point inside a macro no longer reaches get points of their own,
-        greedily: the site that reaches most of them, ties to the west and
-        south. A register that global placement left outside the band
-        counts at the band's nearer edge, where legalization takes it. A
-        register that no candidate reaches stops the plan.
+        register. Registers that a moved point no longer reaches get points
+        of their own in that lattice, greedily: the site that reaches most of
+        them, ties to the west and south. A register that global placement
+        left outside the band counts at the band's nearer edge, where
+        legalization takes it. A register that no candidate reaches stops the
+        plan.
 
 report  Reads the final DEF and the cells' LEF files and gives the spare cells
         by cell type and by cluster, the worst distance from a register of the
         top to the nearest band cluster, the utilization of the band's and the
-        strips' rows, and the list of spare cells (name, cell, location). A
-        register without a cluster within the rule, a spare name that does not
-        follow the plan's form, or a section of the DEF that cannot be read
-        fails the report.
+        strips' rows, and the list of spare cells (name, cell, location). It
+        also checks, for every register of the top, that the spare cells
+        within the rule (each cell's centre counted on its own) hold the
+        worked case's demand by cell type, and the flops it names for the
+        register's clock. A register without a cluster within the rule, a
+        demand that the cells in reach don't hold, a spare gate input that is
+        not on a spare tie net, a spare gate output that drives a load, a
+        spare name outside the plan's form, or a section of the DEF that
+        cannot be read fails the report.
 
 Distances and positions are in microns. A cluster's position in the report is
 the mean of its cells' centres.
@@ -96,20 +104,24 @@ def plan(args):
             sites.append((x, (y0 + y1) / 2))
             x += 1.0
     sites = sorted(set(sites))
-    # lattice of diamonds of the rule's radius: a middle line and the band's
-    # two edge rows, with the edge points halfway between the middle ones.
-    # With the edge rows h from the middle, a pitch of 2 (2D - h) leaves no
-    # place in the band further than D from a point.
-    bottom = min(s[1] for s in sites)
-    top = max(s[1] for s in sites)
+    # The lattice's edge lines are the lowest and highest band rows longer
+    # than 20 um: the short rows beside the memories hold too little for a
+    # cluster. With the edge rows h from the middle, a pitch of 2 (2D - h)
+    # leaves no place in the band further than D from a point.
+    long_rows = [r for r in band if r[3] - r[1] > 20.0]
+    if not long_rows:
+        sys.exit('spare_plan: no band row is longer than 20 um')
+    bottom = min((r[2] + r[4]) / 2 for r in long_rows)
+    top = max((r[2] + r[4]) / 2 for r in long_rows)
     middle = (bottom + top) / 2
     pitch = 2 * (2 * args.distance - (top - bottom) / 2)
     if pitch <= 0:
         sys.exit('spare_plan: the band is too tall for a lattice at this distance')
     xs = [s[0] for s in sites]
     reach = Reach(registers)
+    everyone = set(range(len(registers)))
 
-    def lattice(origin):
+    def lattice(origin, taken):
         points = []
         k = -int((origin - min(xs)) // pitch) - 1
         while origin + k * pitch <= max(xs) + pitch:
@@ -123,53 +135,72 @@ def plan(args):
             window = sites[bisect.bisect_left(xs, px - 60):bisect.bisect_right(xs, px + 60)] or sites
             site = min(window, key=lambda s: (abs(s[0] - px) + abs(s[1] - py), s))
             found = set(reach.within(site[0], site[1], args.distance))
-            if found and site not in [c[:2] for c in kept]:
+            if found and site not in taken and site not in [c[:2] for c in kept]:
                 kept.append((site[0], site[1], found))
-        missed = len(set(range(len(registers))) - set().union(*(c[2] for c in kept)))
+        missed = len(everyone - set().union(set(), *(c[2] for c in kept)))
         return missed, len(kept), kept
 
-    # the lattice's offset from the die's centre, in whole microns, that
-    # leaves fewest registers to extra points, then needs fewest points
-    trials = [(lattice(args.centre_x + offset), offset) for offset in range(int(pitch))]
-    (missed, count, chosen), offset = min(trials, key=lambda t: (t[0][0], t[0][1], t[1]))
-    uncovered = set(range(len(registers))) - set().union(*(c[2] for c in chosen))
-    # registers that a moved point no longer reaches get points of their own,
-    # greedily: the site that reaches most of them, ties to the west and south
-    while uncovered:
-        near = set()
-        for index in uncovered:
-            rx, ry = reach.registers[index][1:]
-            near.update(s for s in sites if abs(s[0] - rx) + abs(s[1] - ry) <= args.distance + 1e-9)
-        if not near:
-            missing = [reach.registers[i][0] for i in sorted(uncovered)]
-            sys.exit(f'spare_plan: {len(missing)} registers have no band row within {args.distance} um: '
-                     + ' '.join(missing[:10]))
-        best = max(sorted(near), key=lambda s: (len(set(reach.within(s[0], s[1], args.distance)) & uncovered),
-                                                -s[0], -s[1]))
-        found = set(reach.within(best[0], best[1], args.distance))
-        chosen.append((best[0], best[1], found))
-        uncovered -= found
-    chosen.sort(key=lambda c: (c[0], c[1]))
+    def complete(chosen, taken):
+        # registers that a moved point no longer reaches get points of their
+        # own, greedily: the site that reaches most of them, ties to the west
+        # and south
+        uncovered = everyone - set().union(set(), *(c[2] for c in chosen))
+        while uncovered:
+            near = set()
+            for index in uncovered:
+                rx, ry = reach.registers[index][1:]
+                near.update(s for s in sites if abs(s[0] - rx) + abs(s[1] - ry) <= args.distance + 1e-9
+                            and s not in taken and s not in [c[:2] for c in chosen])
+            if not near:
+                missing = [reach.registers[i][0] for i in sorted(uncovered)]
+                sys.exit(f'spare_plan: {len(missing)} registers have no band row within {args.distance} um: '
+                         + ' '.join(missing[:10]))
+            best = max(sorted(near), key=lambda s: (len(set(reach.within(s[0], s[1], args.distance)) & uncovered),
+                                                    -s[0], -s[1]))
+            found = set(reach.within(best[0], best[1], args.distance))
+            chosen.append((best[0], best[1], found))
+            uncovered -= found
+        return chosen
+
+    # the first lattice's offset from the die's centre, in whole microns,
+    # that leaves fewest registers to extra points, then needs fewest points;
+    # the second lattice lies half a pitch further east
+    trials = [(lattice(args.centre_x + offset, set()), offset) for offset in range(int(pitch))]
+    (missed, count, first), offset = min(trials, key=lambda t: (t[0][0], t[0][1], t[1]))
+    first = complete(first, set())
+    taken = {c[:2] for c in first}
+    missed_second, _, second = lattice(args.centre_x + offset + pitch / 2, taken)
+    second = complete(second, taken)
+    clusters = sorted([c + ('a',) for c in first] + [c + ('b',) for c in second], key=lambda c: (c[0], c[1]))
     with open(args.out, 'w') as handle:
-        handle.write(f'# spare clusters: {len(chosen)} band points reach {len(registers)} registers '
-                     f'within {args.distance} um\n')
-        for number, (x, y, found) in enumerate(chosen):
-            handle.write(f'c{number:02d} {x:.3f} {y:.3f} band {len(found)}\n')
+        handle.write(f'# spare clusters: {len(clusters)} band points in two lattices reach each of '
+                     f'{len(registers)} registers within {args.distance} um\n')
+        for number, (x, y, found, which) in enumerate(clusters):
+            handle.write(f'c{number:02d} {x:.3f} {y:.3f} band {len(found)} {which}\n')
         for number, point in enumerate(args.strip or []):
             side, y = point.split(':')
-            handle.write(f's{number} {side} {float(y):.3f} strip 0\n')
-    print(f'spare plan: {len(chosen)} band clusters for {len(registers)} registers within '
-          f'{args.distance} um (lattice pitch {pitch:.2f} um, offset {offset} um, {missed} registers '
-          f'given extra points), {len(args.strip or [])} strip clusters')
+            handle.write(f's{number} {side} {float(y):.3f} strip 0 -\n')
+    print(f'spare plan: {len(clusters)} band clusters ({len(first)} and {len(second)} in the two lattices) '
+          f'for {len(registers)} registers within {args.distance} um (lattice pitch {pitch:.2f} um, '
+          f'edge rows {bottom:.3f} and {top:.3f} um, offset {offset} um, {missed} and {missed_second} '
+          f'registers given extra points), {len(args.strip or [])} strip clusters')
 
 
 # ---------------------------------------------------------------------------
 # report on the final layout
 
 def lef_sizes(paths):
+    sizes, _ = lef_cells(paths)
+    return sizes
+
+
+def lef_cells(paths):
+    """Size of each cell, and the direction of each of its signal pins."""
     sizes = {}
+    pins = defaultdict(dict)
     for path in paths:
         macro = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 fields = line.split()
@@ -179,9 +210,39 @@ def lef_sizes(paths):
                     macro = fields[1]
                 elif fields[0] == 'SIZE' and macro:
                     sizes[macro] = (float(fields[1]), float(fields[3]))
+                elif fields[0] == 'PIN' and macro:
+                    pin = fields[1]
+                elif fields[0] == 'DIRECTION' and macro and pin:
+                    pins[macro][pin] = fields[1]
+                elif fields[0] == 'USE' and macro and pin and fields[1] in ('POWER', 'GROUND'):
+                    pins[macro].pop(pin, None)
+                elif fields[0] == 'END' and len(fields) > 1 and fields[1] == pin:
+                    pin = None
                 elif fields[0] == 'END' and len(fields) > 1 and fields[1] == macro:
                     macro = None
-    return sizes
+    return sizes, pins
+
+
+def read_nets(text, path):
+    """Each net's connections, as (instance, pin) pairs; PIN for a port."""
+    block = re.search(r'^NETS (\d+) ;(.*?)^END NETS', text, re.M | re.S)
+    if not block:
+        sys.exit(f'spare_plan: {path}: no NETS section')
+    nets = {}
+    for entry in block.group(2).split(';'):
+        entry = entry.strip()
+        if not entry:
+            continue
+        match = re.match(r'- (\S+)(.*)', entry, re.S)
+        if not match:
+            sys.exit(f'spare_plan: {path}: cannot read net: {entry[:80]}')
+        name, rest = match.groups()
+        head = rest.split('+')[0]
+        nets[name.replace('\\', '')] = [(i.replace('\\', ''), p) for i, p in
+                                          re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head)]
+    if len(nets) != int(block.group(1)):
+        sys.exit(f'spare_plan: {path}: {len(nets)} nets read of {block.group(1)}')
+    return nets
 
 
 def read_def(path):
@@ -216,15 +277,43 @@ def read_def(path):
                            int(place.group(3)) / units, place.group(4)))
     if len(components) != expected:
         sys.exit(f'spare_plan: {path}: {len(components)} components read of {expected}')
-    return units, components, rows
+    return units, components, rows, read_nets(text, path)
 
 
-SPARE_NAME = re.compile(r'^spare_((c\d\d)|(s\d))_\w+$')
+SPARE_NAME = re.compile(r'^spare_(c\d\d|s\d|p\d)_[a-z0-9]+_\d+$')
+
+
+def parse_counts(items, what):
+    counts = {}
+    for item in items or []:
+        name, _, number = item.rpartition(':')
+        if not name or not number.isdigit():
+            sys.exit(f'spare_plan: cannot read {what} {item!r}')
+        counts[name] = int(number)
+    return counts
+
+
+def read_settings(path):
+    """The flow's 'export NAME = value' settings, with continued lines joined."""
+    settings = {}
+    text = open(path).read().replace('\\\n', ' ')
+    for line in text.splitlines():
+        match = re.match(r'^export (\w+) = (.*)$', line)
+        if match:
+            settings[match.group(1)] = ' '.join(match.group(2).split())
+    return settings
 
 
 def report(args):
-    sizes = lef_sizes(args.lef)
-    units, components, rows = read_def(args.def_file)
+    sizes, pins = lef_cells(args.lef)
+    units, components, rows, nets = read_def(args.def_file)
+    settings = read_settings(args.settings)
+    for key in ('SPARE_DISTANCE', 'SPARE_WORKED_CASE', 'SPARE_WORKED_CASE_FLOPS'):
+        if key not in settings:
+            sys.exit(f'spare_plan: {args.settings} has no {key}')
+    args.distance = float(settings['SPARE_DISTANCE'])
+    demand = parse_counts(settings['SPARE_WORKED_CASE'].split(), 'demand')
+    flop_demand = parse_counts(settings['SPARE_WORKED_CASE_FLOPS'].split(), 'flop demand')
     # the band between the south partitions' top edge and the north ones' foot
     placed = {c[0]: c for c in components}
     for name in ('u_antenna0', 'u_antenna2'):
@@ -236,6 +325,10 @@ def report(args):
     for cell in components:
         if cell[1] not in sizes:
             sys.exit(f'spare_plan: no LEF size for {cell[1]} ({cell[0]})')
+    for cell in demand:
+        if cell not in sizes:
+            sys.exit(f'spare_plan: the demand names {cell}, which no LEF holds')
+    failures = []
 
     def centre(cell):
         width, height = sizes[cell[1]]
@@ -246,10 +339,42 @@ def report(args):
             return 'band'
         return 'west strip' if x < args.die_width / 2 else 'east strip'
 
+    # connections: the net on each pin, and each net's driver
+    pin_net = {}
+    for net, connections in nets.items():
+        for connection in connections:
+            pin_net[connection] = net
+
+    def direction(inst, pin):
+        if inst == 'PIN':
+            return 'PORT'
+        return pins[placed[inst][1]].get(pin) if inst in placed else None
+
+    def driver(net):
+        found = [c for c in nets.get(net, []) if direction(*c) in ('OUTPUT', 'PORT')]
+        return found[0] if found else None
+
+    def clock_of(inst, pin='CLK'):
+        net = pin_net.get((inst, pin))
+        for _ in range(40):
+            if net is None:
+                return None
+            source = driver(net)
+            if source is None:
+                return None
+            if source[0] == 'PIN':
+                return source[1]
+            cell_pins = pins[placed[source[0]][1]]
+            follow = 'CLK' if cell_pins.get('CLK') == 'INPUT' else 'A' if cell_pins.get('A') == 'INPUT' else None
+            if follow is None:
+                return None
+            net = pin_net.get((source[0], follow))
+        return None
+
     spares = [c for c in components if c[0].startswith('spare_')]
     bad = [c[0] for c in spares if not SPARE_NAME.match(c[0])]
     if bad:
-        sys.exit('spare_plan: spare names outside the plan\'s form: ' + ' '.join(bad[:10]))
+        failures.append('spare names outside the plan\'s form: ' + ' '.join(bad[:10]))
     clusters = defaultdict(list)
     for cell in spares:
         clusters[cell[0].split('_')[1]].append(cell)
@@ -261,15 +386,96 @@ def report(args):
     if not band_clusters:
         sys.exit('spare_plan: no band cluster in the layout')
 
-    registers = [c for c in components if re.match(args.register_pattern, c[1]) and not c[0].startswith('spare_')]
+    is_register = re.compile(args.register_pattern)
+    is_tie = re.compile(args.tie_pattern)
+    registers = [c for c in components if is_register.match(c[1]) and not c[0].startswith('spare_')]
     if not registers:
         sys.exit('spare_plan: no register of the top in the layout')
+    spare_flops = [c for c in spares if is_register.match(c[1])]
+    spare_ties = [c for c in spares if is_tie.match(c[1])]
+    spare_gates = [c for c in spares if c not in spare_flops and c not in spare_ties]
+
+    # ties: every spare gate input and flop D on a spare tie-low net, outputs open
+    def tied(inst, pin, alone):
+        net = pin_net.get((inst, pin))
+        if net is None:
+            return f'{inst}/{pin} is unconnected'
+        source = driver(net)
+        if source is None or not source[0].startswith('spare_') or not is_tie.match(placed[source[0]][1]) \
+                or not placed[source[0]][1].upper().startswith('TIELO'):
+            return f'{inst}/{pin} is on {net}, which no spare tie-low cell drives'
+        loads = [c for c in nets[net] if c != source]
+        if any(not c[0].startswith('spare_') for c in loads):
+            return f'{inst}/{pin} shares {net} with a cell that is not a spare'
+        if alone and loads != [(inst, pin)]:
+            return f'{inst}/{pin} does not have its tie cell to itself ({net})'
+        return None
+
+    def unloaded(inst, pin):
+        net = pin_net.get((inst, pin))
+        if net is not None and len(nets[net]) > 1:
+            return f'{inst}/{pin} drives {net}'
+        return None
+
+    for cell in spare_gates:
+        for pin, kind in sorted(pins[cell[1]].items()):
+            problem = tied(cell[0], pin, False) if kind == 'INPUT' else unloaded(cell[0], pin)
+            if problem:
+                failures.append(problem)
+    for cell in spare_flops:
+        problem = tied(cell[0], 'D', True)
+        if problem:
+            failures.append(problem)
+    for cell in spare_ties:
+        if cell[1].upper().startswith('TIEHI'):
+            for pin in pins[cell[1]]:
+                problem = unloaded(cell[0], pin)
+                if problem:
+                    failures.append(problem)
+    tie_nets = {pin_net.get((c[0], p)) for c in spare_ties for p in pins[c[1]]} - {None}
+
+    # distance to the nearest band cluster, and the worked case's demand in reach
     worst = (0.0, '', '')
+    gate_points = defaultdict(list)
+    for cell in spare_gates:
+        gate_points[cell[1]].append(centre(cell))
+    flop_clock = {c[0]: clock_of(c[0]) for c in spare_flops}
+    flop_points = defaultdict(list)
+    for cell in spare_flops:
+        flop_points[flop_clock[cell[0]]].append(centre(cell))
+    register_clock = Counter()
+    short = Counter()
+    least = {}
     for cell in registers:
         x, y = centre(cell)
         best = min((abs(x - p[0]) + abs(y - p[1]), n) for n, p in band_clusters.items())
         if best[0] > worst[0]:
             worst = (best[0], cell[0], best[1])
+        clock = clock_of(cell[0])
+        register_clock[clock or 'none'] += 1
+        needs = list(demand.items())
+        if clock in flop_demand:
+            needs.append(('flop on ' + clock, flop_demand[clock]))
+        for what, count in needs:
+            points = flop_points[what[8:]] if what.startswith('flop on ') else gate_points[what]
+            have = sum(1 for p in points if abs(x - p[0]) + abs(y - p[1]) <= args.distance + 1e-9)
+            least[what] = min(least.get(what, have), have)
+            if have < count:
+                short[what] += 1
+                if short[what] <= 3:
+                    failures.append(f'register {cell[0]} has {have} {what} within {args.distance} um, '
+                                    f'the worked case needs {count}')
+    for what, number in sorted(short.items()):
+        if number > 3:
+            failures.append(f'{number} registers in all lack {what} within {args.distance} um')
+    # each clock's registers to the nearest spare flop on that clock
+    flop_reach = {}
+    for cell in registers:
+        clock = clock_of(cell[0])
+        if flop_points.get(clock):
+            x, y = centre(cell)
+            nearest = min(abs(x - p[0]) + abs(y - p[1]) for p in flop_points[clock])
+            flop_reach[clock] = max(flop_reach.get(clock, 0.0), round(nearest, 2))
     # utilization: cell area over row area, taps and fillers counted apart
     row_area = Counter()
     for name, x, y, count, step in rows:
@@ -287,21 +493,38 @@ def report(args):
         used[region(x, y)] += area
         if cell[0].startswith('spare_'):
             spare_area[region(x, y)] += area
+    extent = 0.0
+    for name, cells in clusters.items():
+        for cell in cells:
+            cx, cy = centre(cell)
+            extent = max(extent, abs(cx - positions[name][0]) + abs(cy - positions[name][1]))
     summary = {
         'spare_cells': len(spares),
-        'clusters': {'band': len(band_clusters), 'strip': len(positions) - len(band_clusters)},
+        'clusters': {'band': len(band_clusters), 'strip': sum(1 for n in positions if n.startswith('s')),
+                     'pclk': sum(1 for n in positions if n.startswith('p'))},
         'by_cell': dict(sorted(Counter(c[1] for c in spares).items())),
-        'spare_flops': sum(1 for c in spares if re.match(args.register_pattern, c[1])),
+        'spare_gates': len(spare_gates),
+        'spare_flops': len(spare_flops),
+        'spare_flops_by_clock': dict(sorted(Counter(str(v) for v in flop_clock.values()).items())),
+        'spare_tie_cells': len(spare_ties),
+        'spare_tie_nets': len(tie_nets),
         'registers': len(registers),
+        'registers_by_clock': dict(sorted(register_clock.items())),
         'worst_distance_um': round(worst[0], 2),
         'worst_register': worst[1],
         'worst_cluster': worst[2],
+        'widest_cluster_um': round(extent, 2),
         'distance_rule_um': args.distance,
+        'demand': {**demand, **{'flop on ' + k: v for k, v in flop_demand.items()}},
+        'least_in_reach': dict(sorted(least.items())),
+        'worst_flop_distance_um': dict(sorted(flop_reach.items())),
+        'registers_short': dict(sorted(short.items())),
         'band_um': [round(band_low, 3), round(band_high, 3)],
         'utilization_pct': {r: round(100 * used[r] / row_area[r], 1) for r in sorted(row_area) if row_area[r]},
         'spare_area_um2': {r: round(spare_area[r], 2) for r in sorted(spare_area)},
         'cluster_positions': {n: [round(p[0], 2), round(p[1], 2), len(clusters[n])]
                               for n, p in sorted(positions.items())},
+        'failures': failures,
     }
     with open(args.summary, 'w') as handle:
         json.dump(summary, handle, indent=1)
@@ -312,12 +535,17 @@ def report(args):
             writer.writerow(['name', 'cell', 'x_um', 'y_um', 'orientation'])
             for cell in sorted(spares):
                 writer.writerow([cell[0], cell[1], f'{cell[2]:.3f}', f'{cell[3]:.3f}', cell[4]])
-    print(f'spare cells: {len(spares)} in {len(band_clusters)} band and '
-          f'{len(positions) - len(band_clusters)} strip clusters; worst register distance '
+    print(f'spare cells: {len(spares)} ({len(spare_gates)} gates, {len(spare_flops)} flops, '
+          f'{len(spare_ties)} tie cells) in {len(band_clusters)} band, {summary["clusters"]["strip"]} strip and '
+          f'{summary["clusters"]["pclk"]} pclk clusters; worst register distance '
           f'{worst[0]:.2f} um ({worst[1]} to {worst[2]}), rule {args.distance} um')
     if worst[0] > args.distance:
-        sys.exit(f'spare_plan: register {worst[1]} is {worst[0]:.2f} um from the nearest cluster, '
-                 f'over the rule of {args.distance} um')
+        failures.append(f'register {worst[1]} is {worst[0]:.2f} um from the nearest band cluster, '
+                        f'over the rule of {args.distance} um')
+    if failures:
+        for failure in failures:
+            print('spare_plan: ' + failure, file=sys.stderr)
+        sys.exit(f'spare_plan: {len(failures)} failures')
 
 
 def main():
@@ -336,9 +564,11 @@ def main():
     r.add_argument('--def', dest='def_file', required=True)
     r.add_argument('--lef', action='append', required=True)
     r.add_argument('--die-width', type=float, required=True)
-    r.add_argument('--distance', type=float, required=True)
+    r.add_argument('--settings', required=True, help='the flow settings that hold SPARE_DISTANCE, '
+                   'SPARE_WORKED_CASE and SPARE_WORKED_CASE_FLOPS')
     r.add_argument('--register-pattern', required=True, help='cells that are registers, as a regular expression')
     r.add_argument('--filler', default=r'^(FILLER|DECAP|TAPCELL)')
+    r.add_argument('--tie-pattern', default=r'^TIE(LO|HI)', help='tie cells, as a regular expression')
     r.add_argument('--summary', required=True)
     r.add_argument('--list')
     args = parser.parse_args()

@@ -140,8 +140,7 @@ $(top12_spares)/summary.json $(top12_spares)/redm_top_spares.csv &: $(top12_resu
 		$(foreach lef,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 			fakeram7_128x64.lef fakeram7_256x32.lef,--lef $(eco_kit)/lef/$(lef)) --lef $(top_abstract)/redm_antenna.lef \
 		--die-width 470 \
-		--distance $$(sed -n 's/^export SPARE_DISTANCE = //p' flow/$(top12)/config.mk) \
-		--register-pattern '^(SDFH|DFFHQN|DFFASRHQN)' \
+		--settings flow/$(top12)/config.mk --register-pattern '^(SDFH|DFFHQN|DFFASRHQN)' \
 		--summary $(top12_spares)/summary.json --list $(top12_spares)/redm_top_spares.csv
 
 clean-top-1-2:
@@ -186,3 +185,9 @@ check-rebuilt:
 		--md5 208574820cae51994cb0281c6ea3c708 --summary $(dir $(eco_edits))summary.json \
 		--added 46 --removed 21 --instances 24556 \
 		--report build/signoff/eco_rebuilt_routing/report.json --wire-um 360062
+
+# layout picture of the routed 1.2 top with the partitions merged (M1 to M6)
+.PHONY: picture-top-1-2
+picture-top-1-2: $(top12_results)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--png doc/images/redm_top_1_2_routed.png --width 640 --hide-from 70

@@ -1,19 +1,25 @@
 # Spare cells of the top, after global placement and ahead of the port
 # buffers, the scan chains and the clock tree (release 1.2).
 #
-# The clusters' points come from scripts/spare_plan.py: a lattice of the
-# distance rule (less an allowance for legalization) over the band's rows,
-# kept where it reaches a register of the top's own logic, with a point of
-# its own for any register that the lattice misses. Strip clusters stand at the heights that the settings name,
-# away from the partitions' FFT and stream pins. Each cluster gets the kit of
-# its kind, with its own tie cells:
-# - gates: every input on the cluster's tie-low net, output left open, and
-#   held from the optimizer (instance and tie net do-not-touch);
-# - flops (band only): plain scan flops, D on the tie-low net, CLK on the core
-#   clock and SE on the scan enable, SI on their own QN until the chains are
-#   stitched in placement order. They are not held, so the stitcher and the
-#   tree builder take them as any other register.
-# Every instance and net begins with spare_.
+# The clusters' points come from scripts/spare_plan.py: two lattices of the
+# plan's distance (the rule less an allowance for legalization and the
+# cluster's own size), the second half a pitch along the first, over the
+# band's rows, kept where they reach a register of the top's own logic, with
+# points of their own for any register that a lattice misses. Strip clusters
+# stand at the heights that the settings name, away from the partitions' FFT
+# and stream pins. Each cluster gets the kit of its kind, with its own tie
+# cells:
+# - gates: every input on one of the cluster's tie-low nets (a tie cell for
+#   every SPARE_TIE_FANOUT inputs), output left open, and held from the
+#   optimizer (instance, tie cell and tie net do-not-touch);
+# - flops (band, and two on pclk among the APB registers): plain scan flops,
+#   D on a tie-low cell of its own, CLK on the core clock or pclk and SE on
+#   the scan enable, SI on their own QN until the chains are stitched in
+#   placement order. They are not held, so the stitcher and the tree builder
+#   take them as any other register.
+# Every spare instance and net begins with spare_, then the cluster and a
+# name of the form cell_N; the flops' QN nets become chain nets and begin
+# with scan_from_.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -110,6 +116,61 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# Cells of a cluster go in adjacent rows around its point, each row up to
+# 4.5 um wide and the cells side by side, so that the cluster stays within
+# about 2.5 um of its point; detailed placement legalizes them.
+proc lay_out {insts cx cy row_height} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set limit [expr {round(4.5 * $dbu)}]
+    set rows {}
+    set row {}
+    set width 0
+    foreach inst $insts {
+        set w [[$inst getMaster] getWidth]
+        if {$width + $w > $limit && $row ne {}} {
+            lappend rows [list $width $row]
+            set row {}
+            set width 0
+        }
+        lappend row $inst
+        incr width $w
+    }
+    if {$row ne {}} {
+        lappend rows [list $width $row]
+    }
+    set count [llength $rows]
+    for {set r 0} {$r < $count} {incr r} {
+        lassign [lindex $rows $r] width row
+        set x [expr {$cx - $width / 2}]
+        set y [expr {$cy + round(($r - ($count - 1) / 2.0) * $row_height)}]
+        foreach inst $row {
+            set master [$inst getMaster]
+            $inst setLocation $x [expr {$y - [$master getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            incr x [$master getWidth]
+        }
+    }
+}
+
+# a spare flop: D on a tie-low cell of its own, clock and scan enable joined,
+# SI on its own QN until the chains are stitched; the QN net becomes a chain
+# net then, so it does not carry the spare prefix
+proc spare_flop {block prefix index master clock_net enable_net tie_low} {
+    set inst [odb::dbInst_create $block $master ${prefix}_flop_$index]
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm SE] connect $enable_net
+    set qn [odb::dbNet_create $block scan_from_${prefix}_flop_$index]
+    [$inst findITerm QN] connect $qn
+    [$inst findITerm SI] connect $qn
+    set tie [odb::dbInst_create $block $tie_low ${prefix}_tieflop_$index]
+    set net [odb::dbNet_create $block ${prefix}_flopd_$index]
+    [$tie findITerm L] connect $net
+    [$inst findITerm D] connect $net
+    $net setDoNotTouch 1
+    $tie setDoNotTouch 1
+    return [list $inst $tie]
+}
+
 set created 0
 set gate_count 0
 set flop_count 0
@@ -126,7 +187,6 @@ foreach line [split [read $handle] \n] {
         set cy [expr {round($second * $dbu)}]
         set items $band_kit
         set flops $flops_per_cluster
-        set columns 4
     } elseif {$kind eq "strip"} {
         # the strip's middle, at the named height
         if {$first eq "west"} {
@@ -137,80 +197,89 @@ foreach line [split [read $handle] \n] {
         set cy [expr {round($second * $dbu)}]
         set items $strip_kit
         set flops 0
-        set columns 1
     } else {
         error "spare cells: cannot read cluster line '$line'"
     }
     set prefix spare_$name
-
-    # cells in a small block around the point: columns 1.5 um apart, two
-    # rows apart; detailed placement legalizes them
-    set slot 0
-    set members {}
+    set insts {}
+    set loads {}
+    set gates {}
     foreach {master short count} $items {
         for {set i 0} {$i < $count} {incr i} {
-            lappend members $master ${short}$i gate
-        }
-    }
-    for {set i 0} {$i < $flops} {incr i} {
-        lappend members $flop_master flop$i flop
-    }
-    set loads {}
-    foreach {master short role} $members {
-        set inst [odb::dbInst_create $block $master ${prefix}_$short]
-        set column [expr {$slot % $columns}]
-        set row [expr {$slot / $columns}]
-        set x [expr {$cx + round(($column - ($columns - 1) / 2.0) * 1.5 * $dbu)}]
-        set y [expr {$cy + (2 * $row - ([llength $members] / 3 / $columns)) * $row_height}]
-        place_at $inst $x $y
-        incr slot
-        incr created
-        if {$role eq "gate"} {
+            set inst [odb::dbInst_create $block $master ${prefix}_${short}_$i]
             foreach iterm [$inst getITerms] {
                 if {[$iterm isInputSignal]} {
                     lappend loads $iterm
                 }
             }
+            lappend insts $inst
+            lappend gates $inst
             incr gate_count
-        } else {
-            lappend loads [$inst findITerm D]
-            [$inst findITerm CLK] connect $clock_net
-            [$inst findITerm SE] connect $enable_net
-            set qn [odb::dbNet_create $block ${prefix}_${short}_qn]
-            [$inst findITerm QN] connect $qn
-            [$inst findITerm SI] connect $qn
-            incr flop_count
         }
-        lappend cells($name) $inst $role
     }
-
-    # tie cells: one tie-low for every tie_fanout inputs, and one tie-high left
-    # open for a fix that needs a constant one
+    for {set i 0} {$i < $flops} {incr i} {
+        lappend insts {*}[spare_flop $block $prefix $i $flop_master $clock_net $enable_net $tie_low]
+        incr flop_count
+    }
+    # tie cells: one tie-low for every tie_fanout gate inputs, and one
+    # tie-high left open for a fix that needs a constant one
     set ties [expr {([llength $loads] + $tie_fanout - 1) / $tie_fanout}]
     for {set t 0} {$t < $ties} {incr t} {
-        set tie [odb::dbInst_create $block $tie_low ${prefix}_tielo$t]
-        place_at $tie [expr {$cx + round((-2 + $t) * 1.5 * $dbu)}] [expr {$cy - 4 * $row_height}]
-        set net [odb::dbNet_create $block ${prefix}_lo$t]
+        set tie [odb::dbInst_create $block $tie_low ${prefix}_tielo_$t]
+        set net [odb::dbNet_create $block ${prefix}_lo_$t]
         [$tie findITerm L] connect $net
         foreach load [lrange $loads [expr {$t * $tie_fanout}] [expr {($t + 1) * $tie_fanout - 1}]] {
             $load connect $net
         }
         $net setDoNotTouch 1
         $tie setDoNotTouch 1
-        incr created
+        lappend insts $tie
     }
-    set tie [odb::dbInst_create $block $tie_high ${prefix}_tiehi0]
-    place_at $tie [expr {$cx + round(1.5 * $dbu)}] [expr {$cy - 4 * $row_height}]
+    set tie [odb::dbInst_create $block $tie_high ${prefix}_tiehi_0]
     $tie setDoNotTouch 1
-    incr created
-
-    foreach {inst role} $cells($name) {
-        if {$role eq "gate"} {
-            $inst setDoNotTouch 1
-        }
+    lappend insts $tie
+    foreach inst $gates {
+        $inst setDoNotTouch 1
     }
+    lay_out $insts $cx $cy $row_height
+    incr created [llength $insts]
 }
 close $handle
+
+# Spare flops on the APB clock among the registers that pclk clocks straight
+# from its port, which are the APB bridge's: the registers are sorted along
+# the band and cut into as many groups as there are flops, and each flop
+# stands at the middle of its group. The gates of the band's clusters around
+# them serve their logic.
+set pclk_net [[$block findBTerm pclk] getNet]
+set pclk_points {}
+foreach iterm [$pclk_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set box [$inst getBBox]
+        lappend pclk_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set pclk_flops $::env(SPARE_PCLK_FLOPS)
+if {[llength $pclk_points] < $pclk_flops} {
+    error "spare cells: [llength $pclk_points] registers on pclk, too few to place $pclk_flops spare flops by"
+}
+set pclk_points [lsort -integer -index 0 $pclk_points]
+set group_size [expr {double([llength $pclk_points]) / $pclk_flops}]
+for {set i 0} {$i < $pclk_flops} {incr i} {
+    set group [lrange $pclk_points [expr {round($i * $group_size)}] [expr {round(($i + 1) * $group_size) - 1}]]
+    set sum_x 0
+    set sum_y 0
+    foreach point $group {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set insts [spare_flop $block spare_p0 $i $flop_master $pclk_net $enable_net $tie_low]
+    lay_out $insts [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $row_height
+    incr created [llength $insts]
+    incr flop_count
+}
+incr cluster_count
 global_connect
 puts "spare cells: $created created in $cluster_count clusters, $gate_count gates and $flop_count flops,\
     for $registers registers"
