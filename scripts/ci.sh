@@ -48,6 +48,12 @@ step "partition early" signoff run signoff/redm_antenna.toml --early build/redm_
 step "top early" signoff run signoff/redm_top.toml --early build/redm_top/results/3_3_place_gp.def \
     --out build/signoff/ci_top_early
 
+# release 1.2: the new base of the top through global placement, and its
+# constraints before routing
+step "1.2 top placement" make place-top-1-2
+step "1.2 top early" signoff run signoff/redm_top_1_2.toml --early build/redm_top_1_2/results/3_3_place_gp.def \
+    --out build/signoff/ci_top_1_2_early
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done

@@ -4,6 +4,10 @@
 # cells).
 include $(dir $(lastword $(MAKEFILE_LIST)))../redm_top/config.mk
 
+# the 1.0 top's constraints with a tighter bound on the core reset into the
+# partitions (constraints/redm_top/flow_1_2.sdc gives the reason)
+export SDC_FILE = $(PROJECT_DIR)/constraints/redm_top/flow_1_2.sdc
+
 # spare cells after global placement, then the port buffers, scan chains and
 # scan-enable tree of the 1.0 top
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_spare_cells.tcl

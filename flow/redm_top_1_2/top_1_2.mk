@@ -17,11 +17,15 @@ $(top12_results)/1_2_yosys.v: $(eco_netlist)
 	mkdir -p $(@D)
 	cp $< $@
 
-$(top12_results)/1_2_yosys.sdc: $(top_sdc)
+# The flow's constraints are the 1.0 top's with a tighter bound on the core
+# reset into the partitions, which flat timing found the views to hide.
+top12_sdc = constraints/redm_top/flow_1_2.sdc
+
+$(top12_results)/1_2_yosys.sdc: $(top12_sdc) $(top_sdc)
 	mkdir -p $(@D)
 	cp $< $@
 
-place-top-1-2: $(top12_results)/3_3_place_gp.odb
+place-top-1-2: $(top12_results)/3_3_place_gp.odb $(top12_results)/3_3_place_gp.def
 
 $(top12_results)/3_3_place_gp.odb: $(top12_results)/1_2_yosys.v $(top12_results)/1_2_yosys.sdc \
 		$(top_abstract_views) flow/redm_top/config.mk flow/$(top12)/config.mk $(top_place_scripts) \
