@@ -5,8 +5,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))../redm_top/config.mk
 
 # the 1.0 top's constraints with a tighter bound on the core reset into the
-# partitions (constraints/redm_top/flow_1_2.sdc gives the reason)
-export SDC_FILE = $(PROJECT_DIR)/constraints/redm_top/flow_1_2.sdc
+# partitions (constraints/redm_top_1_2/flow.sdc gives the reason)
+export SDC_FILE = $(PROJECT_DIR)/constraints/redm_top_1_2/flow.sdc
 
 # spare cells after global placement, then the port buffers, scan chains and
 # scan-enable tree of the 1.0 top

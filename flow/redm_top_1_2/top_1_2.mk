@@ -19,7 +19,7 @@ $(top12_results)/1_2_yosys.v: $(eco_netlist)
 
 # The flow's constraints are the 1.0 top's with a tighter bound on the core
 # reset into the partitions, which flat timing found the views to hide.
-top12_sdc = constraints/redm_top/flow_1_2.sdc
+top12_sdc = constraints/redm_top_1_2/flow.sdc
 
 $(top12_results)/1_2_yosys.sdc: $(top12_sdc) $(top_sdc)
 	mkdir -p $(@D)
@@ -47,7 +47,7 @@ $(top12_results)/3_place.odb: $(top12_results)/3_3_place_gp.odb flow/scripts/top
 	grep -h '^spare' $(top12_logs)/3_4_place_resized.log
 
 $(top12_results)/4_cts.odb: $(top12_results)/3_place.odb $(top_partition_clock) \
-		flow/scripts/top_clock_trunk.tcl flow/scripts/top_clock_repair.tcl $(wildcard constraints/redm_top/*.sdc)
+		flow/scripts/top_clock_trunk.tcl flow/scripts/top_clock_repair.tcl $(top12_sdc) $(wildcard constraints/redm_top/*.sdc)
 	rm -f $(addprefix $(top12_results)/,4_* 5_* 6_*)
 	$(call flow,$(top12),$@)
 
