@@ -160,14 +160,15 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 # Release 1.2: every level from the RTL to GDS, the earlier releases rebuilt
 # and compared, the sign-off command on the partition and the 1.2 top, the
 # project's checks on the 1.2 top, and the release run. Runs go side by side
-# as far as memory allows, each counted at its peak in the run record
-# Release 1.2 (GB); logs and measured peaks are in build/release.
+# as far as memory allows. Each is counted at the peak memory (GB, the sum of
+# its processes' proportional set sizes, rounded up) that the run record
+# Release 1.2 gives; logs and measured peaks are in build/release.
 release_runs = \
-	antenna:2:-:route-antenna \
-	top-1-0:3:antenna:route-top \
-	synth-1-1:2:top-1-0:synth-eco \
-	eco:4:synth-1-1:route-eco \
-	top-1-2:4:synth-1-1:route-top-1-2 \
+	antenna:$(peak_layout):-:route-antenna \
+	top-1-0:$(peak_layout):antenna:route-top \
+	synth-1-1:$(peak_layout):top-1-0:synth-eco \
+	eco:$(peak_layout):synth-1-1:route-eco \
+	top-1-2:$(peak_layout):synth-1-1:route-top-1-2 \
 	antenna-signoff:$(peak_antenna_signoff):antenna:signoff-antenna \
 	antenna-mbist:$(peak_antenna_mbist):antenna:signoff-antenna-mbist \
 	top-1-2-signoff:$(peak_top_signoff):top-1-2,top-1-0,antenna-signoff:signoff-top-1-2 \
@@ -175,12 +176,13 @@ release_runs = \
 	top-1-2-checks:$(peak_top_checks):top-1-2:checks-top-1-2 \
 	rebuilt:$(peak_rebuilt):eco:check-rebuilt \
 	top-1-2-release:$(peak_top_signoff):top-1-2,top-1-0,antenna-signoff:release-top-1-2
-peak_antenna_signoff = 8
-peak_antenna_mbist = 4
-peak_top_signoff = 16
-peak_top_mbist = 6
-peak_top_checks = 8
-peak_rebuilt = 6
+peak_layout = 2
+peak_antenna_signoff = 16
+peak_antenna_mbist = 3
+peak_top_signoff = 21
+peak_top_mbist = 3
+peak_top_checks = 2
+peak_rebuilt = 17
 
 .PHONY: signoff signoff-1-1
 signoff:

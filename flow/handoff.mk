@@ -324,6 +324,10 @@ $(top12_handoff)/redm_top_spares.csv: build/redm_top_1_2/spares/redm_top_spares.
 	mkdir -p $(@D)
 	cp $< $@
 
+# Sign-off's extraction of the ECO's layout comes from its full run, or, where
+# that was not made (release 1.2), from the run of make check-rebuilt.
+eco_signoff_parasitics = $(if $(wildcard build/signoff/eco_full/parasitics/SS.spef),build/signoff/eco_full/parasitics,build/signoff/eco_rebuilt/parasitics)
+
 extraction_step = the open extractor on the routed DEF, flow/scripts/extract_parasitics.tcl, as sign-off extracts
 
 # The scan-chain definitions come from the chains traced in the routed
@@ -349,7 +353,7 @@ handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition
 			"$(call view_from,build/eco/results,redm_top,$(notdir $(view)))") \
 		--extraction redm_top_1_1 "$(extraction_step)" $(rc_rules) \
 		$(foreach corner,slow fast,--spef-signoff redm_top_1_1/redm_top_$(corner).spef \
-			build/signoff/eco_full/parasitics/$(call corner_code,$(corner)).spef)
+			$(eco_signoff_parasitics)/$(call corner_code,$(corner)).spef)
 	python3 flow/scripts/handoff_manifest.py --out $(top12_handoff)/manifest.txt --base $(handoff_dir) \
 		--run route-top-1-2 build/redm_top_1_2/results/6_final.odb --folder redm_top_1_2 \
 		--file redm_top_1_2/redm_top_scan.json route-top-1-2 "$(top12_chains) $(antenna_chains)" \

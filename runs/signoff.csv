@@ -36,6 +36,25 @@ redm_top,setup_slack_ns,0.051568
 redm_top,synth_cells,16265
 redm_top,timed_endpoints,47679
 redm_top,wire_length_um,358767
+redm_top-1.2,bench_first_re_latency,7
+redm_top-1.2,bench_mbist_end_ns,19632
+redm_top-1.2,bench_mbist_start_ns,16832
+redm_top-1.2,bench_symbol_cycles,964
+redm_top-1.2,bench_traffic_end_ns,49863
+redm_top-1.2,bench_traffic_start_ns,3864
+redm_top-1.2,cell_area_um2,3606.73
+redm_top-1.2,core_area_um2,143105
+redm_top-1.2,die_area_um2,143820
+redm_top-1.2,excepted_endpoints,6824
+redm_top-1.2,exceptions,28
+redm_top-1.2,hold_slack_ns,0.010508
+redm_top-1.2,max_delays_ns,31
+redm_top-1.2,period_ns,1
+redm_top-1.2,power_mw,158.534
+redm_top-1.2,setup_slack_ns,0.054366
+redm_top-1.2,synth_cells,16345
+redm_top-1.2,timed_endpoints,47909
+redm_top-1.2,wire_length_um,362117
 redm_top-eco,bench_first_re_latency,7
 redm_top-eco,bench_mbist_end_ns,19632
 redm_top-eco,bench_mbist_start_ns,16832

@@ -177,18 +177,19 @@ release-top-1-2: eco-sources
 # The earlier releases rebuilt: the partition's and the 1.0 top's DEF files
 # against their recorded checksums, and the ECO against the figures of its
 # release record (its checksum comes from the clean run of release 1.1,
-# whose build was kept). The wire length is sign-off's measure.
+# whose build was kept). The wire length is sign-off's measure, and the same
+# run's extraction serves the 1.1 views of make handoff.
 .PHONY: check-rebuilt
 check-rebuilt:
 	python3 scripts/check_rebuilt.py --name redm_antenna --def $(antenna_results)/6_final.def \
 		--md5 5d52b3b5c7f0b28578c7955fa08ab9bd
 	python3 scripts/check_rebuilt.py --name redm_top-1.0 --def $(top_results)/6_final.def \
 		--md5 b319639c0ad977d8be2fe4437df6e6d8
-	signoff run signoff/redm_top_eco.toml --only routing --out build/signoff/eco_rebuilt_routing
+	signoff run signoff/redm_top_eco.toml --only routing,parasitics --out build/signoff/eco_rebuilt
 	python3 scripts/check_rebuilt.py --name redm_top-eco --def $(eco_results)/6_final.def \
 		--md5 208574820cae51994cb0281c6ea3c708 --summary $(dir $(eco_edits))summary.json \
 		--added 46 --removed 21 --instances 24556 \
-		--report build/signoff/eco_rebuilt_routing/report.json --wire-um 360062
+		--report build/signoff/eco_rebuilt/report.json --wire-um 360062
 
 # layout picture of the routed 1.2 top with the partitions merged (M1 to M6)
 .PHONY: picture-top-1-2
