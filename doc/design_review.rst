@@ -15,8 +15,12 @@ Rows 21 to 27 are from the first draft, which is the one built. Rows 28 to
 the issued slots and cleared ``DESC_READY`` only when a slot had been issued.
 That draft was dropped because two 1.0 testbench runs (``ring_fill``,
 ``two_slots``) failed on the later flag clear, and the whole 1.0 testbench
-must pass on the patched RTL. Testbench runs are named as in the testbench, and
-sign-off runs are those of the partition and the top.
+must pass on the patched RTL. Rows 32 to 36 come from a review of the request
+for release 1.2, before its plan was made, and rows 37 to 48 from a review of
+the first spare plan (390 spares in 18 clusters) by a reviewer who had no part
+in it, from the requirements, the request and the plan's settings and
+sections. Testbench runs are named as in the testbench, and sign-off runs are
+those of the partition and the top.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +295,147 @@ sign-off runs are those of the partition and the top.
      - Both sentences except the completing edge.
      - testbench run slot_stop_edges (writes of 1 and 0 at the completing
        edge)
+   * - 32
+     - (release 1.2 request) Spares placed in the channel between the
+       partitions, or in the strip rows beside the FFT and stream pins, would
+       break the channel's plain-wire rule and crowd the port buffers and
+       their hold repair.
+     - serious
+     - The channel keeps no rows and no spare. The strip clusters stand
+       between the west FFT pin groups and beyond the ends of the east stream
+       pins.
+     - floorplan check of the project checks on the 1.2 layout, and the spare
+       report's cluster positions
+   * - 33
+     - (release 1.2 request) A count set as a flat share of the cells says
+       nothing about whether a fix finds a spare near enough to meet timing.
+     - serious
+     - The count follows from a distance rule derived from the wire that a
+       path at 1.0 GHz takes without repair, and the mix from the slot-stop
+       change by cell type.
+     - spare report on the 1.2 layout (worst distance, the worked case in
+       reach of every register)
+   * - 34
+     - (release 1.2 request) Spare flops held from the tree builder, or
+       added after the chains are stitched, would be clocked off the tree's
+       usual depth and sit off the chains or unbalance them.
+     - serious
+     - The flops are created after global placement and before the chains
+       and the tree, held from neither, and join the chains in placement
+       order.
+     - scan check and shift simulation of the project checks on the 1.2
+       layout, clock insertion and skew over all sinks in the 1.2 sign-off
+   * - 35
+     - (release 1.2 request) Four sign-off runs side by side did not fit in
+       memory in the clean run of 1.1, and one of them was stopped.
+     - serious
+     - ``make signoff`` starts a run only while the recorded peaks of the
+       runs under way fit the machine's memory, and records each run's peak.
+     - the clean run of release 1.2 (run record *Release 1.2*)
+   * - 36
+     - (release 1.2 request) No checksum of the ECO's layout was recorded,
+       so a rebuilt release could not be compared with it.
+     - serious
+     - ``make check-rebuilt`` compares the rebuilt partition and 1.0 top with
+       their checksums and the ECO with its release record's figures, and the
+       release record 1.2 gives the partition's and the ECO's checksums.
+     - ``make check-rebuilt`` in the clean run of release 1.2
+   * - 37
+     - (spare plan) A band cluster held the gates of two register inputs by
+       class, mapped onto other cells, so the worked case itself, by cell
+       type, did not stand within reach of a register.
+     - serious
+     - A band cluster holds half of the worked case in each cell type,
+       rounded up, and two lattices give every register two clusters in
+       reach.
+     - spare report on the 1.2 layout (the worked case by cell type and two
+       ``clk`` flops within the rule of each register)
+   * - 38
+     - (spare plan) The plan's distance allowed for registers that
+       legalization moves, not for the size of a cluster, so a cell of a
+       cluster could stand beyond the rule.
+     - serious
+     - The plan is made 4 um inside the rule, and the report counts each
+       spare cell from its own centre. A cluster's cells stand in adjacent
+       rows.
+     - spare report on the 1.2 layout (distances of each cell, the widest
+       cluster)
+   * - 39
+     - (spare plan) The specification gave the west FFT pins at 89 to 92 and
+       215 to 219 um, without the group at 150 to 158 um, and the strip
+       clusters stood far from every port.
+     - serious
+     - The specification lists all three groups, and the strip clusters
+       stand between them and beyond the stream pins.
+     - spare report on the 1.2 layout (cluster positions)
+   * - 40
+     - (spare plan) The top's APB bridge clocks from ``pclk``, and the plan
+       gave that clock no spare flop. The specification also said that no
+       register of the top has an asynchronous reset, while 18 do.
+     - serious
+     - Two spare flops stand on ``pclk`` among the APB registers. The
+       specification and integration notes say that a fix needing a ``tck``
+       register or an asynchronous reset needs a new base.
+     - spare report on the 1.2 layout (spare flops by clock), scan check of
+       the project checks
+   * - 41
+     - (spare plan) Spare names ended in a bare number after the cell
+       (``inv0``), which a pattern cannot tell from a cell name.
+     - low
+     - Names take the form ``spare_CLUSTER_CELL_N``.
+     - spare report on the 1.2 layout (names outside the form fail it)
+   * - 42
+     - (spare plan) A spare flop's output net began with ``spare_`` although
+       it becomes a scan-chain net, so a setting that names the spares would
+       take a chain net too.
+     - low
+     - The net begins with ``scan_from_spare_``.
+     - scan check of the project checks on the 1.2 layout
+   * - 43
+     - (spare plan) A tie cell held 16 inputs, and the flop's D shared it
+       with gates, so a fix that takes the flop would cut the gates' tie, and
+       nothing showed that the ties survive layout.
+     - low
+     - Eight inputs to a tie cell, and each flop's D has a tie cell of its
+       own. The report fails a spare input that no spare tie-low cell drives.
+     - spare report on the 1.2 layout (tie cells and tie nets)
+   * - 44
+     - (spare plan) A hold margin of 8 ps after routing inserted more hold
+       buffers than the difference between the repair's view and sign-off's
+       asks for.
+     - low
+     - The margin is 5 ps.
+     - hold at both corners in the 1.2 sign-off, the repair's count in the
+       run record *Release 1.2 base*
+   * - 45
+     - (spare plan) The distance rule did not state how deep a fix it
+       assumes, nor where the wire's resistance and capacitance come from.
+     - low
+     - The specification assumes two gate levels of x1 cells and takes the
+       platform's signal-wire estimate.
+     - none, documents
+   * - 46
+     - (spare plan) The slack that the rule rests on was that of all the
+       top's registers, not of the control logic, where fixes are likeliest.
+     - low
+     - The specification gives both. The control logic's 106 ps leaves
+       about 46 um of wire in place of 50, so there a fix at the rule's full
+       reach on the tenth-percentile register can need up to 5 ps of repair.
+     - none, documents
+   * - 47
+     - (spare plan) The ECO steps of release 1.1 stop on a register of the
+       layout that the new netlist lacks, so they cannot run on the 1.2 base
+       as they are.
+     - serious
+     - Not fixed in this release. The specification's section Spare cells
+       states what the next release's ECO steps must do, and the README
+       lists the item as open.
+     - none yet, the next release's ECO
+   * - 48
+     - (spare plan) The worked case's breakdown by cell type was not traced
+       to a record, and the released spare list was not kept with the
+       release.
+     - low
+     - The specification cites the run record of the slot-stop ECO, and the
+       release's spare list is committed with the script that writes it.
+     - hand-off manifest of the 1.2 views, and the committed list

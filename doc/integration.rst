@@ -299,6 +299,28 @@ carrier at once, in the middle of a symbol, and ``ENABLE`` at 0 with bit 3 at
 section Slot stop).
 
 
+Spare cells
+===========
+
+From release 1.2 the top holds spare cells for changes made in metal alone
+(*Kushiro-REDM specification*, section Spare cells). They stand in 40
+clusters in the band between the partitions, four in the edge strips and
+one pair of ``pclk`` flops among the APB registers; the hand-off lists each
+(``redm_top_spares.csv``: name, cell, location). Every spare instance and
+net begins with ``spare_``. A spare gate's inputs are tied low by a tie cell
+of its cluster, its output is open, and it is marked do-not-touch. A change
+that uses it clears the mark, cuts the gate's inputs from the tie net,
+connects them and its output, and leaves the other spares on the tie net. A
+spare flop is a scan flop on a chain, with D tied low through a tie cell of
+its own, so a change that takes one keeps its scan input and output on the
+chain, and the scan-chain definition already lists it. A sign-off setting
+that must name the spares can match ``spare_*``.
+
+A change inside ``redm_antenna`` needs a new base of the partition, which
+holds no spares, and so does a change that needs a ``tck`` register or a
+register with an asynchronous reset at the top.
+
+
 Test modes
 ==========
 

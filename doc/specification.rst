@@ -807,6 +807,11 @@ at twice the first plan. Synthesis settings alone move the count by about
 half, and ``OUTPUT_FIFO_DEPTH`` moves it most. SLVT cells are held to at most
 28% of the instances, and LVT is unrestricted.
 
+From release 1.2 the top also holds spare cells (section Spare cells), which
+are counted apart from the planned instances. The routed 1.2 top has 26,293
+instances: 24,485 of its own logic and 1,808 spares (1,152 gates, 42 flops
+and 614 tie cells, 161.7 um2 of cell area).
+
 
 Memories
 ========
@@ -824,6 +829,165 @@ multiplexers and compare. The macros have pins on one vertical edge on M4. They
 have typical timing views only, so their arcs are derated by 10% at all
 corners and all figures that rest on them are estimates. The SRAM clock-to-output
 is 218 ps typical.
+
+
+Spare cells
+===========
+
+From release 1.2 the top's base holds spare cells, its reserve for changes
+made in metal alone. Spares stand only in the top. A change inside a
+partition needs a new base of the partition, whose 1.0 layout has none.
+The Sizes section counts the spares apart from the planned instances.
+
+Mix
+---
+
+The mix follows from the fixes that the top's control logic could need,
+with the slot-stop change of release 1.1 as the worked case: 44 gates and 2
+registers for 5 changed register inputs (run record *Slot stop ECO*). The
+table counts the ECO's edit list by cell type, as the run record *Release
+1.2 base* gives it.
+
+==============  =========  =============  ============================================
+cell (LVT)      slot stop  band cluster   reason
+==============  =========  =============  ============================================
+``INVx1``       7          4              half of the worked case in each cell type,
+``AND2x2``      6          3              rounded up: every register reaches two
+``AND3x1``      3          2              band clusters (below), and so the whole
+``AND4x1``      2          1              worked case
+``AND5x1``      4          2
+``NOR2x1``      1          1
+``OR4x1``       1          1
+``AO21x1``      4          2
+``AO32x1``      4          2
+``AO332x1``     3          2
+``AO221x1``     2          1
+``AO33x2``      1          1
+``OA21x2``      2          1
+``OA332x1``     2          1
+``OA22x2``      1          1
+``OA211x2``     1          1
+``BUFx2``       0          1              a wire that the change makes longer
+``XOR2x1``      0          1              a count or compare, which the interval
+                                          generators and the issuer hold
+``SDFHx1``      2          1              a new register, half of the worked case's
+                                          two
+``TIELOx1``     (none)     13 and 1       one for every 8 gate inputs (101 in a
+                                          cluster), and one for the flop's D
+``TIEHIx1``     (none)     1              a constant one for a fix that needs it
+==============  =========  =============  ============================================
+
+A band cluster is 28 gates, a scan flop and 15 tie cells, 44 cells. The
+worked case's two registers were scan flops with a synchronous reset and an
+enable made of gates, as every register of the top's own logic is, so a new
+register takes a spare flop and a few of the AND-OR gates above. Gates and
+flops are LVT, as the top's own logic is first mapped.
+
+A strip cluster holds what a change at a port would need: two ``INVx1``, two
+``BUFx2`` and one each of ``NAND2x1``, ``NOR2x1``, ``AND2x2`` and ``OR2x2``,
+with two tie-low cells and one tie-high cell, 11 cells.
+
+The top's registers clock from ``clk``, ``pclk`` (the APB bridge) and
+``tck`` (the TAP). The band's flops are on ``clk``, the clock of the worked
+case. Two more spare flops stand on ``pclk``, for a fix in the APB bridge,
+each at the middle of one half (west and east) of the registers that
+``pclk`` clocks. A fix on a ``tck`` register, or
+one that needs an asynchronous reset (the synchronizers of the three resets
+and of the APB bridge's core-ready flag hold 8 such registers and the TAP
+10, all ``DFFASRHQNx1``), needs a new base, since the kit
+has no scan flop with a reset and the spares give no ``tck`` flop.
+
+Distance rule
+-------------
+
+The rule assumes that a fix through spares puts up to two gate levels of x1
+cells into a path, with the wire from the logic to the cluster and back; a
+deeper fix takes more slack and may need a repair. At the slow corner an
+x1 gate takes about 5.1 ps a fF, and the platform's estimate of a signal
+wire is 0.173 fF and 32 ohm a micron, so L um of wire costs about
+0.88 L + 0.0028 L^2 ps. On the 1.1 layout the tenth percentile of setup
+slack at the top's register inputs is 110 ps at the slow corner (106 ps in
+the control logic alone, ``u_control``), and two x1 gates take about 60 ps
+of it, which leaves 50 ps, or about 50 um of wire there and back. Every
+register of the top's own logic therefore has spare cells within 25 um
+(Manhattan, from the register's centre to each spare cell's centre), and a
+fix on nine registers in ten needs no repair. In the control logic alone the
+tenth percentile leaves about 46 um of wire, so a fix there at the rule's
+full reach can need up to 5 ps of repair.
+
+The plan is made on the registers as global placement leaves them, at
+21 um: 2 um under the rule for legalization and the repairs, which moved a
+register 0.65 um past a plan made at the rule itself, and 2 um for the
+cluster's own size, since each cell is counted from its own centre. A
+cluster's cells are set down in adjacent rows within about 2.5 um of its
+point, and detailed placement spreads them further where the rows are full,
+so the final layout is judged by each cell's own distance.
+
+Placement
+---------
+
+The clusters stand on two lattices of diamonds of the plan's radius D over
+the band's rows. A lattice has points on the band's middle line and, halfway
+between them, points on its lowest and highest rows longer than 20 um (the
+short rows beside the memories hold too little for a cluster). With those
+rows h from the middle, points 2 (2D - h) apart leave no place in the band
+further than D from one. The band's long rows lie 46.17 um apart, so at
+D = 21 um the points stand 37.83 um apart. The second lattice lies half a
+pitch along the first, so that every register has a cluster of each
+lattice, and so two clusters, within the plan's distance. A lattice point
+is kept where it reaches a register; one inside a memory moves to the
+nearest row, and the registers that it then no longer reaches get points of
+their own in that lattice. The first lattice's offset from the die's centre
+is the whole micron that leaves fewest registers to such points.
+
+On the 1.2 layout that gives 40 band clusters (19 and 21) for the 3,886
+registers of the top, which lie 100 to 300 um from the west edge, where
+the band holds the control logic. The clusters follow the registers, so
+they stand densest there, and the band's ends, which hold port buffers and
+few registers, get few.
+
+The strips hold four clusters: on the west side at 121 and 187 um above the
+die's foot, between the partitions' FFT pin groups (89 to 92, 150 to 158 and
+215 to 219 um), and on the east side at 70 and 235 um, beyond the ends of
+the stream pins (89 to 219 um). The strip rows beside those pins stay free
+for the port buffers and their hold repair. The channel between the
+partitions keeps no rows and holds no spare.
+
+Connection
+----------
+
+Every input of a spare gate is tied to a tie-low cell of its own cluster,
+eight inputs to a tie cell, never straight to a rail, and its output is left
+open. The gates, their tie cells and the tie nets are marked do-not-touch,
+so that no repair resizes, moves or removes them. A spare flop is a plain
+scan flop (the kit has none with a reset, and the top's registers reset
+through logic, which the gates above provide). Its D is tied low through a
+tie cell of its own, so that a fix can take the flop without cutting a gate's
+tie. Its clock is the core clock (or ``pclk``) and its scan enable the top's.
+The flops are created after global placement and before the scan chains are
+stitched and the clock tree is built, and are held from neither, so each
+joins a chain in placement order and is a sink of the tree at its usual
+depth. The 32 chains stay within 5% of each other.
+
+Every spare instance and net begins with ``spare_``, then the cluster
+(``c00`` to ``c39`` in the band, ``s0`` to ``s3`` in the strips, ``p0`` for
+the ``pclk`` flops) and a name of the form cell and number, such as
+``spare_c00_inv_0`` or ``spare_c12_flop_0``, so that a later change and any
+sign-off setting can name them. A spare flop's output net becomes a chain
+net when the chains are stitched, and begins with ``scan_from_spare_``.
+
+Use in a metal-only change
+--------------------------
+
+A change that uses spares takes the gates it needs from the clusters within
+the rule of the registers it changes, clears their do-not-touch mark, cuts
+their inputs from the tie net and connects them, and leaves the other spares
+on their tie nets. A spare flop is taken with its own tie cell cut. The
+base layers stay as they are. The ECO steps of release 1.1 compare
+registers by name and stop on a register of the layout that the new netlist
+lacks, so they must first skip the ``spare_`` registers and map new logic
+onto spares in place of new cells; that is the next release's work, and
+until then a change can use the spares only by a script written for it.
 
 
 Release 1.1
@@ -887,3 +1051,33 @@ their order, the outline, the placement and the clock tree. The exceptions
 are the 21 removed cells and the two new registers, which are new sinks of
 the core clock tree.
 
+
+
+Release 1.2
+===========
+
+Release 1.2 is the next base of the top: the 1.1 function (the 1.0 sources
+with the slot-stop patch) laid out afresh, with the spare cells of section
+Spare cells designed into its floorplan. It builds in its own folder from
+the netlist of the patched sources, with its own settings and its own
+sign-off configuration. The 1.0 and 1.1 sources, scripts and settings are
+unchanged, and make still builds them. The partition is not changed, and its
+1.0 base and sign-off stand.
+
+The base keeps the 1.0 top's pins, their order and the outline, so that the
+partitions' and the chip's views of the top stay as they were. Its sign-off
+configuration freezes these three against the 1.0 top's routed DEF.
+Floorplan, power grid, macro places, port buffers, scan stitching, clock
+trunk and repair are those of the 1.0 top. The spares are created after
+global placement, ahead of the port buffers, the scan chains and the clock
+tree.
+
+The 1.0 top repaired hold only on estimated wires, before routing, and its
+hold at the fast corner was +1.6 ps in sign-off, on ``fft_re`` into
+``u_antenna2``. In 1.2 hold is repaired again after routing, on the view
+that sign-off times: the routed layout is extracted by the extractor that
+sign-off uses, timed in the functional mode at both corners with the
+partitions' views and the output budgets restated, and every endpoint under
+a 5 ps margin is repaired with hold buffers and routed incrementally. The
+repaired layout is extracted and timed again for the record, as the ECO
+stage of release 1.1 does.
