@@ -39,6 +39,11 @@ closure                 1b64a06  sign-off PASS  +51.6   0       +1.6     0      
 release-1.0             1b64a06  release PASS   +51.6   0       +1.6     0         0          3,414
 eco                     78c835f  sign-off PASS  +51.5   0       +1.6     0         0          3,416
 release-1.1             78c835f  release PASS   +51.5   0       +1.6     0         0          3,416
+top-1-0-signoff         n/r      sign-off PASS  +51.6   0       +1.6     0         0          3,414
+top-1-2-first           6de26f2  routed         +53.0   0       +4.0     0         0          n/r
+top-1-2-reach           f68c43f  routed         +71.0   0       +2.0     0         0          n/r
+top-1-2                 50dc2e8  sign-off PASS  +54.4   0       +10.5    0         0          3,607
+release-1.2             ffd9fe4  release PASS   +54.4   0       +10.5    0         0          3,607
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -69,3 +74,10 @@ Records:
   (run ``eco``).
 - *Release 1.1* (``release_1_1.rst``): the clean run of release 1.1 and the
   release review's findings.
+- *Release 1.2 base* (``top_1_2.rst``): the spare plan and its worked case,
+  the 1.2 layout runs, the spares as placed, and the base against release
+  1.1. The figures of ``top-1-2-first`` and ``top-1-2-reach`` are the 1.2
+  flow's timing view before its hold repair, not sign-off's.
+- *Release 1.2* (``release_1_2.rst``): the 1.0 top's sign-off, the clean
+  run of release 1.2 with each run's peak memory, and the checksums of the
+  rebuilt releases.
