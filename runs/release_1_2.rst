@@ -89,6 +89,29 @@ partition 1.0   5d52b3b5c7f0b28578c7955fa08ab9bd    ``build/redm_antenna/results
 ``make check-rebuilt`` compares the first three; the 1.2 top's is recorded
 here for the next release.
 
+The release's own checks on bad inputs
+======================================
+
+Each check that this release adds was run once on a bad input, by hand in
+the clean build, and failed as it should:
+
+==================================  ==============================================  ======================================
+check                               bad input                                       outcome
+==================================  ==============================================  ======================================
+``scripts/spare_plan.py report``    the 1.2 DEF with the 58 cells of cluster c36    exit 1, 48 failures, such as 159
+                                    moved 100 um east                               registers without ``INVx1`` within
+                                                                                    25 um and 106 without a spare flop
+``scripts/spare_plan.py report``    the 1.2 DEF with input B of                     exit 1, "spare_c00_and2_0/B is
+                                    ``spare_c00_and2_0`` taken off its tie net      unconnected"
+``scripts/check_rebuilt.py``        the 1.2 DEF with one spare moved by one row     exit 1 on the md5
+``scripts/check_rebuilt.py``        the ECO with 47 cells added recorded, then      exit 1 on the added cells, then on
+                                    with 360,100 um of wire                         the wire
+``scripts/run_within_memory.py``    a run of a make target that does not exist,     exit 1: the first run failed and
+                                    and a second run that follows it                the second was not run
+==================================  ==============================================  ======================================
+
+The same commands on the clean run's files passed.
+
 Peak memory of each run
 =======================
 
