@@ -208,3 +208,7 @@ include flow/handoff.mk
 
 # release 1.2
 -include flow/redm_top_1_2/top_1_2.mk
+
+# release 1.3
+-include eco/release_1_3.mk
+-include flow/redm_top_1_3/top_1_3.mk
