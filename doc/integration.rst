@@ -286,9 +286,9 @@ From release 1.1 the driver stops the carrier at a slot boundary by writing
 (stop complete) reads 1. The slot that ends is the one that the merge has
 begun last, which can lie beyond the slot being read out when the driver
 keeps more than one slot ready, so the driver reads ``STATUS`` bit 4 for the
-memory of the next slot and counts slots by ``SYMBOLS_DONE`` differences. It
-can then change ``NUM_RB`` and set ``ENABLE`` again, and the next slot is
-formed from symbol 0 at the new size. The partitions may still deliver up to
+memory of the next slot and counts slots by ``SYMBOLS_DONE`` differences. The
+stop leaves ``ENABLE`` at 0, so the driver can then change ``NUM_RB`` and set
+``ENABLE`` again, and the next slot is formed from symbol 0 at the new size. The partitions may still deliver up to
 four commands and their FIFOs' beats after the stop completes. Before a core
 reset or an MBIST run the driver waits until the streams have shown the
 last beat of symbol 13 on every antenna, which no register shows. The FFT
@@ -297,6 +297,29 @@ force when ``ENABLE`` is set again. A write of ``ENABLE`` = 0 still holds the
 carrier at once, in the middle of a symbol, and ``ENABLE`` at 0 with bit 3 at
 0 after a core reset is not a completed stop (*Kushiro-REDM interface*,
 section Slot stop).
+
+
+Changing the carrier size
+=========================
+
+From release 1.3 the top refuses a write to ``NUM_RB`` while
+``CTRL.ENABLE`` is 1. The write answers ``PSLVERR``, ``NUM_RB`` keeps its
+value and ``STATUS`` bit 5 (write refused) is set. A 1.2 top takes such a
+write, so a driver that ran on 1.2 must be checked for ``NUM_RB`` writes made
+while the carrier is enabled. The driver changes ``NUM_RB`` only with
+``ENABLE`` at 0, that is after a core reset, after it has written
+``ENABLE`` = 0, or after a completed slot stop (section Stopping between
+slots).
+
+A ``PSLVERR`` on a ``NUM_RB`` write is then a driver bug, unless it comes
+from a core reset, which also answers ``PSLVERR``. To tell the two apart, the
+driver waits until accesses stop answering ``PSLVERR`` and reads ``STATUS``.
+Bit 5 at 1 means that the write was refused and ``NUM_RB`` still holds the
+old size. Bit 5 at 0 means that a core reset met the write, and the core must
+be set up again as after any core reset. Bit 5 stays set until a ``NUM_RB``
+write is taken or the core is reset. The outcomes at each meeting of
+requests are given in *Kushiro-REDM interface*, sections APB registers and
+Shared resources.
 
 
 Spare cells

@@ -493,8 +493,10 @@ error.
      - ``NUM_RB``
      - RW
      - 0x0000_0111
-     - [8:0] RBs in the carrier (273 after reset). Reads return the value
-       written, and the issuer takes values above 341 as 341.
+     - [8:0] RBs in the carrier (273 after reset). From release 1.3 a write
+       while ``ENABLE`` is 1 answers ``PSLVERR`` and has no effect. Reads
+       return the last value taken, and the issuer takes values above 341 as
+       341.
    * - 0x00C
      - ``DESC_READY``
      - RW1S
@@ -509,7 +511,8 @@ error.
      - [0] MBIST active, from the synchronized request until 4 cycles after
        ``bist_run`` falls, [1] merge waiting for descriptors, [2] ring full
        (511 words), [3] slot stop complete, [4] descriptor memory of the
-       merge's next slot or symbol, [24:16] ring level in words (0 to 511)
+       merge's next slot or symbol, [5] ``NUM_RB`` write refused (from
+       release 1.3), [24:16] ring level in words (0 to 511)
    * - 0x014
      - ``SYMBOLS_DONE``
      - RO
@@ -522,10 +525,23 @@ error.
      - descriptor window
 
 Software writes ``NUM_RB`` and the first descriptors before it sets
-``ENABLE``, and changes ``NUM_RB`` only while ``ENABLE`` is 0. The merge and
-the issuer hold while ``ENABLE`` is 0 or MBIST is active. Clearing ``ENABLE``
-holds them wherever they are, in the middle of a symbol if need be. To stop
-the carrier between slots, software sets ``SLOT_STOP`` instead.
+``ENABLE``. The merge and the issuer hold while ``ENABLE`` is 0 or MBIST is
+active. Clearing ``ENABLE`` holds them wherever they are, in the middle of a
+symbol if need be. To stop the carrier between slots, software sets
+``SLOT_STOP`` instead.
+
+Software changes ``NUM_RB`` only while ``ENABLE`` is 0, and from release 1.3
+the core enforces this. A ``NUM_RB`` write whose access cycle in the core
+finds ``ENABLE`` at 1 answers ``PSLVERR``, leaves ``NUM_RB`` unchanged and sets
+``STATUS`` bit 5. A write that finds ``ENABLE`` at 0 is taken as in release 1.2
+and clears bit 5. Either happens at the clock edge that ends the access
+cycle, before the response reaches the APB side, so a ``STATUS`` read that
+follows the response shows the outcome. Apart from a write that is taken,
+only the core reset clears bit 5. The check reads ``ENABLE`` alone, so a write is
+refused while a slot stop is pending and during MBIST as long as ``ENABLE``
+is 1. A 1.2 top takes every ``NUM_RB`` write and reads bit 5 as 0. The
+outcomes where a ``NUM_RB`` write meets other requests are given in section
+Shared resources.
 
 Descriptor window
 -----------------
@@ -621,11 +637,13 @@ When the stop is complete, each partition may still hold up to four commands
 and the beats in its output FIFOs. They are delivered as the streams accept
 them. A core reset or an MBIST run right after the stop cuts them, so software
 that needs every RE waits for the streams first (*Kushiro-REDM integration
-notes*). The FFT may already have written the first symbols of the next slot
-into the partitions' buffer halves. They are read with ``NUM_RB`` as it
-stands when ``ENABLE`` is set again, so a change of ``NUM_RB`` must match the
-symbols of the next slot, including those that the FFT sent before the stop
-completed.
+notes*). Because the stop has cleared ``ENABLE``, a ``NUM_RB`` write made
+after bit 3 reads 1 is taken, whereas one made while the stop is pending is
+refused with ``PSLVERR`` (section APB registers). The FFT may already have
+written the first symbols of the next slot into the partitions' buffer
+halves. They are read with ``NUM_RB`` as it stands when ``ENABLE`` is set
+again, so a change of ``NUM_RB`` must match the symbols of the next slot,
+including those that the FFT sent before the stop completed.
 
 The outcome where a stop meets other requests is as follows.
 
@@ -967,3 +985,42 @@ resource.
      - An access that has reached the core completes there, and its response
        is dropped. The first access after the APB reset waits until the core
        has finished.
+   * - ``NUM_RB``
+     - APB write and a ``CTRL`` write
+     - They never share an access cycle, because the bridge passes one access
+       at a time and starts the next only after the core has answered the
+       last. A ``CTRL`` write takes effect at the edge that ends its access
+       cycle, before its response reaches the APB side, so every later
+       access sees the new ``ENABLE``. A ``NUM_RB`` write after ``CTRL`` = 1
+       is refused and one after ``CTRL`` = 0 is taken. After ``CTRL`` = 3 it
+       is refused until the stop has completed.
+   * - ``NUM_RB``
+     - APB write and a slot stop that completes at the edge ending the
+       write's access cycle
+     - The write is refused, because ``ENABLE`` is still 1 in that cycle. It
+       answers ``PSLVERR`` and ``NUM_RB`` keeps its value. After the edge,
+       ``ENABLE`` and ``SLOT_STOP`` read 0 and ``STATUS`` bits 3 and 5 both
+       read 1. The same write made again is taken, clears bit 5 and leaves
+       bit 3 set.
+   * - ``NUM_RB``
+     - APB write and MBIST
+     - MBIST does not hold the core registers, and the check reads
+       ``ENABLE`` alone. The write is refused while ``ENABLE`` is 1, although
+       the carrier holds, and taken while it is 0. The core reset that must
+       follow MBIST returns ``NUM_RB`` to 273 and clears ``STATUS`` bit 5, so
+       ``NUM_RB`` is written again after it.
+   * - ``NUM_RB``
+     - APB write and a core reset or its release
+     - As for every core register, the bridge answers ``PSLVERR`` without
+       passing the write to the core while ``rst_n`` is low and for two
+       ``pclk`` edges after it rises, so the write has no effect. A write
+       waiting for the core when the reset is asserted also ends with
+       ``PSLVERR``, and whether the core took or refused it, the reset
+       returns ``NUM_RB`` to 273 and clears ``STATUS`` bit 5. Bit 5 thus reads
+       0 after every core reset. ``ENABLE`` is 0 then, so the first
+       ``NUM_RB`` write that the core serves is taken.
+   * - ``NUM_RB``
+     - APB write and an APB reset
+     - A write that has reached the core is taken or refused there as at any
+       other time, and its response is dropped. ``NUM_RB`` and ``STATUS``
+       bit 5 show which.
