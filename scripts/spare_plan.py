@@ -31,6 +31,13 @@ report  Reads the final DEF and the cells' LEF files and gives the spare cells
         spare name outside the plan's form, or a section of the DEF that
         cannot be read fails the report.
 
+        With --taken, the spares that a metal-only change took are checked
+        against the connections that the change recorded for them, and the
+        other spares as above. A tie-low net may then also hold inputs of
+        taken spares, and a tie-high cell may drive them. The spares in reach
+        count the free ones only and are given as figures: a register short
+        of the worked case is named in the summary but does not fail it.
+
 Distances and positions are in microns. A cluster's position in the report is
 the mean of its cells' centres.
 """
@@ -293,6 +300,34 @@ def parse_counts(items, what):
     return counts
 
 
+def read_taken(path):
+    """The spares that a change took, by name, and the cells it left unloaded."""
+    try:
+        with open(path) as handle:
+            record = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f'spare_plan: {path}: cannot read: {error}')
+    if not isinstance(record, dict) or not isinstance(record.get('taken'), list):
+        sys.exit(f'spare_plan: {path}: no list of taken spares')
+    taken = {}
+    for entry in record['taken']:
+        if not isinstance(entry, dict):
+            sys.exit(f'spare_plan: {path}: cannot read entry {entry!r}')
+        for key, kind in (('name', str), ('cell', str), ('cluster', str), ('connections', dict),
+                          ('serves', list), ('distance_um', (int, float))):
+            if not isinstance(entry.get(key), kind):
+                sys.exit(f'spare_plan: {path}: entry {entry.get("name")!r} has no valid {key}')
+        if any(not isinstance(net, (str, type(None))) for net in entry['connections'].values()):
+            sys.exit(f'spare_plan: {path}: {entry["name"]} has a connection that is not a net name')
+        if entry['name'] in taken:
+            sys.exit(f'spare_plan: {path}: {entry["name"]} is taken twice')
+        taken[entry['name']] = entry
+    unloaded = record.get('unloaded', [])
+    if not isinstance(unloaded, list) or any(not isinstance(name, str) for name in unloaded):
+        sys.exit(f'spare_plan: {path}: the unloaded cells are not a list of names')
+    return taken, unloaded
+
+
 def read_settings(path):
     """The flow's 'export NAME = value' settings, with continued lines joined."""
     settings = {}
@@ -394,6 +429,10 @@ def report(args):
     spare_flops = [c for c in spares if is_register.match(c[1])]
     spare_ties = [c for c in spares if is_tie.match(c[1])]
     spare_gates = [c for c in spares if c not in spare_flops and c not in spare_ties]
+    taken, unloaded_cells = read_taken(args.taken) if args.taken else ({}, [])
+    free_flops = [c for c in spare_flops if c[0] not in taken]
+    free_ties = [c for c in spare_ties if c[0] not in taken]
+    free_gates = [c for c in spare_gates if c[0] not in taken]
 
     # ties: every spare gate input and flop D on a spare tie-low net, outputs open
     def tied(inst, pin, alone):
@@ -417,35 +456,96 @@ def report(args):
             return f'{inst}/{pin} drives {net}'
         return None
 
-    for cell in spare_gates:
+    for cell in free_gates:
         for pin, kind in sorted(pins[cell[1]].items()):
             problem = tied(cell[0], pin, False) if kind == 'INPUT' else unloaded(cell[0], pin)
             if problem:
                 failures.append(problem)
-    for cell in spare_flops:
+    for cell in free_flops:
         problem = tied(cell[0], 'D', True)
         if problem:
             failures.append(problem)
-    for cell in spare_ties:
-        if cell[1].upper().startswith('TIEHI'):
+    for cell in free_ties:
+        if cell[1].upper().startswith('TIEHI') and not args.taken:
             for pin in pins[cell[1]]:
                 problem = unloaded(cell[0], pin)
                 if problem:
                     failures.append(problem)
+
+    # taken spares: each pin on the net that the change recorded for it
+    recorded = {}
+    for name, entry in sorted(taken.items()):
+        cell = placed.get(name)
+        if cell is None or not name.startswith('spare_'):
+            failures.append(f'taken spare {name} is not a spare of the layout')
+            continue
+        if cell[1] != entry['cell']:
+            failures.append(f'taken spare {name} is {cell[1]} in the layout, recorded as {entry["cell"]}')
+            continue
+        if entry['cluster'] != name.split('_')[1]:
+            failures.append(f'taken spare {name} is recorded in cluster {entry["cluster"]}')
+        for pin in sorted(set(pins[cell[1]]) - set(entry['connections'])):
+            failures.append(f'taken spare {name}/{pin} has no recorded connection')
+        for pin, net in sorted(entry['connections'].items()):
+            if pin not in pins[cell[1]]:
+                failures.append(f'taken spare {name} has no signal pin {pin}')
+                continue
+            net = net.replace('\\', '') if net else None
+            recorded[(name, pin)] = net
+            actual = pin_net.get((name, pin))
+            if actual != net:
+                failures.append(f'taken spare {name}/{pin} is on {actual or "no net"}, recorded on {net or "no net"}')
+        for register in entry['serves']:
+            if register.replace('\\', '') not in placed:
+                failures.append(f'taken spare {name} serves {register}, which the layout lacks')
+
+    # Once spares are taken, a tie net may also hold inputs of taken spares as
+    # recorded, and a tie-high net only those; every tie net is checked from
+    # its cell, since a change could leave it with no free spare on it.
+    if args.taken:
+        for cell in free_ties:
+            high = cell[1].upper().startswith('TIEHI')
+            for pin in pins[cell[1]]:
+                net = pin_net.get((cell[0], pin))
+                for load in [c for c in nets.get(net, []) if c != (cell[0], pin)]:
+                    where = f'{cell[0]}/{pin} drives {load[0]}/{load[1]} on {net}'
+                    if direction(*load) != 'INPUT' or not load[0].startswith('spare_'):
+                        failures.append(f'{where}, which is not a spare input')
+                    elif load[0] in taken and recorded.get(load) != net:
+                        failures.append(f'{where}, not as recorded')
+                    elif load[0] not in taken and high:
+                        failures.append(f'{where}, a free spare')
+
+    # cells that the change left without loads, other than each other
+    dead = {name.replace('\\', '') for name in unloaded_cells}
+    for name in sorted(dead):
+        if name not in placed:
+            failures.append(f'unloaded cell {name} is not in the layout')
+            continue
+        for pin, kind in sorted(pins[placed[name][1]].items()):
+            net = pin_net.get((name, pin))
+            if kind == 'OUTPUT' and net is not None:
+                for load in nets[net]:
+                    if load != (name, pin) and load[0] not in dead:
+                        failures.append(f'unloaded cell {name}/{pin} drives {load[0]}/{load[1]} on {net}')
     tie_nets = {pin_net.get((c[0], p)) for c in spare_ties for p in pins[c[1]]} - {None}
 
     # distance to the nearest band cluster, and the worked case's demand in reach
     worst = (0.0, '', '')
     gate_points = defaultdict(list)
-    for cell in spare_gates:
+    for cell in free_gates:
         gate_points[cell[1]].append(centre(cell))
     flop_clock = {c[0]: clock_of(c[0]) for c in spare_flops}
     flop_points = defaultdict(list)
-    for cell in spare_flops:
+    for cell in free_flops:
         flop_points[flop_clock[cell[0]]].append(centre(cell))
     register_clock = Counter()
     short = Counter()
+    short_names = defaultdict(list)
     least = {}
+    # with spares taken, every spare cell type and flop clock is a figure
+    gate_types = sorted({c[1] for c in spare_gates} - set(demand)) if args.taken else []
+    flop_clocks = set(flop_demand) | ({v for v in flop_clock.values() if v} if args.taken else set())
     for cell in registers:
         x, y = centre(cell)
         best = min((abs(x - p[0]) + abs(y - p[1]), n) for n, p in band_clusters.items())
@@ -453,20 +553,21 @@ def report(args):
             worst = (best[0], cell[0], best[1])
         clock = clock_of(cell[0])
         register_clock[clock or 'none'] += 1
-        needs = list(demand.items())
-        if clock in flop_demand:
-            needs.append(('flop on ' + clock, flop_demand[clock]))
+        needs = list(demand.items()) + [(t, 0) for t in gate_types]
+        if clock in flop_clocks:
+            needs.append(('flop on ' + clock, flop_demand.get(clock, 0)))
         for what, count in needs:
             points = flop_points[what[8:]] if what.startswith('flop on ') else gate_points[what]
             have = sum(1 for p in points if abs(x - p[0]) + abs(y - p[1]) <= args.distance + 1e-9)
             least[what] = min(least.get(what, have), have)
             if have < count:
                 short[what] += 1
-                if short[what] <= 3:
+                short_names[what].append(cell[0])
+                if short[what] <= 3 and not args.taken:
                     failures.append(f'register {cell[0]} has {have} {what} within {args.distance} um, '
                                     f'the worked case needs {count}')
     for what, number in sorted(short.items()):
-        if number > 3:
+        if number > 3 and not args.taken:
             failures.append(f'{number} registers in all lack {what} within {args.distance} um')
     # each clock's registers to the nearest spare flop on that clock
     flop_reach = {}
@@ -526,19 +627,41 @@ def report(args):
                               for n, p in sorted(positions.items())},
         'failures': failures,
     }
+    if args.taken:
+        used_spares = []
+        for name, entry in sorted(taken.items()):
+            served = [placed.get(r.replace('\\', '')) for r in entry['serves']]
+            lengths = [abs(centre(placed[name])[0] - centre(r)[0]) + abs(centre(placed[name])[1] - centre(r)[1])
+                       for r in served if r and name in placed]
+            used_spares.append({'name': name, 'cell': entry['cell'], 'cluster': entry['cluster'],
+                                'serves': entry['serves'], 'distance_um': entry['distance_um'],
+                                'layout_distance_um': round(max(lengths), 2) if lengths else None})
+        summary.pop('failures')
+        summary.update({
+            'spares_taken': len(taken),
+            'spares_free': len(spares) - sum(1 for c in spares if c[0] in taken),
+            'taken': used_spares,
+            'unloaded': unloaded_cells,
+            'registers_short_names': {what: names for what, names in sorted(short_names.items())},
+            'failures': failures,
+        })
     with open(args.summary, 'w') as handle:
         json.dump(summary, handle, indent=1)
         handle.write('\n')
     if args.list:
         with open(args.list, 'w', newline='') as handle:
             writer = csv.writer(handle)
-            writer.writerow(['name', 'cell', 'x_um', 'y_um', 'orientation'])
+            writer.writerow(['name', 'cell', 'x_um', 'y_um', 'orientation'] + (['state'] if args.taken else []))
             for cell in sorted(spares):
-                writer.writerow([cell[0], cell[1], f'{cell[2]:.3f}', f'{cell[3]:.3f}', cell[4]])
+                state = ['taken' if cell[0] in taken else 'free'] if args.taken else []
+                writer.writerow([cell[0], cell[1], f'{cell[2]:.3f}', f'{cell[3]:.3f}', cell[4]] + state)
     print(f'spare cells: {len(spares)} ({len(spare_gates)} gates, {len(spare_flops)} flops, '
           f'{len(spare_ties)} tie cells) in {len(band_clusters)} band, {summary["clusters"]["strip"]} strip and '
           f'{summary["clusters"]["pclk"]} pclk clusters; worst register distance '
           f'{worst[0]:.2f} um ({worst[1]} to {worst[2]}), rule {args.distance} um')
+    if args.taken:
+        print(f'spares taken: {len(taken)}; registers short of the worked case in free spares: '
+              + (', '.join(f'{number} on {what}' for what, number in sorted(short.items())) or 'none'))
     if worst[0] > args.distance:
         failures.append(f'register {worst[1]} is {worst[0]:.2f} um from the nearest band cluster, '
                         f'over the rule of {args.distance} um')
@@ -571,6 +694,7 @@ def main():
     r.add_argument('--tie-pattern', default=r'^TIE(LO|HI)', help='tie cells, as a regular expression')
     r.add_argument('--summary', required=True)
     r.add_argument('--list')
+    r.add_argument('--taken', help='the spares that a change took, as JSON')
     args = parser.parse_args()
     plan(args) if args.command == 'plan' else report(args)
 
