@@ -157,25 +157,28 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1
 -include scripts/checks.mk
 
-# Release 1.2: every level from the RTL to GDS, the earlier releases rebuilt
-# and compared, the sign-off command on the partition and the 1.2 top, the
-# project's checks on the 1.2 top, and the release run. Runs go side by side
-# as far as memory allows. Each is counted at the peak memory (GB, the sum of
-# its processes' proportional set sizes, rounded up) that the run record
-# Release 1.2 gives; logs and measured peaks are in build/release.
+# Release 1.3: every level from the RTL to GDS, the earlier releases rebuilt
+# and compared, the 1.3 change made on the 1.2 top through its spares, the
+# sign-off command on the partition and the 1.3 top, the project's checks on
+# the 1.3 top, and the release run. Runs go side by side as far as memory
+# allows. Each is counted at the peak memory (GB, the sum of its processes'
+# proportional set sizes, rounded up) that the release records give; logs
+# and measured peaks are in build/release.
 release_runs = \
 	antenna:$(peak_layout):-:route-antenna \
 	top-1-0:$(peak_layout):antenna:route-top \
 	synth-1-1:$(peak_layout):top-1-0:synth-eco \
 	eco:$(peak_layout):synth-1-1:route-eco \
 	top-1-2:$(peak_layout):synth-1-1:route-top-1-2 \
+	synth-1-3:$(peak_layout):top-1-2:synth-eco13 \
+	top-1-3:$(peak_layout):synth-1-3:route-top-1-3 \
 	antenna-signoff:$(peak_antenna_signoff):antenna:signoff-antenna \
 	antenna-mbist:$(peak_antenna_mbist):antenna:signoff-antenna-mbist \
-	top-1-2-signoff:$(peak_top_signoff):top-1-2,top-1-0,antenna-signoff:signoff-top-1-2 \
-	top-1-2-mbist:$(peak_top_mbist):top-1-2:signoff-top-1-2-mbist \
-	top-1-2-checks:$(peak_top_checks):top-1-2:checks-top-1-2 \
-	rebuilt:$(peak_rebuilt):eco:check-rebuilt \
-	top-1-2-release:$(peak_top_signoff):top-1-2,top-1-0,antenna-signoff:release-top-1-2
+	top-1-3-signoff:$(peak_top_signoff):top-1-3,antenna-signoff:signoff-top-1-3 \
+	top-1-3-mbist:$(peak_top_mbist):top-1-3:signoff-top-1-3-mbist \
+	top-1-3-checks:$(peak_top_checks):top-1-3:checks-top-1-3 \
+	rebuilt:$(peak_rebuilt):eco,top-1-2:check-rebuilt \
+	top-1-3-release:$(peak_top_signoff):top-1-3,antenna-signoff:release-top-1-3
 peak_layout = 2
 peak_antenna_signoff = 16
 peak_antenna_mbist = 3

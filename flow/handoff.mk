@@ -324,9 +324,62 @@ $(top12_handoff)/redm_top_spares.csv: build/redm_top_1_2/spares/redm_top_spares.
 	mkdir -p $(@D)
 	cp $< $@
 
+# release 1.3: the views of the 1.2 top changed through its spares, with the
+# spare list marking the taken spares and the list of the changed masks
+top13_handoff = $(handoff_dir)/redm_top_1_3
+top13_routed = $(call flow_results,redm_top_1_3)
+top13_handoff_files = $(subst $(top_handoff)/,$(top13_handoff)/,$(top_handoff_files)) \
+	$(top13_handoff)/redm_top_spares.csv $(top13_handoff)/redm_top_masks.txt
+
+$(top13_handoff)/redm_top.gds: $(top13_routed)/6_final.odb
+	$(call routed_copy,$(top13_routed)/6_final.gds)
+
+$(top13_handoff)/redm_top.v: $(top13_routed)/6_final.odb
+	$(call routed_copy,$(top13_routed)/6_final.v)
+
+$(handoff_work)/redm_top_1_3.spef: $(top13_routed)/6_final.odb flow/scripts/extract_parasitics.tcl
+	$(call extraction,$(top13_routed),$(top_extract_lefs),redm_top_1_3)
+
+$(top13_handoff)/redm_top_%.spef: $(handoff_work)/redm_top_1_3.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(top13_handoff)/redm_top.lef $(top13_handoff)/redm_top_pg.v &: $(top13_routed)/6_final.odb \
+		$(antenna_handoff)/redm_antenna.lef flow/scripts/handoff_abstract.tcl flow/scripts/handoff_lef_edges.py
+	cmp -s <(grep -v '^#' $(top_partition_lef)) <(grep -v '^#' $(antenna_handoff)/redm_antenna.lef) \
+		|| { echo "the top was laid out against $(top_partition_lef), which differs from the partition's"; exit 1; }
+	$(call abstract,$(top13_routed),$(top13_handoff)/redm_top)
+	python3 flow/scripts/handoff_lef_edges.py $(top13_handoff)/redm_top.lef | tee $(handoff_work)/redm_top_1_3_edges.log
+
+$(top13_handoff)/redm_top_%.lib: $(top13_routed)/6_final.odb $(antenna_handoff)/redm_antenna_%.lib \
+		flow/scripts/handoff_liberty.tcl
+	$(call timing_model,$(top13_routed),$(call top_libs,$*))
+
+$(top13_handoff)/redm_top_%.sdc: constraints/redm_top/%.sdc constraints/redm_top/interface.sdc \
+		$(top13_routed)/6_final.odb $(foreach corner,slow fast,$(antenna_handoff)/redm_antenna_$(corner).lib) \
+		flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl
+	$(call mode_sdc,$(top13_routed),$(call top_libs,slow),$(call top_libs,fast))
+
+$(top13_handoff)/notes.txt: flow/handoff.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(subst (make route-top$(comma) build/redm_top/results/6_final.odb),(make route-top-1-3$(comma) \
+		build/redm_top_1_3/results/6_final.odb$(comma) release 1.3 with the NUM_RB write guard through spare cells),$(top_notes)) > $@
+
+$(top13_handoff)/redm_top_spares.csv: build/redm_top_1_3/spares/redm_top_spares.csv
+	mkdir -p $(@D)
+	cp $< $@
+
+$(top13_handoff)/redm_top_masks.txt: build/redm_top_1_3/masks/mask_diff.json
+	mkdir -p $(@D)
+	cp build/redm_top_1_3/masks/mask_diff.txt $@
+
 # Sign-off's extraction of the ECO's layout comes from its full run, or, where
 # that was not made (release 1.2), from the run of make check-rebuilt.
 eco_signoff_parasitics = $(if $(wildcard build/signoff/eco_full/parasitics/SS.spef),build/signoff/eco_full/parasitics,build/signoff/eco_rebuilt/parasitics)
+
+# The 1.3 top's sign-off extraction comes from its full run, or else from
+# its release run.
+top13_signoff_parasitics = $(if $(wildcard build/signoff/top_1_3_full/parasitics/SS.spef),build/signoff/top_1_3_full/parasitics,build/signoff/top_1_3_release/parasitics)
 
 extraction_step = the open extractor on the routed DEF, flow/scripts/extract_parasitics.tcl, as sign-off extracts
 
@@ -334,7 +387,7 @@ extraction_step = the open extractor on the routed DEF, flow/scripts/extract_par
 # databases (scripts/checks.mk).
 handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition) $(top_scan_definition) \
 		$(eco_handoff_files) $(eco_handoff)/redm_top_scan.json $(top12_handoff_files) $(top12_handoff)/redm_top_scan.json \
-		flow/scripts/handoff_manifest.py
+		$(top13_handoff_files) $(top13_handoff)/redm_top_scan.json flow/scripts/handoff_manifest.py
 	python3 flow/scripts/handoff_manifest.py --out $(handoff_dir)/manifest.txt --base $(handoff_dir) \
 		--run route-antenna build/redm_antenna/results/6_final.odb \
 		--run route-top build/redm_top/results/6_final.odb --folder redm_antenna --folder redm_top \
@@ -363,8 +416,21 @@ handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition
 		--extraction redm_top_1_2 "$(extraction_step)" $(rc_rules) \
 		$(foreach corner,slow fast,--spef-signoff redm_top_1_2/redm_top_$(corner).spef \
 			build/signoff/top_1_2_full/parasitics/$(call corner_code,$(corner)).spef)
+	python3 flow/scripts/handoff_manifest.py --out $(top13_handoff)/manifest.txt --base $(handoff_dir) \
+		--run route-top-1-3 build/redm_top_1_3/results/6_final.odb --folder redm_top_1_3 \
+		--file redm_top_1_3/redm_top_scan.json route-top-1-3 "$(top13_chains) $(antenna_chains)" \
+		--file redm_top_1_3/redm_top_spares.csv route-top-1-3 \
+			"build/redm_top_1_3/results/6_final.def build/redm_top_1_3/edits/summary.json scripts/spare_plan.py" \
+		--file redm_top_1_3/redm_top_masks.txt route-top-1-3 \
+			"build/redm_top_1_2/results/6_final.gds build/redm_top_1_3/results/6_final.gds scripts/gds_mask_diff.py" \
+		$(foreach view,$(filter-out %.csv %_masks.txt,$(top13_handoff_files)),--file redm_top_1_3/$(notdir $(view)) \
+			route-top-1-3 "$(call view_from,build/redm_top_1_3/results,redm_top,$(notdir $(view)))") \
+		--extraction redm_top_1_3 "$(extraction_step)" $(rc_rules) \
+		$(foreach corner,slow fast,--spef-signoff redm_top_1_3/redm_top_$(corner).spef \
+			$(top13_signoff_parasitics)/$(call corner_code,$(corner)).spef)
 
 # Other rules write into the same folders, so only these views are removed.
 clean-handoff:
 	rm -rf $(antenna_handoff_files) $(top_handoff_files) $(eco_handoff_files) $(top12_handoff_files) \
-		$(handoff_dir)/manifest.txt $(eco_handoff)/manifest.txt $(top12_handoff)/manifest.txt $(handoff_work)
+		$(top13_handoff_files) $(handoff_dir)/manifest.txt $(eco_handoff)/manifest.txt \
+		$(top12_handoff)/manifest.txt $(top13_handoff)/manifest.txt $(handoff_work)

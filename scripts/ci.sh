@@ -29,10 +29,16 @@ step "partition function" signoff run signoff/redm_antenna.toml --only lock,desi
 step "top function" signoff run signoff/redm_top.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_top_function
 
-# the slot-stop ECO on a patched copy of the sources
+# the slot-stop ECO on a patched copy of the sources, whose bench is released
 step "ECO sources" make eco-sources
-step "ECO function" signoff run signoff/redm_top_eco.toml --only lock,design,bench,coverage,mutants \
+step "ECO function" signoff run signoff/redm_top_eco.toml --only lock,design,bench \
     --out build/signoff/ci_eco_function
+
+# release 1.3: the NUM_RB guard on a copy of its own, with the bench that
+# merges the 1.0, slot-stop and guard cases
+step "1.3 sources" make eco13-sources
+step "1.3 function" signoff run signoff/redm_top_1_3.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_top_1_3_function
 
 # partition layout through global placement, with the flow gate
 step "partition placement" make place-antenna

@@ -174,9 +174,9 @@ signoff-top-1-2-mbist:
 release-top-1-2: eco-sources
 	signoff run signoff/redm_top_1_2.toml --release --out build/signoff/top_1_2_release
 
-# The earlier releases rebuilt: the partition's and the 1.0 top's DEF files
-# against their recorded checksums, and the ECO against the figures of its
-# release record (its checksum comes from the clean run of release 1.1,
+# The earlier releases rebuilt: the partition's, the 1.0 top's and the 1.2
+# top's DEF files against their recorded checksums, and the ECO against the
+# figures of its release record (its checksum comes from the clean run of release 1.1,
 # whose build was kept). The wire length is sign-off's measure, and the same
 # run's extraction serves the 1.1 views of make handoff.
 .PHONY: check-rebuilt
@@ -190,6 +190,8 @@ check-rebuilt:
 		--md5 208574820cae51994cb0281c6ea3c708 --summary $(dir $(eco_edits))summary.json \
 		--added 46 --removed 21 --instances 24556 \
 		--report build/signoff/eco_rebuilt/report.json --wire-um 360062
+	python3 scripts/check_rebuilt.py --name redm_top-1.2 --def $(top12_results)/6_final.def \
+		--md5 587e04977572d39e57ea2f33b78371bc
 
 # layout picture of the routed 1.2 top with the partitions merged (M1 to M6)
 .PHONY: picture-top-1-2
