@@ -19,7 +19,8 @@ must pass on the patched RTL. Rows 32 to 36 come from a review of the request
 for release 1.2, before its plan was made, and rows 37 to 48 from a review of
 the first spare plan (390 spares in 18 clusters) by a reviewer who had no part
 in it, from the requirements, the request and the plan's settings and
-sections. Testbench runs are named as in the testbench, and sign-off runs are
+sections. Rows 49 to 56 come from a review of the request for
+release 1.3, before its ECO steps were written. Testbench runs are named as in the testbench, and sign-off runs are
 those of the partition and the top.
 
 .. list-table::
@@ -439,3 +440,71 @@ those of the partition and the top.
      - The specification cites the run record of the slot-stop ECO, and the
        release's spare list is committed with the script that writes it.
      - hand-off manifest of the 1.2 views, and the committed list
+   * - 49
+     - (release 1.3) A run that merges cases fails with no mutant on unless
+       every case starts from its resets: after a case that leaves
+       ``ENABLE`` at 1, the guard refuses the next case's first ``NUM_RB``
+       write.
+     - serious
+     - Every case of a merged run starts from all three resets, with its
+       own case data and share of the watchdog.
+     - the 1.3 bench, and a scratch copy of it without the resets between
+       cases, whose seven merged runs failed (release record 1.3)
+   * - 50
+     - (release 1.3) Cutting a spare's tie stops on the gate's and the tie
+       net's do-not-touch marks.
+     - serious
+     - The ECO stage clears both marks, cuts and connects, and marks the tie
+       net and its tie cell again; the free spares keep theirs.
+     - the ECO's edit stage on the 1.2 database, and the spare report on
+       the 1.3 layout
+   * - 51
+     - (release 1.3) A spare used with an input left on its tie, which is
+       low, forces an AND term to 0.
+     - serious
+     - An unused input of a used AND term joins one of the term's signals
+       or the tie-high cell. Only inputs of OR terms and of unused AND terms
+       stay on the tie-low net. Each cell's pin plan is checked against the
+       function before it is taken.
+     - the solver's comparison of the edited netlist with the new one
+       before routing, and equivalence in the 1.3 sign-off
+   * - 52
+     - (release 1.3) The spare report of 1.2 fails on any layout that uses
+       spares, and a change can leave some registers one spare short of the
+       worked case.
+     - low
+     - The report takes the ECO's list of taken spares, checks each against
+       its recorded connections, and gives what is left in reach as a
+       figure. The specification names the registers left short.
+     - spare report on the 1.3 layout, and its run on a list with a wrong
+       connection (release record 1.3)
+   * - 53
+     - (release 1.3) The release's draw of mutants over the whole RTL will
+       hardly reach the change's few expressions.
+     - serious
+     - Seven faults are planted in them through the RTL patch, and each must
+       fail the bench.
+     - faults of the 1.3 release run
+   * - 54
+     - (release 1.3) A net whose pins change is routed again whole, so its
+       1.2 wiring on upper layers changes too, and the masks cannot be named
+       before a run.
+     - serious
+     - The masks were taken from a trial run's layer-by-layer comparison of
+       the GDS files, and the change's nets are routed on M2 to M5 alone.
+     - the mask comparison of the 1.3 layout, and the frozen layers of the
+       1.3 sign-off
+   * - 55
+     - (release 1.3) The 1.2 top's netlist and checksum depend on the 1.1
+       source copy, which a 1.3 patch applied in place would change.
+     - serious
+     - The 1.3 copy and its netlist are their own, in a build folder of
+       their own.
+     - the rebuilt comparison, which holds the 1.2 top to its checksum
+   * - 56
+     - (release 1.3) Timing the change in the functional mode alone misses
+       the taken flop's output, a scan-chain net that gains loads.
+     - serious
+     - The ECO stage times every mode at both corners on sign-off's
+       extraction, and the stage fails on a negative slack.
+     - the ECO's timing view, and timing in the 1.3 sign-off

@@ -168,8 +168,9 @@ reset         effect of this reset alone
               beat on show is withdrawn. Both buffer halves are free, the output
               and command FIFOs are empty, and the next symbol from the FFT goes
               to half 0. ``CTRL``, ``NUM_RB``, ``DESC_READY``,
-              ``SYMBOLS_DONE`` and the descriptor holding register take their
-              reset values, and the merge starts again at symbol 0 of memory 0.
+              ``SYMBOLS_DONE``, the ``STATUS`` flags (slot stop complete and,
+              from release 1.3, ``NUM_RB`` write refused) and the descriptor
+              holding register take their reset values, and the merge starts again at symbol 0 of memory 0.
               The SRAMs keep their contents. The APB bridge sees the reset
               through its own synchronizer on ``pclk``. While ``rst_n`` is low
               and for two ``pclk`` edges after it rises, accesses other than
@@ -979,15 +980,61 @@ net when the chains are stitched, and begins with ``scan_from_spare_``.
 Use in a metal-only change
 --------------------------
 
-A change that uses spares takes the gates it needs from the clusters within
-the rule of the registers it changes, clears their do-not-touch mark, cuts
-their inputs from the tie net and connects them, and leaves the other spares
-on their tie nets. A spare flop is taken with its own tie cell cut. The
-base layers stay as they are. The ECO steps of release 1.1 compare
-registers by name and stop on a register of the layout that the new netlist
-lacks, so they must first skip the ``spare_`` registers and map new logic
-onto spares in place of new cells; that is the next release's work, and
-until then a change can use the spares only by a script written for it.
+A change through the spares adds, removes, moves and resizes no cell, so
+only metal and via masks change. It is made on the routed database in these
+steps, which release 1.3 was the first to take (section Release 1.3):
+
+1. The patched sources are synthesized with the 1.0 script, and every
+   register input, macro and partition input and output port of the new
+   netlist is compared with the routed netlist's, as in release 1.1. The
+   ``spare_`` cells, which the new netlist lacks, are left out, and so are
+   the inputs that the layout alone changed (the scan stitching).
+2. Each changed input is mended by replacing one net of the routed netlist,
+   at all of its loads or at that input alone, by a net of the new one.
+   Replacements are found by simulation on random values and taken only
+   once the solver proves every endpoint that they reach equal to the new
+   netlist's, since a condition that random values seldom meet (an access
+   to one register address) can hide a difference. The one that mends most
+   inputs with the fewest gates is taken first.
+3. The logic of each replacement is collapsed to a function of nets that
+   the routed netlist already carries, with up to six such inputs, and
+   mapped onto the cell types of the clusters in reach: an AND-OR cell from
+   the function's cover, an OR-AND cell from its complement's, an inverter
+   where a signal is needed the other way and no net carries it. Logic that
+   is too wide is mapped gate by gate. Each cell takes the nearest free
+   spare of its type within the distance rule of every register that it
+   serves. A new register takes the nearest spare flop on its clock, keeps
+   its place on its chain, and the chains and the scan-chain definition do
+   not change.
+4. Every spare input is tied low, which holds an AND term at 0. An unused
+   input of a used AND term therefore joins one of the term's signals (or
+   the cluster's tie-high cell), and only an unused input of an OR term, or
+   of an unused AND term, stays on the tie-low net. The database refuses to
+   cut a pin of a do-not-touch cell or net (ODB-0370, ODB-0372), so the
+   taken spare's and its tie net's marks are cleared, the pins cut and
+   connected, and the tie net marked again with the tie cell. A spare
+   flop's own tie cell is cut the same way. Gates that the change leaves
+   without loads stay placed, with their inputs connected, and are listed.
+5. Before any routing, the edited netlist is compared with the new one by
+   the solver, with the taken spare flop standing for the new register, so
+   that a wrong constant or connection stops the change.
+6. A net whose pins change is routed again whole. The changed nets are
+   routed on M2 to M5 in a session read from the edited DEF, in which every
+   other net is made special, with its shapes as special wires, so that
+   the router keeps them. Their wiring is then spliced into the edited DEF,
+   and the database is read back from it, with its do-not-touch marks.
+7. The result is extracted as sign-off extracts it and timed in every mode
+   at both corners, since a taken flop's output is a chain net that gains
+   loads. A repair may use a spare buffer or wiring alone.
+8. The flow's final report writes the netlist, extraction and DEF, the GDS
+   is written with the partitions merged, and a layer-by-layer comparison
+   with the start's GDS lists the masks that changed.
+
+The spare report then checks each taken spare against the connections that
+the change recorded, and the free ones on their ties, and gives what is
+left in reach of each register as a figure, since a change that takes a
+cluster's last spare of a type leaves some registers short of the worked
+case.
 
 
 Release 1.1
@@ -1081,3 +1128,77 @@ partitions' views and the output budgets restated, and every endpoint under
 a 5 ps margin is repaired with hold buffers and routed incrementally. The
 repaired layout is extracted and timed again for the record, as the ECO
 stage of release 1.1 does.
+
+
+Release 1.3
+===========
+
+Release 1.3 adds the ``NUM_RB`` write guard (*Kushiro-REDM interface*,
+section APB registers) to the routed 1.2 top, through its spare cells and
+in metal alone. The RTL change is a patch (``eco/num_rb_guard_rtl.patch``)
+on the 1.1 sources. Make applies it after the slot-stop patch to a source
+copy of its own and synthesizes that copy in a folder of its own, so the
+1.1 copy and its netlist, which feed the 1.1 ECO and the 1.2 top, stay as
+they are and the 1.2 top still rebuilds to its checksum. The testbench
+patch follows the 1.3 interface. The partition does not change, and its 1.0
+sign-off stands.
+
+The change is made in the steps of section Spare cells, use in a
+metal-only change, and comes out as follows (run record *NUM_RB guard
+ECO*):
+
+===============================  ======  =========================================
+figure                           1.3     reason
+===============================  ======  =========================================
+changed register inputs          11      the nine ``NUM_RB`` bits, the access's
+                                         error bit and read data bit 5
+new registers                    1       the refused flag, on the spare flop
+                                         ``spare_c18_flop_0``
+spares taken                     15      14 gates and the flop, in clusters
+                                         ``c15``, ``c18`` and ``c21``
+gates left without loads         7       the logic that the replaced nets drove
+nets routed again                54      14 new nets of the taken spares'
+                                         outputs, 26 nets that gained or lost a
+                                         load (the flop's chain net among them)
+                                         and 14 tie nets that lost an input
+masks changed                    8       M2 to M5 and V1 to V4
+===============================  ======  =========================================
+
+The nine ``NUM_RB`` bits share one write strobe, so a single replacement of
+that strobe by the strobe gated with ``ENABLE`` (an ``OR4x1`` and two
+inverters) mends all nine. The farthest taken spare stands 9.5 um from a
+register that it serves, well inside the rule of 25 um.
+
+The 1.3 sign-off configuration, ``redm_top-1.3``, includes the locked top
+limits. Its ``[frozen]`` table starts from the 1.2 top's routed DEF and
+keeps the base layers (the same cells in the same places, fill included),
+the pins, their order, the outline, the clock tree, and the layers V5 to M9.
+Its goals allow no cell added, removed, moved or resized, and at most 54
+nets routed again, the change's nets as the trial run routed them. A repair
+through a spare buffer would add two nets and a new bound. The frozen check
+reads each new ``VIA12`` as a change on M1, although the M1 mask itself does
+not change, so M1 is not among the kept layers. The change's wiring takes no
+layer above M5, so the supply layers M8 and M9 and every mask above M5 stay
+as they were.
+
+The testbench's runs merge cases, so that the design's bench holds the
+twelve 1.0 cases, the four slot-stop cases and the two guard cases
+(``num_rb_guard`` and ``num_rb_stop``) within ten runs. Every case of a
+merged run starts from all three resets, with its own case data and its own
+share of the watchdog, since the cases count from a reset and the guard
+refuses the next case's first ``NUM_RB`` write after a case that leaves
+``ENABLE`` at 1. ``workload`` and ``mbist_pass`` stay runs of their own. The
+release's draw of mutants over the whole RTL seldom reaches the change's
+few expressions, so the configuration plants seven faults there (the refuse
+term, the load enable of ``NUM_RB``, the error term, the flag's set, clear
+and reset, and the read of ``STATUS`` bit 5), each of which the bench must
+catch.
+
+After the change, the free spares leave every register of the top at least
+the worked case in reach (section Distance rule) but for ``OA332x1``, of
+which 15 registers near clusters ``c18`` and ``c21`` have one in reach in
+place of two. All are registers of the APB bridge (``u_apb_bridge``):
+``hold_addr`` bits 5 and 8, ``hold_wdata`` bits 10 and 11, ``prdata`` bits
+1, 4, 5, 7, 11, 17 and 24, and ``response_rdata`` bits 4, 7, 11 and 24. A
+fix there that needs two such cells maps the second onto another type or
+reaches one cluster further.
