@@ -55,6 +55,25 @@ redm_top-1.2,setup_slack_ns,0.054366
 redm_top-1.2,synth_cells,16345
 redm_top-1.2,timed_endpoints,47909
 redm_top-1.2,wire_length_um,362117
+redm_top-1.3,bench_first_re_latency,7
+redm_top-1.3,bench_mbist_end_ns,19632
+redm_top-1.3,bench_mbist_start_ns,16832
+redm_top-1.3,bench_symbol_cycles,964
+redm_top-1.3,bench_traffic_end_ns,49863
+redm_top-1.3,bench_traffic_start_ns,3864
+redm_top-1.3,cell_area_um2,3606.73
+redm_top-1.3,core_area_um2,143105
+redm_top-1.3,die_area_um2,143820
+redm_top-1.3,excepted_endpoints,6848
+redm_top-1.3,exceptions,28
+redm_top-1.3,hold_slack_ns,0.010508
+redm_top-1.3,max_delays_ns,31
+redm_top-1.3,period_ns,1
+redm_top-1.3,power_mw,158.535
+redm_top-1.3,setup_slack_ns,0.054366
+redm_top-1.3,synth_cells,16422
+redm_top-1.3,timed_endpoints,47922
+redm_top-1.3,wire_length_um,362469
 redm_top-eco,bench_first_re_latency,7
 redm_top-eco,bench_mbist_end_ns,19632
 redm_top-eco,bench_mbist_start_ns,16832
