@@ -377,6 +377,14 @@ $(top13_handoff)/redm_top_masks.txt: build/redm_top_1_3/masks/mask_diff.json
 # that was not made (release 1.2), from the run of make check-rebuilt.
 eco_signoff_parasitics = $(if $(wildcard build/signoff/eco_full/parasitics/SS.spef),build/signoff/eco_full/parasitics,build/signoff/eco_rebuilt/parasitics)
 
+# The 1.2 top's sign-off extraction comes from its full run, or, where that
+# was not made (release 1.3 signs off the 1.3 top), from a run of sign-off's
+# extraction alone.
+top12_signoff_parasitics = $(if $(wildcard build/signoff/top_1_2_full/parasitics/SS.spef),build/signoff/top_1_2_full/parasitics,build/signoff/top_1_2_rebuilt/parasitics)
+
+build/signoff/top_1_2_rebuilt/parasitics/SS.spef: $(top12_routed)/6_final.odb
+	signoff run signoff/redm_top_1_2.toml --only parasitics --out build/signoff/top_1_2_rebuilt
+
 # The 1.3 top's sign-off extraction comes from its full run, or else from
 # its release run.
 top13_signoff_parasitics = $(if $(wildcard build/signoff/top_1_3_full/parasitics/SS.spef),build/signoff/top_1_3_full/parasitics,build/signoff/top_1_3_release/parasitics)
@@ -387,7 +395,8 @@ extraction_step = the open extractor on the routed DEF, flow/scripts/extract_par
 # databases (scripts/checks.mk).
 handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition) $(top_scan_definition) \
 		$(eco_handoff_files) $(eco_handoff)/redm_top_scan.json $(top12_handoff_files) $(top12_handoff)/redm_top_scan.json \
-		$(top13_handoff_files) $(top13_handoff)/redm_top_scan.json flow/scripts/handoff_manifest.py
+		$(top13_handoff_files) $(top13_handoff)/redm_top_scan.json $(top12_signoff_parasitics)/SS.spef \
+		flow/scripts/handoff_manifest.py
 	python3 flow/scripts/handoff_manifest.py --out $(handoff_dir)/manifest.txt --base $(handoff_dir) \
 		--run route-antenna build/redm_antenna/results/6_final.odb \
 		--run route-top build/redm_top/results/6_final.odb --folder redm_antenna --folder redm_top \
@@ -415,7 +424,7 @@ handoff: $(antenna_handoff_files) $(top_handoff_files) $(antenna_scan_definition
 			"$(call view_from,build/redm_top_1_2/results,redm_top,$(notdir $(view)))") \
 		--extraction redm_top_1_2 "$(extraction_step)" $(rc_rules) \
 		$(foreach corner,slow fast,--spef-signoff redm_top_1_2/redm_top_$(corner).spef \
-			build/signoff/top_1_2_full/parasitics/$(call corner_code,$(corner)).spef)
+			$(top12_signoff_parasitics)/$(call corner_code,$(corner)).spef)
 	python3 flow/scripts/handoff_manifest.py --out $(top13_handoff)/manifest.txt --base $(handoff_dir) \
 		--run route-top-1-3 build/redm_top_1_3/results/6_final.odb --folder redm_top_1_3 \
 		--file redm_top_1_3/redm_top_scan.json route-top-1-3 "$(top13_chains) $(antenna_chains)" \
