@@ -45,6 +45,10 @@ The Makefile builds the views from a clean checkout.
      - top
      - 32 chains from ``scan_in[i]`` to ``scan_out[i]``, with flop order and
        lockup latches (section Scan-chain definition)
+   * - spare cells and changed masks
+     - top, from release 1.2
+     - every spare's name, cell, location and, from 1.3, state, and from
+       1.3 the masks that changed against 1.2 (section Spare cells)
    * - BIST and TAP register map
      - top
      - *Kushiro-REDM interface*, sections TAP, MBIST registers and March C-
@@ -342,6 +346,14 @@ that must name the spares can match ``spare_*``.
 A change inside ``redm_antenna`` needs a new base of the partition, which
 holds no spares, and so does a change that needs a ``tck`` register or a
 register with an asynchronous reset at the top.
+
+Release 1.3 took 15 spares (14 gates in clusters ``c15``, ``c18`` and
+``c21``, and the flop ``spare_c18_flop_0``) for the ``NUM_RB`` write guard.
+Its spare list adds a column ``state`` (``free`` or ``taken``), and its
+hand-off adds ``redm_top_masks.txt``, the layer-by-layer comparison of its
+GDS with the 1.2 top's, which names the masks to be made again: M2 to M5
+and V1 to V4. A taken spare flop keeps its instance name and its place on
+its chain, so the scan-chain definition of 1.3 equals that of 1.2.
 
 
 Test modes

@@ -1025,7 +1025,9 @@ steps, which release 1.3 was the first to take (section Release 1.3):
    and the database is read back from it, with its do-not-touch marks.
 7. The result is extracted as sign-off extracts it and timed in every mode
    at both corners, since a taken flop's output is a chain net that gains
-   loads. A repair may use a spare buffer or wiring alone.
+   loads. The stage stops on a negative slack. A repair may then use a
+   spare buffer or wiring alone, and one that would need a new cell is a
+   failure of the plan, to be recorded with its path.
 8. The flow's final report writes the netlist, extraction and DEF, the GDS
    is written with the partitions merged, and a layer-by-layer comparison
    with the start's GDS lists the masks that changed.
@@ -1140,8 +1142,9 @@ on the 1.1 sources. Make applies it after the slot-stop patch to a source
 copy of its own and synthesizes that copy in a folder of its own, so the
 1.1 copy and its netlist, which feed the 1.1 ECO and the 1.2 top, stay as
 they are and the 1.2 top still rebuilds to its checksum. The testbench
-patch follows the 1.3 interface. The partition does not change, and its 1.0
-sign-off stands.
+patch follows the 1.3 interface. The reference model covers the datapath
+alone, not the registers, so the guard leaves it unchanged. The partition
+does not change, and its 1.0 sign-off stands.
 
 The change is made in the steps of section Spare cells, use in a
 metal-only change, and comes out as follows (run record *NUM_RB guard
