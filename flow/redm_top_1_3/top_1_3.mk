@@ -97,8 +97,10 @@ $(top13_results)/6_final.gds $(top13_results)/6_final.def &: $(top13_results)/6_
 $(top13_results)/6_final.sdc: $(top13_results)/6_final.gds
 	cp $(top13_results)/6_1_fill.sdc $@
 
+# The 1.3 source copy is made here, so that the sign-off runs that follow side
+# by side find it made: two of them remaking it at once broke its testbench.
 route-top-1-3: $(top13_results)/6_final.gds $(top13_results)/6_final.sdc scan-top-1-3 spares-top-1-3 masks-top-1-3 \
-	$(top13_dir)/view_1_2/summary.txt
+	$(top13_dir)/view_1_2/summary.txt eco13-sources
 
 # scan chains of the changed top, which must equal the 1.2 top's
 top13_chains = $(top13_dir)/redm_top.scan
