@@ -44,6 +44,11 @@ top-1-2-first           6de26f2  routed         +53.0   0       +4.0     0      
 top-1-2-reach           f68c43f  routed         +71.0   0       +2.0     0         0          n/r
 top-1-2                 50dc2e8  sign-off PASS  +54.4   0       +10.5    0         0          3,607
 release-1.2             ffd9fe4  release PASS   +54.4   0       +10.5    0         0          3,607
+top-1-3-simulated       n/r      edit stage     n/a     n/a     n/a      n/a       n/a        n/a
+top-1-3-held            n/r      edit stage     n/a     n/a     n/a      n/a       n/a        n/a
+top-1-3                 n/r      routed         +54.4   0       +10.5    n/a       0          3,607
+top-1-3-release-trial   n/r      release FAIL   +54.4   0       +10.5    0         0          3,607
+release-1.3             e20db1c  release PASS   +54.4   0       +10.5    0         0          3,607
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -81,3 +86,14 @@ Records:
 - *Release 1.2* (``release_1_2.rst``): the 1.0 top's sign-off, the clean
   run of release 1.2 with each run's peak memory, and the checksums of the
   rebuilt releases.
+- *NUM_RB guard ECO* (``eco_1_3.rst``): the change of release 1.3 through
+  the 1.2 top's spares (runs ``top-1-3-*``). The timing of ``top-1-3`` is
+  the ECO stage's view, which is sign-off's extraction and timer. The
+  release trial ran the sign-off command with ``--release`` on ``top-1-3``
+  in the working build: every check passed, the seven planted faults failed
+  the bench, and it failed on ``drc`` alone, whose GDS a rebuild of the
+  same build had removed under it, and on ``record``, which had no row for
+  the 1.3 top yet.
+- *Release 1.3* (``release_1_3.rst``): the clean run of release 1.3 with
+  each run's peak memory, the checksum of the 1.3 top, and the release's
+  own checks on bad inputs.
