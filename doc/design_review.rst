@@ -449,7 +449,7 @@ those of the partition and the top.
      - Every case of a merged run starts from all three resets, with its
        own case data and share of the watchdog.
      - the 1.3 bench, and a scratch copy of it without the resets between
-       cases, whose seven merged runs failed (release record 1.3)
+       cases, whose seven merged runs failed (run record *Release 1.3*)
    * - 50
      - (release 1.3) Cutting a spare's tie stops on the gate's and the tie
        net's do-not-touch marks.
@@ -477,7 +477,7 @@ those of the partition and the top.
        its recorded connections, and gives what is left in reach as a
        figure. The specification names the registers left short.
      - spare report on the 1.3 layout, and its run on a list with a wrong
-       connection (release record 1.3)
+       connection (run record *Release 1.3*)
    * - 53
      - (release 1.3) The release's draw of mutants over the whole RTL will
        hardly reach the change's few expressions.
