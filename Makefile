@@ -215,3 +215,6 @@ include flow/handoff.mk
 # release 1.3
 -include eco/release_1_3.mk
 -include flow/redm_top_1_3/top_1_3.mk
+
+# release 1.4: the 1.1 GHz grade
+-include flow/grade_1100.mk
