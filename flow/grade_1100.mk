@@ -189,18 +189,23 @@ $(g11t_results)/%.def: $(g11t_results)/%.odb
 cts-top-1100: $(g11t_results)/4_cts.odb
 groute-top-1100: $(g11t_results)/5_1_grt.odb
 
+g11t_stream_layers = flow/scripts_1100/stream_layers.tcl
+
 $(g11t_results)/3_place.odb: $(g11t_results)/3_3_place_gp.odb flow/scripts/top_spare_cells.tcl \
-		scripts/spare_plan.py flow/scripts/top_port_buffers.tcl flow/scripts/top_scan_chains.tcl
+		scripts/spare_plan.py flow/scripts/top_port_buffers.tcl flow/scripts/top_scan_chains.tcl \
+		flow/scripts_1100/top_pre_resize.tcl $(g11t_stream_layers)
 	rm -f $(addprefix $(g11t_results)/,3_4_* 3_5_* 3_place.* 4_* 5_* 6_*)
 	$(call flow,$(g11t),$@ $(g11t_results)/3_place.sdc)
 	grep -h '^spare' $(g11t_logs)/3_4_place_resized.log
 
 $(g11t_results)/4_cts.odb: $(g11t_results)/3_place.odb $(g11t_partition_clock) \
-		flow/scripts/top_clock_trunk.tcl flow/scripts/top_clock_repair.tcl $(g11t_sdcs)
+		flow/scripts/top_clock_trunk.tcl flow/scripts/top_clock_repair.tcl flow/scripts_1100/top_post_cts.tcl \
+		$(g11t_stream_layers) $(g11t_sdcs)
 	rm -f $(addprefix $(g11t_results)/,4_* 5_* 6_*)
 	$(call flow,$(g11t),$@)
 
-$(g11t_results)/5_1_grt.odb: $(g11t_results)/4_cts.odb
+$(g11t_results)/5_1_grt.odb: $(g11t_results)/4_cts.odb flow/scripts/top_route_layers.tcl \
+		flow/scripts_1100/top_pre_groute.tcl $(g11t_stream_layers)
 	rm -f $(addprefix $(g11t_results)/,5_* 6_*)
 	$(call flow,$(g11t),$@)
 

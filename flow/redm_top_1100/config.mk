@@ -7,6 +7,8 @@ export PLATFORM = asap7
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+GRADE_SCRIPTS = $(PROJECT_DIR)/flow/scripts_1100
+export TOP_BASE_SCRIPTS = $(FLOW_SCRIPTS)
 ABSTRACT_DIR = $(PROJECT_DIR)/build/redm_top_1100/abstract
 MEMORY_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
@@ -65,7 +67,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_report.tcl
 # tck. The constraints are read again once the trees stand, so that the port
 # delays count from the registers' mean clock arrival.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_repair.tcl
+export POST_CTS_TCL = $(GRADE_SCRIPTS)/top_post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
 export TOP_PARTITION_CLOCK_FILE = $(ABSTRACT_DIR)/redm_antenna_clock.txt
@@ -86,16 +88,19 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+# The west partitions' stream nets, repeaters included, keep to M6 and M7
+# from the placement repair on (specification, section Speed grade 1.1 GHz).
+export TOP_STREAM_LAYERS = M6-M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GRADE_SCRIPTS)/top_pre_groute.tcl
 
 # the partition's layout goes into the top's GDS
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/redm_antenna_1100/results/6_final.gds
 
 # spare cells after global placement, then the port buffers, scan chains and
 # scan-enable tree of the 1.0 top
-export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/top_spare_cells.tcl
+export PRE_RESIZE_TCL = $(GRADE_SCRIPTS)/top_pre_resize.tcl
 export SPARE_PLAN_SCRIPT = $(PROJECT_DIR)/scripts/spare_plan.py
 
 # Distance rule: a register of the top has a band cluster within 25 um
