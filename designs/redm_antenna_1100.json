@@ -1,0 +1,93 @@
+{
+  "top": "redm_antenna",
+  "files": [
+    "build/grade_1100/src/rtl/redm_antenna_lane_class.sv",
+    "build/grade_1100/src/rtl/redm_write_assembler.sv",
+    "build/grade_1100/src/rtl/redm_command_input.sv",
+    "build/grade_1100/src/rtl/redm_burst_sequencer.sv",
+    "build/grade_1100/src/rtl/redm_bank_read.sv",
+    "build/grade_1100/src/rtl/redm_rotator.sv",
+    "build/grade_1100/src/rtl/redm_packer.sv",
+    "build/grade_1100/src/rtl/redm_output_fifo.sv",
+    "build/grade_1100/src/rtl/redm_sram_256x128.sv",
+    "build/grade_1100/src/rtl/redm_mbist_engine.sv",
+    "build/grade_1100/src/rtl/redm_clock_gate.sv",
+    "build/grade_1100/src/rtl/redm_antenna.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "redm_tb",
+    "files": [
+      "build/grade_1100/src/rtl/redm_apb_bridge.sv",
+      "build/grade_1100/src/rtl/redm_burst_issuer.sv",
+      "build/grade_1100/src/rtl/redm_comparator_tree.sv",
+      "build/grade_1100/src/rtl/redm_control.sv",
+      "build/grade_1100/src/rtl/redm_core_registers.sv",
+      "build/grade_1100/src/rtl/redm_descriptor_store.sv",
+      "build/grade_1100/src/rtl/redm_interval_generator.sv",
+      "build/grade_1100/src/rtl/redm_list_ring.sv",
+      "build/grade_1100/src/rtl/redm_mbist_sequencer.sv",
+      "build/grade_1100/src/rtl/redm_merge.sv",
+      "build/grade_1100/src/rtl/redm_reset_sync.sv",
+      "build/grade_1100/src/rtl/redm_sram_128x64.sv",
+      "build/grade_1100/src/rtl/redm_sram_256x32.sv",
+      "build/grade_1100/src/rtl/redm_sync.sv",
+      "build/grade_1100/src/rtl/redm_tap.sv",
+      "build/grade_1100/src/rtl/redm_top.sv",
+      "build/grade_1100/src/tb/redm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=random_ready +seed=7",
+      "+test=ring_fill",
+      "+test=two_slots",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_tap",
+      "+test=apb_regs",
+      "+test=mbist_pass",
+      "+test=mbist_fail +stuck_macro=h1_b2 +stuck_low_macro=h0_b3 +all_stuck_until_ns=24000",
+      "+test=tap_reset",
+      "+test=test_mode"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_antenna0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/redm_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/redm_antenna_1100/config.mk",
+    "sdc": [
+      "constraints/redm_antenna_1100/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
