@@ -1,0 +1,11 @@
+include = ["signoff/redm_top_1100.limits.toml", "signoff/redm_top_1100.setup.toml", "signoff/redm_top_1100.common.toml"]
+
+[power]
+workload = "test=workload"
+
+# The grade replaces the 1.3 top in the modem's floorplan, so its pins, their
+# order and the outline are those of the 1.3 top.
+[frozen]
+start = "build/redm_top_1_3/results/6_final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the 1.1 GHz grade is a drop-in for the 1.3 top in the modem's floorplan, so it keeps the pins, their order and the outline; cells and wires are laid out afresh"
