@@ -76,7 +76,7 @@ $(g11a_equiv)/proved: $(g11a_results)/3_3_place_gp.odb $(g11_src)/rtl.applied
 
 cts-antenna-1100: $(g11a_results)/4_cts.odb
 groute-antenna-1100: $(g11a_results)/5_1_grt.odb
-route-antenna-1100: $(g11a_results)/6_final.gds scan-antenna-1100
+route-antenna-1100: $(g11_src)/applied $(g11a_results)/6_final.gds scan-antenna-1100
 
 $(g11a_results)/3_place.odb: $(g11a_results)/3_3_place_gp.odb flow/scripts/antenna_scan_chains.tcl
 	rm -f $(addprefix $(g11a_results)/,3_4_* 3_5_* 3_place.* 4_* 5_* 6_*)
@@ -189,23 +189,21 @@ $(g11t_results)/%.def: $(g11t_results)/%.odb
 cts-top-1100: $(g11t_results)/4_cts.odb
 groute-top-1100: $(g11t_results)/5_1_grt.odb
 
-g11t_stream_layers = flow/scripts_1100/stream_layers.tcl
+g11t_stream = flow/scripts_1100/stream_repeaters.tcl
 
 $(g11t_results)/3_place.odb: $(g11t_results)/3_3_place_gp.odb flow/scripts/top_spare_cells.tcl \
 		scripts/spare_plan.py flow/scripts/top_port_buffers.tcl flow/scripts/top_scan_chains.tcl \
-		flow/scripts_1100/top_pre_resize.tcl $(g11t_stream_layers)
+		flow/scripts_1100/top_pre_resize.tcl $(g11t_stream)
 	rm -f $(addprefix $(g11t_results)/,3_4_* 3_5_* 3_place.* 4_* 5_* 6_*)
 	$(call flow,$(g11t),$@ $(g11t_results)/3_place.sdc)
 	grep -h '^spare' $(g11t_logs)/3_4_place_resized.log
 
 $(g11t_results)/4_cts.odb: $(g11t_results)/3_place.odb $(g11t_partition_clock) \
-		flow/scripts/top_clock_trunk.tcl flow/scripts/top_clock_repair.tcl flow/scripts_1100/top_post_cts.tcl \
-		$(g11t_stream_layers) $(g11t_sdcs)
+		flow/scripts/top_clock_trunk.tcl flow/scripts/top_clock_repair.tcl $(g11t_sdcs)
 	rm -f $(addprefix $(g11t_results)/,4_* 5_* 6_*)
 	$(call flow,$(g11t),$@)
 
-$(g11t_results)/5_1_grt.odb: $(g11t_results)/4_cts.odb flow/scripts/top_route_layers.tcl \
-		flow/scripts_1100/top_pre_groute.tcl $(g11t_stream_layers)
+$(g11t_results)/5_1_grt.odb: $(g11t_results)/4_cts.odb flow/scripts/top_route_layers.tcl
 	rm -f $(addprefix $(g11t_results)/,5_* 6_*)
 	$(call flow,$(g11t),$@)
 
@@ -257,6 +255,7 @@ $(g11t_results)/route_hold_view.txt: $(g11t_results)/route_hold.spef flow/script
 # The partition is routed first, in a make of its own, so that the top's
 # views of it come from its final database.
 route-top-1100:
+	$(MAKE) grade-sources
 	$(MAKE) route-antenna-1100
 	$(MAKE) route-top-1100-layout
 

@@ -67,7 +67,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_report.tcl
 # tck. The constraints are read again once the trees stand, so that the port
 # delays count from the registers' mean clock arrival.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_trunk.tcl
-export POST_CTS_TCL = $(GRADE_SCRIPTS)/top_post_cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_FLOW_SDC = $(SDC_FILE)
 export TOP_PARTITION_CLOCK_FILE = $(ABSTRACT_DIR)/redm_antenna_clock.txt
@@ -88,19 +88,21 @@ export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 
 # routing
-# The west partitions' stream nets, repeaters included, keep to M6 and M7
-# from the placement repair on (specification, section Speed grade 1.1 GHz).
-export TOP_STREAM_LAYERS = M6-M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(GRADE_SCRIPTS)/top_pre_groute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route_layers.tcl
 
 # the partition's layout goes into the top's GDS
 export ADDITIONAL_GDS = $(PROJECT_DIR)/build/redm_antenna_1100/results/6_final.gds
 
 # spare cells after global placement, then the port buffers, scan chains and
-# scan-enable tree of the 1.0 top
+# scan-enable tree of the 1.0 top, then the repeaters of the west partitions'
+# streams: three BUFx12f in the band at these x (um), each chain in the half
+# of the band beside its partition (specification, section Speed grade 1.1 GHz)
 export PRE_RESIZE_TCL = $(GRADE_SCRIPTS)/top_pre_resize.tcl
+export TOP_STREAM_REPEATER = BUFx12f_ASAP7_75t_SL
+export TOP_STREAM_REPEATER_X = 250 320 390
+export TOP_STREAM_BAND = 128 178
 export SPARE_PLAN_SCRIPT = $(PROJECT_DIR)/scripts/spare_plan.py
 
 # Distance rule: a register of the top has a band cluster within 25 um

@@ -1,2 +1,2 @@
 source $::env(TOP_BASE_SCRIPTS)/top_spare_cells.tcl
-source [file join [file dirname [info script]] stream_layers.tcl]
+source [file join [file dirname [info script]] stream_repeaters.tcl]
