@@ -37,8 +37,19 @@ step "ECO function" signoff run signoff/redm_top_eco.toml --only lock,design,ben
 # release 1.3: the NUM_RB guard on a copy of its own, with the bench that
 # merges the 1.0, slot-stop and guard cases
 step "1.3 sources" make eco13-sources
-step "1.3 function" signoff run signoff/redm_top_1_3.toml --only lock,design,bench,coverage,mutants \
-    --out build/signoff/ci_top_1_3_function
+
+# The 1.1 GHz grade's copy holds the 1.3 RTL and bench, and differs only once
+# the grade has an RTL patch of its own. Until then the grade's run, at 909 ps,
+# stands for the 1.3 run, which would repeat the same ten runs at 1 ns.
+step "grade sources" make grade-sources
+if diff -rq build/eco13/src build/grade_1100/src > /dev/null; then
+    echo "=== 1.3 function: the grade's copy equals the 1.3 copy, so the grade function covers it"
+else
+    step "1.3 function" signoff run signoff/redm_top_1_3.toml --only lock,design,bench,coverage,mutants \
+        --out build/signoff/ci_top_1_3_function
+fi
+step "grade function" signoff run signoff/redm_top_1100.toml --only lock,design,bench,coverage,mutants \
+    --out build/signoff/ci_grade_function
 
 # partition layout through global placement, with the flow gate
 step "partition placement" make place-antenna
