@@ -157,13 +157,13 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1
 -include scripts/checks.mk
 
-# Release 1.3: every level from the RTL to GDS, the earlier releases rebuilt
-# and compared, the 1.3 change made on the 1.2 top through its spares, the
-# sign-off command on the partition and the 1.3 top, the project's checks on
-# the 1.3 top, and the release run. Runs go side by side as far as memory
-# allows. Each is counted at the peak memory (GB, the sum of its processes'
-# proportional set sizes, rounded up) that the release records give; logs
-# and measured peaks are in build/release.
+# Release 1.4: every level from the RTL to GDS, the earlier releases rebuilt
+# and compared, the 1.1 GHz grade of the partition and the top laid out from
+# the grade's copy of the sources, the sign-off command on both levels of the
+# grade, the project's checks on the grade's top, and the release runs. Runs
+# go side by side as far as memory allows. Each is counted at the peak memory
+# (GB, the sum of its processes' proportional set sizes, rounded up) that the
+# release records give; logs and measured peaks are in build/release.
 release_runs = \
 	antenna:$(peak_layout):-:route-antenna \
 	top-1-0:$(peak_layout):antenna:route-top \
@@ -172,13 +172,15 @@ release_runs = \
 	top-1-2:$(peak_layout):synth-1-1:route-top-1-2 \
 	synth-1-3:$(peak_layout):top-1-2:synth-eco13 \
 	top-1-3:$(peak_layout):synth-1-3:route-top-1-3 \
-	antenna-signoff:$(peak_antenna_signoff):antenna:signoff-antenna \
-	antenna-mbist:$(peak_antenna_mbist):antenna:signoff-antenna-mbist \
-	top-1-3-signoff:$(peak_top_signoff):top-1-3,antenna-signoff:signoff-top-1-3 \
-	top-1-3-mbist:$(peak_top_mbist):top-1-3:signoff-top-1-3-mbist \
-	top-1-3-checks:$(peak_top_checks):top-1-3:checks-top-1-3 \
-	rebuilt:$(peak_rebuilt):eco,top-1-2:check-rebuilt \
-	top-1-3-release:$(peak_top_signoff):top-1-3,antenna-signoff:release-top-1-3
+	top-1100:$(peak_layout):-:route-top-1100 \
+	antenna-1100-signoff:$(peak_antenna_signoff):top-1100:signoff-antenna-1100 \
+	antenna-1100-mbist:$(peak_antenna_mbist):top-1100:signoff-antenna-1100-mbist \
+	top-1100-signoff:$(peak_top_signoff):top-1100,antenna-1100-signoff:signoff-top-1100 \
+	top-1100-mbist:$(peak_top_mbist):top-1100,antenna-1100-mbist:signoff-top-1100-mbist \
+	top-1100-checks:$(peak_top_checks):top-1100:checks-top-1100 \
+	rebuilt:$(peak_rebuilt):eco,top-1-2,top-1-3:check-rebuilt-all \
+	antenna-1100-release:$(peak_antenna_signoff):antenna-1100-signoff:release-antenna-1100 \
+	top-1100-release:$(peak_top_signoff):top-1100-signoff:release-top-1100
 peak_layout = 2
 peak_antenna_signoff = 16
 peak_antenna_mbist = 3

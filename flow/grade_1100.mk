@@ -296,3 +296,37 @@ $(g11t_spares)/summary.json $(g11t_spares)/redm_top_spares.csv &: $(g11t_results
 
 clean-1100:
 	rm -rf $(g11_dir) build/$(g11a) $(g11t_dir) $(g11a_equiv)
+
+# the reach of a metal-only fix through the spares
+-include flow/grade_1100_spares.mk
+
+# sign-off of the grade's partition and top, their drops on the all-macro
+# MBIST workload, and the release runs
+.PHONY: signoff-antenna-1100 signoff-antenna-1100-mbist signoff-top-1100 signoff-top-1100-mbist \
+	release-antenna-1100 release-top-1100 check-rebuilt-1-3 check-rebuilt-all
+
+signoff-antenna-1100: grade-sources
+	signoff run signoff/$(g11a).toml --out build/signoff/antenna_1100_full
+
+signoff-antenna-1100-mbist: grade-sources
+	signoff run signoff/$(g11a)_mbist.toml --only lock,power,ir --out build/signoff/antenna_1100_mbist
+
+signoff-top-1100: grade-sources
+	signoff run signoff/$(g11t).toml --out build/signoff/top_1100_full
+
+signoff-top-1100-mbist: grade-sources
+	signoff run signoff/$(g11t)_mbist.toml --only lock,power,ir --out build/signoff/top_1100_mbist
+
+release-antenna-1100: grade-sources
+	signoff run signoff/$(g11a).toml --release --out build/signoff/antenna_1100_release
+
+release-top-1100: grade-sources
+	signoff run signoff/$(g11t).toml --release --out build/signoff/top_1100_release
+
+# the 1.3 top against the checksum of its release record, beside the earlier
+# releases' comparison
+check-rebuilt-1-3:
+	python3 scripts/check_rebuilt.py --name redm_top-1.3 --def $(top13_results)/6_final.def \
+		--md5 9fb56abc954525ce57ce7b6f4e2498a2
+
+check-rebuilt-all: check-rebuilt check-rebuilt-1-3
