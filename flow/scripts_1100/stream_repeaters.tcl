@@ -110,6 +110,11 @@ foreach pin $pins {
     lappend kept_nets [$net getName]
   }
 }
-set_dont_touch [get_cells $repeaters]
-set_dont_touch [get_nets $kept_nets]
+# the flags go into the database, so that the later stages keep them too
+foreach name $repeaters {
+  [$block findInst $name] setDoNotTouch 1
+}
+foreach name $kept_nets {
+  [$block findNet $name] setDoNotTouch 1
+}
 puts "stream repeaters: [llength $pins] nets, $removed buffers removed, $inserted $repeater_cell inserted"
