@@ -2,12 +2,11 @@ include = ["signoff/redm_top_1100.limits.toml", "signoff/redm_top_1100.setup.tom
 name = "redm_top_1100-mbist"
 
 # All-macro MBIST, the other workload that the IR-drop limit names. Each
-# partition counts with the power of the grade partition's own MBIST run. That
-# run has not been made, so the entry below holds a marker in place of a figure,
-# and the power check fails on it rather than take the 1.0 partition's power.
+# partition counts with the power of the grade partition's own MBIST run
+# (signoff-antenna-1100-mbist: 39.381 mW, drop 0.48%).
 [power]
 workload = "test=mbist_pass"
 mode = "mbist"
 from_ns = "mbist_start_ns"
 to_ns = "mbist_end_ns"
-macro_mw = { redm_antenna = "PARTITION_1100_MBIST_POWER_MW" }
+macro_mw = { redm_antenna = 39.381 }
