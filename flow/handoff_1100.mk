@@ -161,9 +161,9 @@ g11t_notes = \
 	"of 909 ps in the func, capture, mbist and jtag modes and at 10 ns in" \
 	"shift, with the function of release 1.3, and lays out both levels" \
 	"afresh. The files carry the names of the 1.0 GHz views. redm_top.gds" \
-	"contains the four partitions and the SRAM macros." \
-	"The netlists instantiate redm_antenna, whose views are in the folder" \
-	"redm_antenna_1100, and redm_top_spares.csv lists the spare cells." \
+	"contains the four partitions and the SRAM macros. The netlists" \
+	"instantiate redm_antenna, whose views are in the folder redm_antenna_1100," \
+	"and redm_top_spares.csv lists the spare cells." \
 	"" \
 	"Times are in ps and capacitances in fF. The Liberty views are written at" \
 	"the slow corner (SS, 0.63 V, 100 C), the typical corner (TT, 0.70 V, 25 C)" \
