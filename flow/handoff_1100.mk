@@ -220,10 +220,11 @@ $(g11t_handoff)/notes.txt: flow/handoff_1100.mk
 	printf '%s\n' $(g11t_notes) > $@
 
 # manifests
-# Sign-off's extraction of each level, which the SPEF files are compared
-# with where a full sign-off run of the grade is in the build.
-g11a_signoff_parasitics = build/signoff/antenna_1100_full/parasitics
-g11t_signoff_parasitics = build/signoff/top_1100_full/parasitics
+# Sign-off's extraction of each level comes from its full run, or else from
+# its release run.
+g11_signoff_parasitics = $(if $(wildcard build/signoff/$(1)_full/parasitics/SS.spef),build/signoff/$(1)_full/parasitics,build/signoff/$(1)_release/parasitics)
+g11a_signoff_parasitics = $(call g11_signoff_parasitics,antenna_1100)
+g11t_signoff_parasitics = $(call g11_signoff_parasitics,top_1100)
 
 g11_view_from = $(or \
 	$(if $(filter %.gds,$(3)),$(1)/6_final.gds), \
