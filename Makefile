@@ -220,3 +220,4 @@ include flow/handoff.mk
 
 # release 1.4: the 1.1 GHz grade
 -include flow/grade_1100.mk
+-include flow/handoff_1100.mk
