@@ -172,7 +172,7 @@ release_runs = \
 	top-1-2:$(peak_layout):synth-1-1:route-top-1-2 \
 	synth-1-3:$(peak_layout):top-1-2:synth-eco13 \
 	top-1-3:$(peak_layout):synth-1-3:route-top-1-3 \
-	top-1100:$(peak_layout):-:route-top-1100 \
+	top-1100:$(peak_layout):top-1-3:route-top-1100 \
 	antenna-1100-signoff:$(peak_antenna_signoff):top-1100:signoff-antenna-1100 \
 	antenna-1100-mbist:$(peak_antenna_mbist):top-1100:signoff-antenna-1100-mbist \
 	top-1100-signoff:$(peak_top_signoff):top-1100,antenna-1100-signoff:signoff-top-1100 \

@@ -172,13 +172,14 @@ $(g11t_results)/1_2_yosys.sdc: $(g11t_sdc)
 	mkdir -p $(@D)
 	cp $< $@
 
-g11t_place_scripts = $(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_pdn.tcl top_bumps.tcl \
-	top_place_report.tcl scan_swap.tcl)
+g11t_place_scripts = $(addprefix flow/scripts/,top_floorplan.tcl top_pdn.tcl top_bumps.tcl \
+	top_place_report.tcl scan_swap.tcl) flow/scripts_1100/top_pins.tcl
 
 place-top-1100: $(g11t_results)/3_3_place_gp.odb
 
 $(g11t_results)/3_3_place_gp.odb: $(g11t_results)/1_2_yosys.v $(g11t_results)/1_2_yosys.sdc \
 		$(g11t_abstract_views) flow/$(g11t)/config.mk $(g11t_place_scripts) $(g11t_sdcs)
+	@test -s $(top13_results)/6_final.def || { echo "the 1.3 top's routed DEF, whose ports the grade keeps, is missing: make route-top-1-3"; exit 1; }
 	rm -f $(addprefix $(g11t_results)/,1_synth.* 2_* 3_*)
 	$(call flow,$(g11t),$@)
 

@@ -43,7 +43,9 @@ export TOP_MEMORY_PAIR_CHANNEL = 15
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
-export IO_CONSTRAINTS = $(FLOW_SCRIPTS)/top_pins.tcl
+# the ports keep the 1.3 top's layers and shapes, read from its routed DEF
+export IO_CONSTRAINTS = $(GRADE_SCRIPTS)/top_pins.tcl
+export TOP_FROZEN_PINS_DEF = $(PROJECT_DIR)/build/redm_top_1_3/results/6_final.def
 
 # scan flops after the floorplan
 # The TAP's registers and every synchronizer stage stay plain flops.

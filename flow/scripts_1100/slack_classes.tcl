@@ -17,7 +17,8 @@ if {[info exists ::env(EXTRACT_SPEF)]} {
 
 set mode [expr {[info exists ::env(CLASS_MODE)] ? $::env(CLASS_MODE) : "func"}]
 set ::clock_tree_built 1
-source constraints/redm_top_1100/$mode.sdc
+set constraints [expr {[info exists ::env(CLASS_CONSTRAINTS)] ? $::env(CLASS_CONSTRAINTS) : "constraints/redm_top_1100"}]
+source $constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # classes by start and end, first match wins

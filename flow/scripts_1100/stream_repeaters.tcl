@@ -53,6 +53,30 @@ proc stream_chain {pin} {
   error "stream repeaters: [$pin getName] has no port within 40 buffers"
 }
 
+# the nets from a partition pin to its port buffer, the port's own net left out
+proc stream_nets {pin} {
+  set nets {}
+  set net [$pin getNet]
+  set from $pin
+  while {[port_of $net] eq ""} {
+    lappend nets $net
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $from && [is_buffer [$iterm getInst]]} {
+        set next $iterm
+      }
+    }
+    set inst [$next getInst]
+    foreach other [$inst getITerms] {
+      if {$other ne $next && [$other getSigType] eq "SIGNAL"} {
+        set from $other
+        set net [$other getNet]
+      }
+    }
+  }
+  return $nets
+}
+
 set pins {}
 foreach name {u_antenna0 u_antenna2} {
   foreach iterm [[$block findInst $name] getITerms] {
@@ -99,7 +123,6 @@ foreach pin $pins {
   } else {
     set net [[$port_buffer findITerm Y] getNet]
   }
-  lappend kept_nets [$net getName]
   foreach x $xs {
     set repeater [insert_buffer -buffer_cell $repeater_cell -net [$net getName] -location [list $x $y] \
       -buffer_name stream_repeater -net_name stream_hop]
@@ -107,14 +130,19 @@ foreach pin $pins {
     lappend repeaters $repeater_name
     incr inserted
     set net [[[$block findInst $repeater_name] findITerm Y] getNet]
-    lappend kept_nets [$net getName]
+  }
+
+  # a buffer goes in on the driver's side, so the chain's nets are read back
+  foreach chain_net [stream_nets $pin] {
+    lappend kept_nets $chain_net
   }
 }
 # the flags go into the database, so that the later stages keep them too
 foreach name $repeaters {
   [$block findInst $name] setDoNotTouch 1
 }
-foreach name $kept_nets {
-  [$block findNet $name] setDoNotTouch 1
+foreach chain_net $kept_nets {
+  $chain_net setDoNotTouch 1
 }
-puts "stream repeaters: [llength $pins] nets, $removed buffers removed, $inserted $repeater_cell inserted"
+puts "stream repeaters: [llength $pins] nets, $removed buffers removed, $inserted $repeater_cell inserted,\
+  [llength $kept_nets] nets kept"
