@@ -135,7 +135,7 @@ g11a_notes = \
 	"  ports                                      direction  maximum delay" \
 	"  fft_valid, fft_last, fft_re                input      679 ps" \
 	"  fft_ready                                  output     679 ps" \
-	"  pilot_ready, data_ready                    input      600 ps" \
+	"  pilot_ready, data_ready                    input      630 ps" \
 	"  pilot_* and data_* valid, last, re, keep   output     679 ps" \
 	"  cmd_*                                      input      679 ps" \
 	"  cmd_credit, half_full                      output     679 ps" \
@@ -147,8 +147,8 @@ g11a_notes = \
 	"" \
 	"Every port but the ready inputs and the test controls has a register at" \
 	"the pin and keeps 200 ps of the cycle inside the partition. The ready" \
-	"inputs keep 279 ps, which is the 379 ps that the top's 500 ps budget" \
-	"leaves, less up to 100 ps of the top's route from its east edge." \
+	"inputs keep 249 ps, which is the 379 ps that the top's 500 ps budget" \
+	"leaves, less 130 ps of the top's repeated route from its east edge." \
 	"" \
 	"The fakeram_256x128 macros have typical timing only and carry twice the" \
 	"derate of the cells. Every figure that rests on their arcs, in the" \

@@ -39,7 +39,7 @@ sdc = ["constraints/redm_antenna_1100/mbist.sdc"]
 
 # Port budgets at 909 ps, derived in the specification (Speed grade 1.1 GHz):
 # registered pins keep 200 ps inside the partition (909 - 30 - 200 = 679 ps
-# outside), the ready inputs 279 ps (600 ps outside).
+# outside), the ready inputs 249 ps (630 ps outside).
 [[timing.port]]
 name = ["fft_valid", "fft_last", "fft_re[*]", "fft_ready", "pilot_valid", "pilot_last", "pilot_re[*]", "pilot_keep[*]", "data_valid", "data_last", "data_re[*]", "data_keep[*]", "cmd_*", "half_full[*]", "bist_*", "rst_n"]
 input_ns = [0.0, 0.679]
@@ -49,7 +49,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["pilot_ready", "data_ready"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.630]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 

@@ -36,11 +36,12 @@ set_output_delay {*}$core -max 679 $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # The ready inputs drive the fifo pop and the output register load directly.
-# The top's port budget is 500 ps, which leaves 909 - 30 - 500 = 379 ps. The top's
-# route from the east edge to the far partition takes up to 100 ps, so the partition
-# keeps 379 - 100 = 279 ps, and the delay outside it is 909 - 30 - 279 = 600 ps.
+# The top's port budget is 500 ps, which leaves 909 - 30 - 500 = 379 ps. Timed
+# flat, the top's repeated route from the east edge to the far partition took
+# 130 ps, so the partition keeps 379 - 130 = 249 ps, and the delay outside it is
+# 909 - 30 - 249 = 630 ps.
 set ready_inputs [get_ports {pilot_ready data_ready}]
-set_input_delay {*}$core -max 600 $ready_inputs
+set_input_delay {*}$core -max 630 $ready_inputs
 set_input_delay {*}$core -min 0 $ready_inputs
 
 # commands and credits

@@ -27,6 +27,8 @@ set classes {
   fft_in       {^fft_}                                 {}
   stream_out   {}                                      {^(pilot|data)_(valid|last|re|keep)}
   fft_ready    {}                                      {^fft_ready}
+  command      {}                                      {^u_antenna[0-3]/cmd_}
+  memories     {}                                      {u_macro/}
   to_partition {}                                      {^u_antenna[0-3]/}
   from_partition {^u_antenna[0-3]/}                    {}
   merge        {}                                      {u_merge\.}
