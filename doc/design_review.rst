@@ -20,7 +20,9 @@ for release 1.2, before its plan was made, and rows 37 to 48 from a review of
 the first spare plan (390 spares in 18 clusters) by a reviewer who had no part
 in it, from the requirements, the request and the plan's settings and
 sections. Rows 49 to 56 come from a review of the request for
-release 1.3, before its ECO steps were written. Testbench runs are named as in the testbench, and sign-off runs are
+release 1.3, before its ECO steps were written, and rows 57 to 64 from a
+review of the request for the 1.1 GHz grade of release 1.4, before its
+constraints and scripts were copied. Testbench runs are named as in the testbench, and sign-off runs are
 those of the partition and the top.
 
 .. list-table::
@@ -508,3 +510,71 @@ those of the partition and the top.
      - The ECO stage times every mode at both corners on sign-off's
        extraction, and the stage fails on a negative slack.
      - the ECO's timing view, and timing in the 1.3 sign-off
+   * - 57
+     - (release 1.4) The locked testbench times every beat to the cycle
+       (issue to first beat 7 cycles, fill to issue 6), so a register stage
+       that the grade adds on a path that the ports see fails the workload
+       run, and the grade must close without one.
+     - serious
+     - The grade changes no RTL. Its timing is closed by repeaters, port
+       placement, budgets and sizing alone.
+     - the grade's ten runs at 0.91 ns (symbol 964 cycles, first RE after
+       7), and the two planted stages on ``data_ready`` and ``cmd_valid``,
+       each of which fails the bench
+   * - 58
+     - (release 1.4) The slot-stop and guard sweeps measure the APB crossing
+       once and compare every trial with it, and at 0.909 ns the core clock
+       drifts against ``pclk``, so a trial may fall on another phase of the
+       crossing than the measurement.
+     - serious
+     - None in the design. A run that failed for the crossing's phase would
+       be listed with its trace, not edited.
+     - the runs ``two_slots,slot_stop`` and ``slot_stop_edges,num_rb_stop``
+       at 0.91 ns, which pass (the stop's completing edge is met with the
+       last command 40 cycles after the write, 34 at 1 ns)
+   * - 59
+     - (release 1.4) The 1.2 distance rule spends the tenth percentile of
+       register slack at 1.0 GHz (110 ps) on two gates and 50 um of wire,
+       and at 0.909 ns that slack is nearly gone.
+     - serious
+     - The rule is derived again from the grade's own slack, and the spare
+       report gives the reach of a one-gate and a two-gate fix as figures.
+     - the spare reach of the grade top (``make spares-reach-1100``)
+   * - 60
+     - (release 1.4) The 1.0 constraints and the partition's layout scripts
+       are read by the 1.0 to 1.3 builds, so editing them for the grade
+       would break the earlier checksums.
+     - serious
+     - The grade's constraints, settings and every changed script are
+       copies in folders of their own, with build folders of their own.
+     - the rebuilt comparison of the partition and the 1.0, 1.1, 1.2 and
+       1.3 tops
+   * - 61
+     - (release 1.4) A stream input keeps 379 ps after the port's 500 ps and
+       the uncertainty, and the 1.0 split (150 ps of route, 320 ps in the
+       partition) is 91 ps over it.
+     - serious
+     - The split is derived again from flat timing: the top's repeated route
+       takes 130 ps and the partition keeps 249 ps.
+     - flat timing of the grade in every mode, and the partition's port
+       budgets in its sign-off
+   * - 62
+     - (release 1.4) The project's MBIST and reset simulations drive the
+       clock at a fixed 1.0 GHz, so they would not run the grade's clock.
+     - serious
+     - Both take the period as an option, 0.909 ns for the grade and 1 ns
+       by default for the earlier releases.
+     - the gate-level MBIST and reset checks of the grade top
+   * - 63
+     - (release 1.4) The top's MBIST IR configuration holds each partition
+       at its 1.0 GHz power (36.113 mW).
+     - serious
+     - The grade's configuration takes the grade partition's own MBIST run.
+     - the MBIST drop of the grade top
+   * - 64
+     - (release 1.4) New cases cannot be added to the locked testbench, so
+       every planted fault of the grade must be caught by its ten runs.
+     - moderate
+     - The grade plants only faults that the ten runs reach: a register
+       stage on a port path shifts the workload's beats.
+     - the faults of the grade top's release run
