@@ -23,7 +23,7 @@ module mbist_tb;
   logic [37:0] status;
   bit running_seen = 1'b0;
 
-  always #0.5 clk = ~clk;
+  {clock}
   always #5 pclk = ~pclk;
   always #20 tck = ~tck;
 
@@ -94,7 +94,14 @@ def main():
     parser.add_argument("--stuck-partition", type=int, default=2)
     parser.add_argument("--stuck-bank", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--clock-period", default="1.0", help="clk period in ns")
     args = parser.parse_args()
+
+    try:
+        clock = sim_bench.clock_driver("clk", sim_bench.clock_period_ps(args.clock_period))
+    except ValueError as error:
+        print("FAIL %s" % error)
+        return 1
 
     for path in [args.cells] + args.model:
         if not os.path.exists(path):
@@ -119,7 +126,7 @@ def main():
         folder = os.path.join(args.folder, name)
         os.makedirs(folder, exist_ok=True)
         bench_path = os.path.join(folder, "mbist_tb.sv")
-        open(bench_path, "w").write(TEMPLATE.format(ports=sim_bench.ports(modules["redm_top"])))
+        open(bench_path, "w").write(TEMPLATE.format(ports=sim_bench.ports(modules["redm_top"]), clock=clock))
         command = " ".join([args.simulate] + plusargs + ["+expect_fail=%09x" % expected])
         log, code = sim_bench.run(command, folder, [args.cells] + args.model + args.netlist + [bench_path],
                                   "mbist.log", args.timeout)

@@ -11,14 +11,16 @@ import sim_bench  # noqa: E402
 
 CONTROL = re.compile(r"^(fft_ready|(pilot|data)_(valid|last|keep)|cmd_credit|half_full|bist_done|bist_fail"
                      r"|apb_pready|apb_pslverr|jtag_tdo)$")
-SETTLE_CYCLES = 40
-CHECK_CYCLES = 400
+# The settle and check windows are kept in ns at any clk period, since the apb
+# and jtag outputs move on pclk and tck, whose periods stay as they are.
+SETTLE_NS = 40
+CHECK_NS = 400
 
 TEMPLATE = """
   int unknown = 0;
   int checked = 0;
 
-  always #0.5 clk = ~clk;
+  {clock}
   {clocks}
   task automatic check(string name, logic [1023:0] value, int width);
     checked++;
@@ -47,7 +49,11 @@ endmodule
 """
 
 
-def bench(module):
+def cycles(window_ns, period_ps):
+    return -(-window_ns * 1000 // period_ps)
+
+
+def bench(module, period_ps):
     outputs = [name for name, direction in module.ports.items() if direction == "output" and CONTROL.match(name)]
     clocks = []
     if "pclk" in module.ports:
@@ -62,8 +68,9 @@ def bench(module):
     for name in outputs:
         width = len(module.port_bits(name))
         checks.append('      check("%s", %s, %d);' % (name, name, width))
-    text = TEMPLATE.format(clocks="\n  ".join(clocks), release="\n".join(release), settle=SETTLE_CYCLES,
-                           cycles=CHECK_CYCLES, checks="\n".join(checks), outputs=len(outputs))
+    text = TEMPLATE.format(clock=sim_bench.clock_driver("clk", period_ps), clocks="\n  ".join(clocks),
+                           release="\n".join(release), settle=cycles(SETTLE_NS, period_ps),
+                           cycles=cycles(CHECK_NS, period_ps), checks="\n".join(checks), outputs=len(outputs))
     header = "`timescale 1ns/1ps\n\nmodule reset_x_tb;\n\n" + sim_bench.ports(module) + "\n"
     return header + text, outputs
 
@@ -77,7 +84,14 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--simulate", required=True)
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--clock-period", default="1.0", help="clk period in ns")
     args = parser.parse_args()
+
+    try:
+        period_ps = sim_bench.clock_period_ps(args.clock_period)
+    except ValueError as error:
+        print("FAIL %s" % error)
+        return 1
 
     for path in [args.cells] + args.model:
         if not os.path.exists(path):
@@ -93,7 +107,7 @@ def main():
         return 1
 
     os.makedirs(args.folder, exist_ok=True)
-    text, outputs = bench(modules[args.top])
+    text, outputs = bench(modules[args.top], period_ps)
     if not outputs:
         print("FAIL %s has no control outputs" % args.top)
         return 1

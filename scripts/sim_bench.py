@@ -1,5 +1,6 @@
 """Parts shared by the gate-level simulation checks: port declarations, the DUT and the run."""
 
+import math
 import os
 import subprocess
 
@@ -21,6 +22,34 @@ def ports(module):
     connections = ",\n".join("    .%s(%s)" % (name, name) for name in module.ports)
     lines.append("\n  %s dut (\n%s\n  );" % (module.name, connections))
     return "\n".join(lines)
+
+
+def clock_period_ps(text):
+    """A bench clock period given in ns, as whole picoseconds, which the benches' 1 ps precision holds."""
+    try:
+        period = float(text)
+    except ValueError:
+        raise ValueError("clock period %r ns is no number" % text)
+    if not math.isfinite(period) or period <= 0:
+        raise ValueError("clock period %s ns is not a positive time" % text)
+    picoseconds = round(period * 1000)
+    if abs(period * 1000 - picoseconds) > 1e-6:
+        raise ValueError("clock period %s ns is not a whole number of picoseconds" % text)
+    if picoseconds < 2:
+        raise ValueError("clock period %s ns leaves no phase of a picosecond or more" % text)
+    return picoseconds
+
+
+def clock_driver(name, period_ps):
+    """The always block that runs a clock from 0, rising half a period in."""
+    if period_ps % 2 == 0:
+        return "always #%g %s = ~%s;" % (period_ps / 2000, name, name)
+
+    # Half of an odd period would be rounded to the 1 ps precision, which
+    # changes the period, so the low phase is made 1 ps longer than the high.
+    low = (period_ps + 1) // 2
+    high = period_ps - low
+    return "always begin\n    #%g %s = 1'b1;\n    #%g %s = 1'b0;\n  end" % (low / 1000, name, high / 1000, name)
 
 
 def read_modules(paths):

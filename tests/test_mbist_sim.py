@@ -40,3 +40,11 @@ def test_symbol_buffers_stuck_everywhere_fail(tmp_path, netlists):
     assert result.returncode == 1
     assert "FAIL clean run" in result.stdout
     assert "fail bits 0ffffffff" in result.stdout
+
+
+def test_period_that_is_no_time_is_refused(tmp_path):
+    result = run_script("mbist_sim.py", "--netlist", tmp_path / "none.v", "--cells", tmp_path / "none.v",
+                        "--model", tmp_path / "none.sv", "--folder", tmp_path / "run", "--simulate", "false",
+                        "--clock-period", "0")
+    assert result.returncode == 1
+    assert "FAIL clock period 0 ns is not a positive time" in result.stdout
