@@ -58,6 +58,16 @@ set ::clock_tree_built 1
 source $sdc
 set_propagated_clock [all_clocks]
 
+# core clock period where the run names one, in ns
+# Shift runs at 100 MHz in every speed grade, so it is not held to it.
+if {[info exists ::env(FLAT_CLOCK_PERIOD)] && $::env(FLAT_CLOCK_PERIOD) ne "" && $mode ne "shift"} {
+    set period [sta::time_sta_ui [[lindex [get_clocks clk] 0] period]]
+    if {abs($period - 1000.0 * $::env(FLAT_CLOCK_PERIOD)) > 0.5} {
+        puts [format "FAIL clk period %.1f ps in %s, expected %s ns" $period $sdc $::env(FLAT_CLOCK_PERIOD)]
+        exit 1
+    }
+}
+
 # The top's mode files hold only the top's bist selects. Each partition's selects
 # are held as in the partition's own func and mbist modes, because its flops
 # are otherwise timed through a select state that the mode never has.

@@ -74,3 +74,17 @@ def test_late_clock_fails(tmp_path):
     result = run("flat_clock.tcl", inputs(tmp_path, "set_clock_latency -source 700 [get_clocks clk]\n"))
     assert result.returncode == 1
     assert "FAIL insertion" in result.stdout
+
+
+def test_clock_at_another_period_fails(tmp_path):
+    settings = dict(inputs(tmp_path, ""), FLAT_MODE="capture", FLAT_CLOCK_PERIOD="0.909")
+    result = run("flat_timing.tcl", settings)
+    assert result.returncode == 1
+    assert "FAIL clk period 1000.0 ps" in result.stdout
+
+
+def test_clock_at_the_named_period_passes(tmp_path):
+    settings = dict(inputs(tmp_path, ""), FLAT_MODE="capture", FLAT_CLOCK_PERIOD="1.0")
+    result = run("flat_timing.tcl", settings)
+    assert result.returncode == 0, result.stdout
+    assert "PASS flat timing capture slow" in result.stdout
