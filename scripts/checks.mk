@@ -14,6 +14,13 @@ TOP_SPEF ?= build/redm_top/results/6_final.spef
 TOP_DEF ?= build/redm_top/results/6_final.def
 PARTITION_LEF ?= build/redm_top/abstract/redm_antenna.lef
 
+# the speed grade's constraints, settings and clk period (ns), those of the
+# 1.0 GHz top unless given on the command line
+CHECK_CONSTRAINTS ?= constraints/redm_top
+CHECK_FLOW_CONFIG ?= flow/redm_top/config.mk
+CHECK_SIGNOFF_CONFIG ?= signoff/redm_top.common.toml
+CHECK_CLOCK_PERIOD ?= 1.0
+
 memory_models = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,--model models/$(macro).sv)
 cells = $(checks_folder)/cells/asap7_cells.v
 
@@ -23,20 +30,23 @@ checks: check-flat-timing check-clock check-vt check-floorplan-top check-scan ch
 # flat timing of both levels, a session for each mode and corner
 flat_runs = $(foreach mode,func shift capture mbist jtag,$(mode)-slow $(mode)-fast)
 flat_inputs = FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_SPEF) \
-	FLAT_PARTITION_NETLIST=$(ANTENNA_NETLIST) FLAT_PARTITION_SPEF=$(ANTENNA_SPEF)
+	FLAT_PARTITION_NETLIST=$(ANTENNA_NETLIST) FLAT_PARTITION_SPEF=$(ANTENNA_SPEF) \
+	FLAT_CLOCK_PERIOD=$(CHECK_CLOCK_PERIOD)
 
 check-flat-timing: $(addprefix flat-timing-,$(flat_runs))
 
 flat-timing-%:
 	mkdir -p $(checks_folder)/flat
 	$(flat_inputs) FLAT_MODE=$(firstword $(subst -, ,$*)) FLAT_CORNER=$(lastword $(subst -, ,$*)) \
+		FLAT_SDC=$(CHECK_CONSTRAINTS)/$(firstword $(subst -, ,$*)).sdc \
 		sta -no_init -exit scripts/flat_timing.tcl > $(checks_folder)/flat/$*.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|setup|hold)' $(checks_folder)/flat/$*.log; exit $$status
 
 # clock insertion and skew over every register sink of both levels
 check-clock:
 	mkdir -p $(checks_folder)/flat
-	$(flat_inputs) sta -no_init -exit scripts/flat_clock.tcl > $(checks_folder)/flat/clock.log 2>&1; \
+	$(flat_inputs) FLAT_SDC=$(CHECK_CONSTRAINTS)/func.sdc \
+		sta -no_init -exit scripts/flat_clock.tcl > $(checks_folder)/flat/clock.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|top|u_antenna|clock)' $(checks_folder)/flat/clock.log; exit $$status
 
 check-vt:
@@ -44,7 +54,7 @@ check-vt:
 	python3 scripts/check_vt.py $(TOP_NETLIST)
 
 check-floorplan-top:
-	python3 scripts/check_floorplan.py --level redm_top --def $(TOP_DEF) --config flow/redm_top/config.mk \
+	python3 scripts/check_floorplan.py --level redm_top --def $(TOP_DEF) --config $(CHECK_FLOW_CONFIG) \
 		--lef $(PARTITION_LEF) --lef $(kit_lef)/fakeram7_128x64.lef --lef $(kit_lef)/fakeram7_256x32.lef
 
 # scan chains of both levels, and their chain files for the shift simulation
@@ -97,22 +107,24 @@ check-scan-shift: $(cells) $(ANTENNA_SCAN_DEFINITION) $(TOP_SCAN_DEFINITION)
 # four-state simulation from power-up, each level
 check-reset-x: $(cells)
 	python3 scripts/reset_x.py --top redm_antenna --netlist $(ANTENNA_NETLIST) --cells $(cells) $(memory_models) \
-		--folder $(checks_folder)/reset_x/antenna --simulate "$(call check_simulate,reset_x_tb)"
+		--folder $(checks_folder)/reset_x/antenna --simulate "$(call check_simulate,reset_x_tb)" \
+		--clock-period $(CHECK_CLOCK_PERIOD)
 	python3 scripts/reset_x.py --top redm_top --netlist $(ANTENNA_NETLIST) --netlist $(TOP_NETLIST) \
 		--cells $(cells) $(memory_models) --folder $(checks_folder)/reset_x/top \
-		--simulate "$(call check_simulate,reset_x_tb)"
+		--simulate "$(call check_simulate,reset_x_tb)" --clock-period $(CHECK_CLOCK_PERIOD)
 
 # March C- through the TAP, clean and with a stuck bit in a pong macro
 check-mbist: $(cells)
 	python3 scripts/mbist_sim.py --netlist $(ANTENNA_NETLIST) --netlist $(TOP_NETLIST) --cells $(cells) \
-		$(memory_models) --folder $(checks_folder)/mbist --simulate "$(call check_simulate,mbist_tb)"
+		$(memory_models) --folder $(checks_folder)/mbist --simulate "$(call check_simulate,mbist_tb)" \
+		--clock-period $(CHECK_CLOCK_PERIOD)
 
 # the top's supply sources for the IR analysis against the bumps of its layout
 # (make bump-sources writes them after a floorplan change)
 bump_points = build/redm_top/reports/bump_points.txt
 
 check-bump-sources:
-	python3 scripts/bump_sources.py --points $(bump_points) --config signoff/redm_top.common.toml --check
+	python3 scripts/bump_sources.py --points $(bump_points) --config $(CHECK_SIGNOFF_CONFIG) --check
 
 bump-sources:
 	python3 scripts/bump_sources.py --points $(bump_points) --config signoff/redm_top.common.toml
