@@ -220,4 +220,5 @@ include flow/handoff.mk
 
 # release 1.4: the 1.1 GHz grade
 -include flow/grade_1100.mk
+-include scripts/checks_1100.mk
 -include flow/handoff_1100.mk
