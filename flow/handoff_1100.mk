@@ -92,17 +92,7 @@ $(g11t_handoff)/redm_top_spares.csv: $(g11t_spares)/redm_top_spares.csv
 g11a_scan_definition = $(g11a_handoff)/redm_antenna_scan.json
 g11t_scan_definition = $(g11t_handoff)/redm_top_scan.json
 
-# These rules stand in for a build whose makefiles do not yet write the
-# definitions, and are read only with HANDOFF_1100_SCAN=1.
-ifeq ($(HANDOFF_1100_SCAN),1)
-$(g11a_scan_definition): $(g11a_chains) constraints/$(g11a)/shift.sdc scripts/scan_definition.py
-	python3 scripts/scan_definition.py --design redm_antenna --chains $(g11a_chains) \
-		--sdc constraints/$(g11a)/shift.sdc --out $@
-
-$(g11t_scan_definition): $(g11t_chains) constraints/$(g11t)/shift.sdc scripts/scan_definition.py
-	python3 scripts/scan_definition.py --design redm_top --chains $(g11t_chains) \
-		--sdc constraints/$(g11t)/shift.sdc --out $@
-endif
+# (written by the rules of the project's checks on the grade)
 
 # notes
 g11a_notes = \
