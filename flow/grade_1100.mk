@@ -331,3 +331,15 @@ check-rebuilt-1-3:
 		--md5 9fb56abc954525ce57ce7b6f4e2498a2
 
 check-rebuilt-all: check-rebuilt check-rebuilt-1-3
+
+# layout pictures of the grade's routed partition and top (the top with the
+# partitions merged, M1 to M6)
+.PHONY: picture-antenna-1100 picture-top-1100
+
+picture-antenna-1100: $(g11a_results)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--png doc/images/redm_antenna_1100_routed.png --width 900
+
+picture-top-1100: $(g11t_results)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		--png doc/images/redm_top_1100_routed.png --width 640 --hide-from 70
