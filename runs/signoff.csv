@@ -23,18 +23,18 @@ redm_antenna_1100,bench_mbist_start_ns,16832
 redm_antenna_1100,bench_symbol_cycles,964
 redm_antenna_1100,bench_traffic_end_ns,45754
 redm_antenna_1100,bench_traffic_start_ns,3863
-redm_antenna_1100,cell_area_um2,3214.31
+redm_antenna_1100,cell_area_um2,3085.86
 redm_antenna_1100,core_area_um2,27048.5
 redm_antenna_1100,die_area_um2,27791.9
 redm_antenna_1100,excepted_endpoints,0
 redm_antenna_1100,exceptions,11
-redm_antenna_1100,hold_slack_ns,0.006041
+redm_antenna_1100,hold_slack_ns,0.002949
 redm_antenna_1100,period_ns,0.909
-redm_antenna_1100,power_mw,38.1359
-redm_antenna_1100,setup_slack_ns,0.029892
-redm_antenna_1100,synth_cells,13027
+redm_antenna_1100,power_mw,38.0768
+redm_antenna_1100,setup_slack_ns,0.023745
+redm_antenna_1100,synth_cells,13022
 redm_antenna_1100,timed_endpoints,45871
-redm_antenna_1100,wire_length_um,190483
+redm_antenna_1100,wire_length_um,189484
 redm_top,bench_first_re_latency,7
 redm_top,bench_mbist_end_ns,19632
 redm_top,bench_mbist_start_ns,16832
