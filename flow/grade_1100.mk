@@ -261,7 +261,7 @@ route-top-1100:
 	$(MAKE) route-top-1100-layout
 
 route-top-1100-layout: $(g11t_results)/6_final.gds $(g11t_results)/6_final.sdc \
-	$(g11t_results)/route_hold_view.txt scan-top-1100 spares-top-1100
+	$(g11t_results)/route_hold_view.txt scan-top-1100 spares-top-1100 spares-reach-1100
 
 $(g11t_results)/6_final.gds $(g11t_results)/6_final.def &: $(g11t_results)/6_1_fill.odb \
 		$(g11a_results)/6_final.gds flow/scripts/top_supply_rc.tcl
