@@ -35,6 +35,25 @@ redm_antenna_1100,setup_slack_ns,0.023745
 redm_antenna_1100,synth_cells,13022
 redm_antenna_1100,timed_endpoints,45871
 redm_antenna_1100,wire_length_um,189484
+redm_top_1100,bench_first_re_latency,7
+redm_top_1100,bench_mbist_end_ns,19392
+redm_top_1100,bench_mbist_start_ns,16832
+redm_top_1100,bench_symbol_cycles,964
+redm_top_1100,bench_traffic_end_ns,45754
+redm_top_1100,bench_traffic_start_ns,3863
+redm_top_1100,cell_area_um2,3794.63
+redm_top_1100,core_area_um2,143105
+redm_top_1100,die_area_um2,143820
+redm_top_1100,excepted_endpoints,6784
+redm_top_1100,exceptions,28
+redm_top_1100,hold_slack_ns,0.010265
+redm_top_1100,max_delays_ns,30.909
+redm_top_1100,period_ns,0.909
+redm_top_1100,power_mw,173.541
+redm_top_1100,setup_slack_ns,0.022253
+redm_top_1100,synth_cells,16401
+redm_top_1100,timed_endpoints,47884
+redm_top_1100,wire_length_um,370417
 redm_top,bench_first_re_latency,7
 redm_top,bench_mbist_end_ns,19632
 redm_top,bench_mbist_start_ns,16832
