@@ -526,6 +526,38 @@ launch and capture pair was not simulated. Its timing is signed off in the
 ``capture`` mode.
 
 
+Speed grade 1.1 GHz
+===================
+
+The 1.1 GHz grade of release 1.4 replaces the 1.3 top in the modem's
+floorplan. Its outline, ports, their layers and shapes and their order are
+those of the 1.3 top, and its function is the 1.3 function cycle for cycle.
+``make handoff`` builds its views into ``build/handoff/redm_antenna_1100``
+and ``build/handoff/redm_top_1100``, beside those of the earlier releases,
+with the same file names. They add a typical corner to the Liberty views
+(SS, TT and FF), and the top's Liberty is built against the grade
+partition's.
+
+In the grade ``clk`` runs at 1.1 GHz (909 ps) in ``func``, ``capture``,
+``mbist`` and ``jtag``, so the launch and capture edges of ``capture`` are
+909 ps apart. Shift stays at 100 MHz, ``pclk`` at 100 MHz and ``tck`` at 25
+MHz. The top's port budgets are those of section Port budgets, in ps, and
+the crossings between ``clk`` and ``pclk`` or ``tck`` are bounded at 909 ps.
+The partition's ready inputs take an input delay of 630 ps (249 ps inside
+the partition), and every other registered partition pin 679 ps.
+
+======================  ==============  ==========  ======
+level                   share           functional  MBIST
+======================  ==============  ==========  ======
+partition               0.6%            0.38%       0.40%
+top                     1.8%            1.60%       1.66%
+======================  ==============  ==========  ======
+
+The grade's top holds the spare clusters of release 1.2 (1,764 spares), and
+its spare list is handed off as for 1.2. A fix through them reaches two gate
+levels on nine registers in ten (*Kushiro-REDM specification*, section
+Speed grade 1.1 GHz).
+
 Status
 ======
 

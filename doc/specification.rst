@@ -1205,3 +1205,156 @@ place of two. All are registers of the APB bridge (``u_apb_bridge``):
 1, 4, 5, 7, 11, 17 and 24, and ``response_rdata`` bits 4, 7, 11 and 24. A
 fix there that needs two such cells maps the second onto another type or
 reaches one cluster further.
+
+
+Speed grade 1.1 GHz
+===================
+
+Release 1.4 adds a faster speed grade of the same block: the 1.3 function,
+cycle for cycle, laid out afresh at both levels for a core clock of 1.1 GHz
+(period 909 ps), as a drop-in for the 1.3 top in the modem's floorplan.
+The 1.0 GHz releases stay as they are and rebuild to their checksums. The
+grade's sources are the 1.3 copy (the slot-stop and guard patches on the 1.0
+sources) in a folder of its own. The grade needed no RTL change, so it has
+no patch of its own and no register stage was added anywhere. Its
+constraints, flow settings and every script that it changes are copies in
+folders of their own (``constraints/redm_antenna_1100``,
+``constraints/redm_top_1100``, ``flow/redm_antenna_1100``,
+``flow/redm_top_1100``, ``flow/scripts_1100``), with build folders of their
+own, so no file that the 1.0 to 1.3 builds read is changed.
+
+What changes with the clock
+---------------------------
+
+Every target of this specification holds at the grade with ``clk`` at 1.1
+GHz wherever it ran at 1.0 GHz: in ``func``, ``capture``, ``mbist`` and
+``jtag``, and in the project's MBIST and reset simulations. Scan shift
+stays at 100 MHz, ``pclk`` at 100 MHz and ``tck`` at 25 MHz. The locked
+testbench times every beat to the cycle, so symbol readout (964 cycles) and
+issue-to-first-RE latency (7 cycles) are those of release 1.3.
+
+=========================================  ================  ==================
+item                                       1.0 GHz           1.1 GHz
+=========================================  ================  ==================
+``clk`` period, less 30 ps uncertainty     970 ps            879 ps
+bound on a clock crossing (faster clock)   1,000 ps          909 ps
+bound on the core reset                    1,000 ps          909 ps
+core reset to the partition pins (layout)  780 ps            689 ps
+fakeram_256x128, accessed                  4.0 mW            4.4 mW
+smaller macros, accessed                   2.0 mW            2.2 mW
+Liberty power of a clocked fakeram         2.82 mW           3.10 mW
+=========================================  ================  ==================
+
+The top's port budgets stay in ps (400 ps on the FFT ports, 500 ps on the
+streams, 4.5 ns on APB, 20 ns on JTAG, 2 ns on the scan ports in shift).
+They stand for the neighbours' own delay and the wire between, which a
+faster clock does not shorten, so all that the cycle loses comes out of
+the top's route and the partition. Clock insertion (600 ps), skew (100 ps),
+the SLVT share (28%), the partition's starting utilization (52%), the
+channel (12 um), the routing layers, the outline and the top's pins, their
+order and the IR-drop limits do not change.
+
+Port budgets
+------------
+
+A registered partition pin keeps 200 ps, as at 1.0 GHz, and the top gets
+909 - 30 - 200 = 679 ps (770 ps at 1.0 GHz). Of that, the FFT inputs spend
+400 ps outside and up to 279 ps on the route, and the streams 500 ps
+outside and up to 179 ps on the route.
+
+A stream's ready input keeps 909 - 30 - 500 = 379 ps after the port budget
+and the uncertainty. The 1.0 split, 150 ps of route across the band and 320
+ps in the partition, is 91 ps over it. The split was derived again from flat
+timing of the grade's layouts. The west partitions' 540 stream nets cross
+the band to the east edge, about 250 um. Left to the repairs they became
+chains of up to eight buffers that took 164 to 207 ps, and the ready inputs
+missed flat setup by 13.8 ps (run record *Speed grade 1.1 GHz*). Each now
+has a fixed chain of three ``BUFx12f`` repeaters, evenly spaced along the
+band in the half beside its partition and kept from the later repairs,
+which takes 130 ps from the port to the partition pin. The partition keeps
+the remaining 249 ps, so its ready inputs have an input delay of 909 - 30 -
+249 = 630 ps.
+
+==========================================================  ==========  =========
+partition ports                                             port delay  partition
+==========================================================  ==========  =========
+``fft_*``, ``cmd_*``, ``rst_n``, ``bist_run`` inputs          679 ps      200 ps
+``fft_ready``, stream outputs, ``cmd_credit``,              679 ps      200 ps
+``half_full``, ``bist_done``, ``bist_fail``
+``pilot_ready``, ``data_ready``                             630 ps      249 ps
+``scan_in``, ``scan_out`` (shift)                           5.55 ns,    as 1.0
+                                                            2.5 ns
+==========================================================  ==========  =========
+
+Layout
+------
+
+The partition keeps the 1.0 floorplan, grid, macro places, pin sides and
+clock scripts, laid out from the grade's netlist with the grade's
+constraints. Its pins stand where the pin placer puts them, which may
+differ from 1.0.
+
+The top keeps the 1.0 floorplan and the 1.2 spare clusters. Its ports take
+exactly the layers and shapes of the 1.3 top's routed DEF, so that they no
+longer face the grade partition's pins to the micron, and a side-edge net
+may jog in its strip. The repeaters of the west partitions' streams are
+added after the port buffers and scan chains, ahead of the placement
+repair. Keeping those nets on M6 and M7 alone was tried first and left
+41,279 routing violations in the pin fields beside the channel.
+
+Power and IR drop
+-----------------
+
+The macros' figures scale with the clock: 4.4 mW for each accessed
+``fakeram_256x128`` (1.32 mW added to the Liberty's 3.10 mW) and 2.2 mW
+for each smaller macro, whose Liberty figure already exceeds it. The top's
+MBIST IR configuration counts each partition at the grade partition's own
+MBIST figure.
+
+=============================  ==========  ============  ==========
+level and workload             power mW    VDD drop      limit
+=============================  ==========  ============  ==========
+partition, functional          38.1        0.38%         0.6%
+partition, all-macro MBIST     39.3        0.40%         0.6%
+top, functional                173.5       1.60%         1.8%
+top, all-macro MBIST           178.9       1.66%         1.8%
+=============================  ==========  ============  ==========
+
+Spare cells
+-----------
+
+The grade's top holds the spare clusters of release 1.2, placed by the same
+plan at 21 um for a rule of 25 um: 39 band clusters, 4 strip clusters and
+the ``pclk`` flops, 1,764 spares in all. The rule of section Distance rule
+spent the tenth percentile of register slack at 1.0 GHz (110 ps) on two x1
+gates and 50 um of wire there and back. On the grade's final layout the
+tenth percentile of setup slack at the top's register inputs, each register
+taken at its worst over the five modes at the slow corner, is 83.0 ps (82.5
+ps in ``u_control``). Two gates leave 23 ps of it, which pays for a cluster
+12.1 um away under the same wire model, so the rule derived from the grade's
+slack is 12 um. The clusters stand 9.2 um from a register at the median and
+20.7 um at the worst, and the spare report of the grade top gives the reach
+as figures: a two-gate fix through the nearest band cluster fits in the
+register's own slack for 91.5% of the 3,876 timed registers, and a one-gate
+fix for 98.9%.
+
+A metal-only fix on the grade can therefore take up to two gate levels on
+nine registers in ten, and one gate level on all but about 40. Clusters
+within 12 um of every register would need about four times the clusters of
+the 1.2 plan, more than the band's free rows hold. A fix on a register
+beyond that reach must be mapped onto fewer gate levels (an AND-OR spare in
+place of two gates), or needs resizing or restructuring that a metal-only
+change cannot make, and so a new base.
+
+Sign-off
+--------
+
+The configurations are ``redm_antenna_1100`` and ``redm_top_1100``, with
+their ``-mbist`` variants, each with a design description of its own at 909
+ps and the grade's locked limits. The top's ``[[macro]]`` takes the grade
+partition's views. Its ``[frozen]`` table starts from the 1.3 top's routed
+DEF, rebuilt to its checksum, and keeps the pins, their order and the
+outline. The grade's bench is the 1.3 bench unchanged, whose ten runs apply
+0.91 ns. Two planted faults, a register stage on ``data_ready`` and one on
+``cmd_valid``, stand for the stage that the grade must not add on a port
+path, and each must fail the bench.
