@@ -49,6 +49,14 @@ top-1-3-held            n/r      edit stage     n/a     n/a     n/a      n/a    
 top-1-3                 n/r      routed         +54.4   0       +10.5    n/a       0          3,607
 top-1-3-release-trial   n/r      release FAIL   +54.4   0       +10.5    0         0          3,607
 release-1.3             e20db1c  release PASS   +54.4   0       +10.5    0         0          3,607
+antenna-1100-first      427442f  sign-off PASS  +29.9   0       +6.0     0         0          3,214
+top-1100-first          427442f  routed         -14.2   n/r     +10.2    n/r       0          n/r
+top-1100-upper          64ec5c5  detail route   n/a     n/a     n/a      1,464     41,279     n/a
+top-1100-repeaters      6c5550a  sign-off FAIL  +3.7    0       +10.4    0         0          3,909
+top-1100-chains         n/r      routed         +21.5   n/r     n/a      n/r       0          n/r
+top-1100-ports          22e4750  routed         +20.7   n/r     n/a      n/r       0          n/r
+antenna-1100            e447d9f  sign-off PASS  +23.7   0       +2.9     0         0          3,086
+top-1100                e447d9f  release PASS   +22.3   0       +10.3    0         0          3,795
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -97,3 +105,14 @@ Records:
 - *Release 1.3* (``release_1_3.rst``): the clean run of release 1.3 with
   each run's peak memory, the checksum of the 1.3 top, and the release's
   own checks on bad inputs.
+- *Speed grade 1.1 GHz* (``grade_1100.rst``): the classes of paths of the
+  1.1 GHz grade at 1.0 GHz, at its first layout and after each change, and
+  its layout runs (``antenna-1100-*``, ``top-1100-*``). The timing of the
+  routed ``top-1100-*`` runs that did not reach sign-off is the flow's view
+  in ``func`` on sign-off's extraction and timer, with the partition's
+  views; ``top-1100-chains`` and ``top-1100-ports`` were stopped after
+  detailed routing, before their hold repair.
+- *Release 1.4* (``release_1_4.rst``): the grade's sign-off, MBIST, project
+  checks and release runs in the working build, the clean clone's rebuild
+  of every layout against its checksum, and the release's own checks on bad
+  inputs.
