@@ -102,10 +102,11 @@ partition                                           ``results``
 grade top       06daac9601ca5e5c852ee934a9e0424a    ``build/redm_top_1100/results``  equal to the working build
 ==============  ==================================  ===============================  ============================
 
-``make check-rebuilt-all`` compares the first five; its ECO comparison
-also runs the sign-off command's routing and parasitics checks, which the
-clean clone did not run. The grade's checksums are recorded here for the
-next release.
+``make check-rebuilt-all`` then ran in the clean clone after its layouts
+(04:28 to 04:45 UTC) and passed: the first five equal their releases, and
+the ECO also passed the sign-off command's routing and parasitics checks
+with the figures of its release record. The grade's checksums are recorded
+here for the next release.
 
 The release's own checks on bad inputs
 ======================================
@@ -140,8 +141,6 @@ What was not run, and what failed
   by side, so their peak memory was not measured; the runner counts them at
   the 1.3 figures (16 GB for the partition's sign-off, 21 GB for the top's
   sign-off and release, 3 GB for an MBIST run, 2 GB for the checks).
-- ``make check-rebuilt-all`` was not run; the clean clone's checksums were
-  compared by hand, as above.
 - ``make handoff`` was not run. ``make handoff-1100`` built the grade's
   views from the final layouts in the working build, at commit 5ce9407 with
   the later commits' settings and records in its tree (its manifests list
