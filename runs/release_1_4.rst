@@ -82,9 +82,9 @@ cores; it ran at a lower priority.
 
 The CI sequence (``.ci/run``) ran on another fresh clone, of commit
 bb7a9ec, with an empty home folder, beside the grade's runs, and passed its
-16 steps in 65 minutes at a lower priority (about 24 minutes alone in
-release 1.3), the grade's bench with coverage and mutants at 909 ps among
-them.
+16 steps in 65 minutes at a lower priority, the grade's bench with coverage
+and mutants at 909 ps among them. It passed again on a fresh clone of
+commit 30c4d64, alone on the machine, in 21 minutes.
 
 Checksums
 =========
