@@ -1,0 +1,247 @@
+# release 1.5: the next base of the 1.0 GHz partition, laid out afresh from
+# its unchanged RTL with spare cells, under the 1.3 top unchanged
+# (specification, section Spare cells of the partition). Its settings,
+# scripts and build folders are its own; no file that the builds of releases
+# 1.0 to 1.4 read is changed by it.
+
+.PHONY: place-antenna-1-5 prove-antenna-1-5 cts-antenna-1-5 groute-antenna-1-5 route-antenna-1-5 \
+	scan-antenna-1-5 spare-mix-1-5
+
+# ---------------------------------------------------------------------------
+# partition
+a15 = redm_antenna_1_5
+a15_results = $(call flow_results,$(a15))
+a15_logs = $(call flow_dir,$(a15))/logs
+a15_scripts = $(addprefix flow/scripts/,antenna_macros.tcl antenna_tapcell.tcl antenna_pdn.tcl \
+	scan_swap.tcl legalize.tcl) flow/scripts_1_5/antenna_pins.tcl
+a15_spare_scripts = $(addprefix flow/scripts_1_5/,antenna_pre_resize.tcl antenna_spare_cells.tcl \
+	antenna_scan_chains.tcl) scripts/partition_spare_plan.py
+a15_frozen_def = $(antenna_results)/6_final.def
+
+# the control logic by cell type, from which a spare cluster's kit is taken
+spare-mix-1-5: build/$(a15)/spare_mix.json
+
+build/$(a15)/spare_mix.json: $(antenna_netlist) scripts/partition_spare_mix.py scripts/netlist.py
+	mkdir -p $(@D)
+	python3 scripts/partition_spare_mix.py --netlist $< --top redm_antenna \
+		--control u_write_assembler u_command_input u_burst_sequencer u_pilot_packer u_data_packer \
+		--cluster-gates 26 --json $@
+
+# The netlist is the 1.0 partition's: the RTL is unchanged.
+$(a15_results)/1_2_yosys.v: $(antenna_netlist)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(a15_results)/1_2_yosys.sdc: $(antenna_sdc)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Placement runs through the spare cells and the scan chains, so that CI's
+# early check sees them; the pins need the 1.0 partition's routed DEF.
+place-antenna-1-5: $(a15_results)/3_place.def
+
+$(a15_results)/3_3_place_gp.odb: $(a15_results)/1_2_yosys.v $(a15_results)/1_2_yosys.sdc \
+		flow/$(a15)/config.mk flow/redm_antenna/config.mk $(a15_scripts) $(wildcard constraints/redm_antenna/*.sdc) \
+		$(a15_frozen_def)
+	rm -f $(a15_results)/1_synth.* $(a15_results)/2_* $(a15_results)/3_*
+	$(call flow,$(a15),$@)
+
+$(a15_results)/%.def: $(a15_results)/%.odb
+	$(call stage_def,$<,$@)
+
+# the placed netlist against the RTL
+a15_equiv = build/equiv/$(a15)
+
+prove-antenna-1-5: $(a15_equiv)/proved
+
+$(a15_equiv)/proved: $(a15_results)/3_3_place_gp.odb $(RTL)
+	$(call prove,redm_antenna,$<,$(@D))
+	touch $@
+
+cts-antenna-1-5: $(a15_results)/4_cts.odb
+groute-antenna-1-5: $(a15_results)/5_1_grt.odb
+route-antenna-1-5: $(a15_results)/6_final.gds scan-antenna-1-5
+
+$(a15_results)/3_place.odb: $(a15_results)/3_3_place_gp.odb $(a15_spare_scripts)
+	rm -f $(addprefix $(a15_results)/,3_4_* 3_5_* 3_place.* 4_* 5_* 6_*)
+	$(call flow,$(a15),$@ $(a15_results)/3_place.sdc)
+
+$(a15_results)/4_cts.odb: $(a15_results)/3_place.odb flow/scripts/antenna_clock_prepare.tcl \
+		flow/scripts_1_5/antenna_clock_repair.tcl $(wildcard constraints/redm_antenna/*.sdc)
+	rm -f $(addprefix $(a15_results)/,4_* 5_* 6_*)
+	$(call flow,$(a15),$@)
+
+$(a15_results)/5_1_grt.odb: $(a15_results)/4_cts.odb
+	rm -f $(addprefix $(a15_results)/,5_* 6_*)
+	$(call flow,$(a15),$@)
+
+$(a15_results)/5_route.odb: $(a15_results)/5_1_grt.odb
+	rm -f $(addprefix $(a15_results)/,5_2_* 5_3_* 5_route.* 6_*)
+	$(call flow,$(a15),$@)
+
+$(a15_results)/6_final.gds $(a15_results)/6_final.def &: $(a15_results)/5_route.odb
+	rm -f $(a15_results)/6_*
+	$(call flow,$(a15),$(a15_results)/6_final.gds $(a15_results)/6_final.sdc)
+	$(call route_excerpt,$(a15))
+
+a15_chains = build/$(a15)/redm_antenna.scan
+
+scan-antenna-1-5: $(a15_chains)
+
+$(a15_chains): $(a15_results)/6_final.gds flow/scripts/scan_trace.tcl
+	SCAN_DATABASE=$(a15_results)/6_final.odb SCAN_FILE=$@ $(call odb_script,flow/scripts/scan_trace.tcl,$@.log)
+
+# the 1.5 partition's views, a session for each corner, and its abstract
+# against the 1.0 partition's, which the 1.3 top's layout was made on
+t15 = redm_top_1_5
+t15_dir = build/$(t15)
+t15_results = $(call flow_results,$(t15))
+t15_abstract = $(t15_dir)/abstract
+t15_abstract_views = $(t15_abstract)/redm_antenna.lef $(foreach corner,slow typical fast,$(t15_abstract)/redm_antenna_$(corner).lib)
+
+define a15_abstract_corner
+	mkdir -p $(CURDIR)/$(t15_abstract)
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/$(a15)/config.mk \
+		WORK_HOME=$(CURDIR)/$(t15_abstract) \
+		RESULTS_DIR=$(a15_results) \
+		LOG_DIR=$(CURDIR)/$(t15_abstract) \
+		REPORTS_DIR=$(CURDIR)/$(t15_abstract) \
+		OBJECTS_DIR=$(CURDIR)/$(t15_abstract) \
+		OPENROAD_EXE=$(PNR_TOOL) NUM_CORES=$(THREADS) CORNERS=$(1) \
+		ABSTRACT_DATABASE=$(a15_results)/6_final.odb ABSTRACT_DIR=$(CURDIR)/$(t15_abstract) \
+		run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) \
+		> /dev/null 2>&1 || { tail -20 $(t15_abstract)/abstract_$(1).log; exit 1; }
+	test -s $(t15_abstract)/redm_antenna_$(1).lib
+endef
+
+.PHONY: abstract-antenna-1-5 lef-compare-1-5
+abstract-antenna-1-5: $(t15_abstract_views) lef-compare-1-5
+
+$(t15_abstract)/redm_antenna.lef $(t15_abstract)/redm_antenna_slow.lib &: $(a15_results)/6_final.gds \
+		flow/scripts/top_abstract.tcl
+	$(call a15_abstract_corner,slow)
+
+$(t15_abstract)/redm_antenna_%.lib: $(a15_results)/6_final.gds flow/scripts/top_abstract.tcl
+	$(call a15_abstract_corner,$*)
+
+lef-compare-1-5: $(t15_abstract)/lef_compare.json
+
+$(t15_abstract)/lef_compare.json: $(t15_abstract)/redm_antenna.lef $(top_abstract)/redm_antenna.lef scripts/lef_compare.py
+	python3 scripts/lef_compare.py --reference $(top_abstract)/redm_antenna.lef --candidate $< --json $@
+
+# ---------------------------------------------------------------------------
+# top: the 1.3 top's own layout, held to its checksum, merged with the 1.5
+# partition's GDS in a folder of its own
+.PHONY: layout-top-1-5 route-top-1-5 scan-top-1-5 merge-check-top-1-5
+t15_logs = $(call flow_dir,$(t15))/logs
+top13_def_md5 = 9fb56abc954525ce57ce7b6f4e2498a2
+t15_copies = 6_final.def 6_final.odb 6_final.v 6_final.spef 6_final.sdc
+
+layout-top-1-5: $(addprefix $(t15_results)/,$(t15_copies))
+
+$(addprefix $(t15_results)/,$(t15_copies)) &: $(addprefix $(top13_results)/,$(t15_copies))
+	mkdir -p $(t15_results)
+	echo "$(top13_def_md5)  $(top13_results)/6_final.def" | md5sum --check --quiet
+	$(foreach file,$(t15_copies),cp $(top13_results)/$(file) $(t15_results)/$(file) &&) true
+	echo "$(top13_def_md5)  $(t15_results)/6_final.def" | md5sum --check --quiet
+
+$(t15_results)/6_final.gds: $(addprefix $(t15_results)/,$(t15_copies)) $(a15_results)/6_final.gds \
+		$(t15_abstract)/redm_antenna.lef flow/$(t15)/config.mk
+	rm -f $(t15_results)/6_1_merged.gds $@
+	mkdir -p $(t15_logs)
+	$(call flow,$(t15),do-gds) > $(t15_logs)/6_gds.make.log 2>&1 || { tail -20 $(t15_logs)/6_gds.make.log; exit 1; }
+	test -s $@
+
+# the merged partition cell against the 1.5 partition's GDS, and every mask
+# outside the four partition outlines against the 1.3 top's GDS
+merge-check-top-1-5: $(t15_dir)/merge/merge_check.json
+
+$(t15_dir)/merge/merge_check.json: $(t15_results)/6_final.gds $(a15_results)/6_final.gds $(top13_results)/6_final.gds \
+		scripts/gds_merge_check.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_merge_check.py --merged $< --partition $(a15_results)/6_final.gds \
+		--reference-top $(top13_results)/6_final.gds --cell redm_antenna --threads 4 \
+		--json $@ --text $(t15_dir)/merge/merge_check.txt
+	cat $(t15_dir)/merge/merge_check.txt
+
+# scan chains of the 1.5 top: the 1.3 top's segments with the 1.5 partition's
+# chains, which are longer by its spare flops
+t15_chains = $(t15_dir)/redm_top.scan
+
+scan-top-1-5: $(t15_chains)
+
+$(t15_chains): $(t15_results)/6_final.odb $(a15_chains) flow/scripts/top_scan_trace.tcl
+	SCAN_DATABASE=$(t15_results)/6_final.odb SCAN_PARTITION_FILE=$(a15_chains) SCAN_FILE=$@ \
+		$(call odb_script,flow/scripts/top_scan_trace.tcl,$@.log)
+	tail -1 $@.log
+
+route-top-1-5: $(t15_results)/6_final.gds scan-top-1-5 merge-check-top-1-5 lef-compare-1-5 check-frozen-top-1-5 \
+	eco13-sources
+
+# scan-chain definitions of both 1.5 levels
+a15_scan_definition = build/handoff/$(a15)/redm_antenna_scan.json
+t15_scan_definition = build/handoff/$(t15)/redm_top_scan.json
+
+$(a15_scan_definition): $(a15_chains) constraints/redm_antenna/shift.sdc scripts/scan_definition.py
+	python3 scripts/scan_definition.py --design redm_antenna --chains $(a15_chains) \
+		--sdc constraints/redm_antenna/shift.sdc --out $@
+
+$(t15_scan_definition): $(t15_chains) constraints/redm_top/shift.sdc scripts/scan_definition.py
+	python3 scripts/scan_definition.py --design redm_top --chains $(t15_chains) \
+		--sdc constraints/redm_top/shift.sdc --out $@
+
+# ---------------------------------------------------------------------------
+# sign-off of both 1.5 levels, their drop on the all-macro MBIST workload,
+# the project's checks and the release runs
+.PHONY: signoff-antenna-1-5 signoff-antenna-1-5-mbist release-antenna-1-5 signoff-top-1-5 \
+	signoff-top-1-5-mbist release-top-1-5 checks-top-1-5
+
+signoff-antenna-1-5: route-antenna-1-5
+	signoff run signoff/redm_antenna_1_5.toml --out build/signoff/antenna_1_5_full
+
+signoff-antenna-1-5-mbist: route-antenna-1-5
+	signoff run signoff/redm_antenna_1_5_mbist.toml --only lock,power,ir --out build/signoff/antenna_1_5_mbist
+
+release-antenna-1-5: route-antenna-1-5
+	signoff run signoff/redm_antenna_1_5.toml --release --out build/signoff/antenna_1_5_release
+
+signoff-top-1-5: route-top-1-5
+	signoff run signoff/redm_top_1_5.toml --out build/signoff/top_1_5_full
+
+signoff-top-1-5-mbist: route-top-1-5
+	signoff run signoff/redm_top_1_5_mbist.toml --only lock,power,ir --out build/signoff/top_1_5_mbist
+
+release-top-1-5: route-top-1-5
+	signoff run signoff/redm_top_1_5.toml --release --out build/signoff/top_1_5_release
+
+# every check of the 1.3 top, on the 1.5 partition's netlist, parasitics,
+# abstract and chains under the 1.3 top's own
+checks-top-1-5: $(a15_scan_definition) $(t15_scan_definition) route-top-1-5
+	$(MAKE) -k checks checks_folder=build/checks_1_5 \
+		ANTENNA_NETLIST=$(a15_results)/6_final.v ANTENNA_SPEF=$(a15_results)/6_final.spef \
+		TOP_NETLIST=$(t15_results)/6_final.v TOP_SPEF=$(t15_results)/6_final.spef \
+		TOP_DEF=$(t15_results)/6_final.def PARTITION_LEF=$(t15_abstract)/redm_antenna.lef \
+		ANTENNA_SCAN_DEFINITION=$(a15_scan_definition) TOP_SCAN_DEFINITION=$(t15_scan_definition) \
+		bump_points=$(top12_dir)/reports/bump_points.txt
+
+# the 1.1 GHz grade's layouts of release 1.4 against their checksums, and
+# every earlier layout
+.PHONY: check-rebuilt-1-4 check-rebuilt-all-1-5
+check-rebuilt-1-4:
+	python3 scripts/check_rebuilt.py --name redm_antenna_1100 --def $(g11a_results)/6_final.def \
+		--md5 f043b6121c530887781ed3562f257d5a
+	python3 scripts/check_rebuilt.py --name redm_top_1100 --def $(g11t_results)/6_final.def \
+		--md5 06daac9601ca5e5c852ee934a9e0424a
+
+check-rebuilt-all-1-5: check-rebuilt-all check-rebuilt-1-4
+
+# The sign-off command refuses a [frozen] table whose start equals the final
+# layout byte for byte, which the 1.5 top's must. This stands in: the 1.5
+# top's DEF against the 1.3 top's checksum and its database against the 1.3
+# top's.
+.PHONY: check-frozen-top-1-5
+check-frozen-top-1-5: $(t15_results)/6_final.def $(t15_results)/6_final.odb
+	python3 scripts/check_rebuilt.py --name redm_top-1.5 --def $(t15_results)/6_final.def --md5 $(top13_def_md5)
+	cmp $(t15_results)/6_final.odb $(top13_results)/6_final.odb
+	@echo "PASS redm_top-1.5: database equal to the 1.3 top's"
