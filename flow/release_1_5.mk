@@ -245,3 +245,10 @@ check-frozen-top-1-5: $(t15_results)/6_final.def $(t15_results)/6_final.odb
 	python3 scripts/check_rebuilt.py --name redm_top-1.5 --def $(t15_results)/6_final.def --md5 $(top13_def_md5)
 	cmp $(t15_results)/6_final.odb $(top13_results)/6_final.odb
 	@echo "PASS redm_top-1.5: database equal to the 1.3 top's"
+
+# placement picture of the 1.5 partition with its spare clusters
+.PHONY: picture-antenna-1-5
+picture-antenna-1-5: $(a15_results)/6_final.def
+	$(PYTHON_EXE) scripts/spare_picture.py --def $< \
+		$(foreach lef,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef, \
+			--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef)) --png doc/images/redm_antenna_1_5_spares.png --width 1600
