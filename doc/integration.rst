@@ -558,6 +558,36 @@ its spare list is handed off as for 1.2. A fix through them reaches two gate
 levels on nine registers in ten (*Kushiro-REDM specification*, section
 Speed grade 1.1 GHz).
 
+Release 1.5
+===========
+
+Release 1.5 is the next base of the 1.0 GHz partition, with spare cells,
+under the 1.3 top unchanged. The partition's outline, pins, their layers,
+shapes and order, and its abstract are those of the 1.0 partition, and the
+top's layout is the 1.3 top's byte for byte, so the top's LEF, ports and
+wiring are those of release 1.3. The function is the 1.3 function. ``make
+handoff`` builds its views into ``build/handoff/redm_antenna_1_5`` and
+``build/handoff/redm_top_1_5``, with the same file names as the earlier
+views and Liberty at SS, TT and FF. The top's GDS is a new merge of the 1.3
+top with the 1.5 partition, and the top's Liberty is built against the 1.5
+partition's.
+
+The partition's timing arcs at its pins are compared with the 1.0
+partition's per port and corner, each change bounded by the 1.3 top's slack
+at the endpoints that the port reaches (*Kushiro-REDM specification*,
+section Release 1.5). The partition's spare list,
+``redm_antenna_spares.csv``, gives 516 spares in 12 clusters (``a00`` to
+``a11``), each cell with its name, type and place. The top's list is the 1.3
+top's. The scan chains of the top grow by the partitions' spare flops, to
+749 to 751 flops, and the scan-chain definitions give the new lengths.
+
+======================  ==============  ==========  ======
+level                   share           functional  MBIST
+======================  ==============  ==========  ======
+partition               0.6%            0.42%       0.44%
+top                     1.8%            1.47%       1.51%
+======================  ==============  ==========  ======
+
 Status
 ======
 
