@@ -138,12 +138,16 @@ t15_logs = $(call flow_dir,$(t15))/logs
 top13_def_md5 = 9fb56abc954525ce57ce7b6f4e2498a2
 t15_copies = 6_final.def 6_final.odb 6_final.v 6_final.spef 6_final.sdc
 
+# The copies share one date, so that no DEF is older than its database, as
+# the hand-off requires.
 layout-top-1-5: $(addprefix $(t15_results)/,$(t15_copies))
 
 $(addprefix $(t15_results)/,$(t15_copies)) &: $(addprefix $(top13_results)/,$(t15_copies))
 	mkdir -p $(t15_results)
 	echo "$(top13_def_md5)  $(top13_results)/6_final.def" | md5sum --check --quiet
 	$(foreach file,$(t15_copies),cp $(top13_results)/$(file) $(t15_results)/$(file) &&) true
+	touch $(t15_results)/6_final.def
+	touch -r $(t15_results)/6_final.def $(addprefix $(t15_results)/,$(t15_copies))
 	echo "$(top13_def_md5)  $(t15_results)/6_final.def" | md5sum --check --quiet
 
 $(t15_results)/6_final.gds: $(addprefix $(t15_results)/,$(t15_copies)) $(a15_results)/6_final.gds \
@@ -192,12 +196,64 @@ $(t15_scan_definition): $(t15_chains) constraints/redm_top/shift.sdc scripts/sca
 		--sdc constraints/redm_top/shift.sdc --out $@
 
 # ---------------------------------------------------------------------------
+# The boundary contract with the frozen 1.3 top: each port's Liberty arcs
+# against the 1.0 partition's, per corner, within a bound from the 1.3 top's
+# slack at the endpoints that the port reaches (hold at both corners with the
+# partitions as their 1.0 views, setup from flat timing at the slow corner).
+# The comparison runs right after the partition's route and before its
+# sign-off (specification, section Release 1.5).
+.PHONY: arcs-1-5
+arcs15_dir = build/arcs_1_5
+arcs15_modes = func shift capture mbist jtag
+arcs15_slack = $(foreach mode,$(arcs15_modes),$(foreach check,hold_fast hold_slow setup_slow, \
+	$(arcs15_dir)/slack/$(mode)_$(check).txt))
+
+arcs-1-5:
+	$(MAKE) --no-print-directory -j4 $(arcs15_dir)/compare_1_5.json
+
+$(arcs15_dir)/top_1_3.spef: $(top13_results)/6_final.def flow/scripts/extract_parasitics.tcl
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(eco_kit) EXTRACT_LEFS="$(eco_lefs)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+		openroad -no_splash -exit flow/scripts/extract_parasitics.tcl > $(arcs15_dir)/extract.log 2>&1 \
+		|| { tail -20 $(arcs15_dir)/extract.log; exit 1; }
+
+# hold: the 1.3 top with the 1.0 partition's view at the corner
+$(arcs15_dir)/slack/%.txt: $(arcs15_dir)/top_1_3.spef $(top13_results)/6_final.v \
+		$(top_abstract)/redm_antenna_slow.lib $(top_abstract)/redm_antenna_fast.lib \
+		flow/scripts_1_5/boundary_slack.tcl $(wildcard constraints/redm_top/*.sdc)
+	mkdir -p $(@D)
+	BOUNDARY_MODE=$(firstword $(subst _, ,$*)) BOUNDARY_CHECK=$(subst $(firstword $(subst _, ,$*))_,,$*) \
+		BOUNDARY_FILE=$@ BOUNDARY_TOP_NETLIST=$(top13_results)/6_final.v BOUNDARY_TOP_SPEF=$< \
+		BOUNDARY_PARTITION_LIB=$(top_abstract)/redm_antenna_$(lastword $(subst _, ,$*)).lib \
+		FLAT_TOP_NETLIST=$(top13_results)/6_final.v FLAT_TOP_SPEF=$(top13_results)/6_final.spef \
+		FLAT_PARTITION_NETLIST=$(antenna_results)/6_final.v FLAT_PARTITION_SPEF=$(antenna_results)/6_final.spef \
+		FLAT_CLOCK_PERIOD=1.0 \
+		sta -no_init -exit flow/scripts_1_5/boundary_slack.tcl > $(@:.txt=.log) 2>&1 \
+		|| { tail -20 $(@:.txt=.log); exit 1; }
+	test -s $@
+
+$(arcs15_dir)/bounds.json: $(arcs15_slack) scripts/boundary_bounds.py
+	python3 scripts/boundary_bounds.py --liberty $(top_abstract)/redm_antenna_slow.lib \
+		$(top_abstract)/redm_antenna_fast.lib --slack $(arcs15_slack) --json $@ > $(@:.json=.txt)
+	cat $(@:.json=.txt)
+
+$(arcs15_dir)/compare_1_5.json: $(arcs15_dir)/bounds.json scripts/arc_compare.py \
+		$(top_abstract)/redm_antenna_slow.lib $(top_abstract)/redm_antenna_fast.lib \
+		$(t15_abstract)/redm_antenna_slow.lib $(t15_abstract)/redm_antenna_fast.lib
+	python3 scripts/arc_compare.py --reference-slow $(top_abstract)/redm_antenna_slow.lib \
+		--reference-fast $(top_abstract)/redm_antenna_fast.lib \
+		--candidate-slow $(t15_abstract)/redm_antenna_slow.lib --candidate-fast $(t15_abstract)/redm_antenna_fast.lib \
+		--bounds $< --json $@.part > $(@:.json=.txt) || { cat $(@:.json=.txt); exit 1; }
+	mv $@.part $@
+	cat $(@:.json=.txt)
+
+# ---------------------------------------------------------------------------
 # sign-off of both 1.5 levels, their drop on the all-macro MBIST workload,
 # the project's checks and the release runs
 .PHONY: signoff-antenna-1-5 signoff-antenna-1-5-mbist release-antenna-1-5 signoff-top-1-5 \
 	signoff-top-1-5-mbist release-top-1-5 checks-top-1-5
 
-signoff-antenna-1-5: route-antenna-1-5
+signoff-antenna-1-5: route-antenna-1-5 arcs-1-5
 	signoff run signoff/redm_antenna_1_5.toml --out build/signoff/antenna_1_5_full
 
 signoff-antenna-1-5-mbist: route-antenna-1-5
