@@ -157,13 +157,16 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1
 -include scripts/checks.mk
 
-# Release 1.4: every level from the RTL to GDS, the earlier releases rebuilt
-# and compared, the 1.1 GHz grade of the partition and the top laid out from
-# the grade's copy of the sources, the sign-off command on both levels of the
-# grade, the project's checks on the grade's top, and the release runs. Runs
-# go side by side as far as memory allows. Each is counted at the peak memory
-# (GB, the sum of its processes' proportional set sizes, rounded up) that the
-# release records give; logs and measured peaks are in build/release.
+# Release 1.5: every level from the RTL to GDS, the earlier releases rebuilt
+# and compared with their checksums (the 1.4 grade's layouts included), and
+# for both products, the 1.0 GHz one of release 1.5 and the 1.1 GHz grade of
+# release 1.4: the sign-off command on both levels, their MBIST drop, the
+# project's checks on the top and the release runs. The 1.5 partition's
+# boundary arcs are compared with the 1.0 partition's before its sign-off.
+# Runs go side by side as far as memory allows, and two top sign-off runs
+# never together. Each is counted at the peak memory (GB, the sum of its
+# processes' proportional set sizes, rounded up) that the release records
+# give; logs and measured peaks are in build/release.
 release_runs = \
 	antenna:$(peak_layout):-:route-antenna \
 	top-1-0:$(peak_layout):antenna:route-top \
@@ -172,13 +175,24 @@ release_runs = \
 	top-1-2:$(peak_layout):synth-1-1:route-top-1-2 \
 	synth-1-3:$(peak_layout):top-1-2:synth-eco13 \
 	top-1-3:$(peak_layout):synth-1-3:route-top-1-3 \
+	antenna-1-5:$(peak_layout):antenna:route-antenna-1-5 \
+	top-1-5:$(peak_layout):top-1-3,antenna-1-5:route-top-1-5 \
+	spares-1-5:$(peak_spares):antenna-1-5:spares-1-5 \
+	arcs-1-5:$(peak_arcs):top-1-5:arcs-1-5 \
+	antenna-1-5-signoff:$(peak_antenna_signoff):arcs-1-5:signoff-antenna-1-5 \
+	antenna-1-5-mbist:$(peak_antenna_mbist):antenna-1-5:signoff-antenna-1-5-mbist \
+	top-1-5-signoff:$(peak_top_signoff):top-1-5,antenna-1-5-signoff:signoff-top-1-5 \
+	top-1-5-mbist:$(peak_top_mbist):top-1-5,antenna-1-5-mbist:signoff-top-1-5-mbist \
+	top-1-5-checks:$(peak_top_checks):top-1-5:checks-top-1-5 \
+	antenna-1-5-release:$(peak_antenna_signoff):antenna-1-5-signoff:release-antenna-1-5 \
+	top-1-5-release:$(peak_top_signoff):top-1-5-signoff:release-top-1-5 \
 	top-1100:$(peak_layout):top-1-3:route-top-1100 \
 	antenna-1100-signoff:$(peak_antenna_signoff):top-1100:signoff-antenna-1100 \
 	antenna-1100-mbist:$(peak_antenna_mbist):top-1100:signoff-antenna-1100-mbist \
 	top-1100-signoff:$(peak_top_signoff):top-1100,antenna-1100-signoff:signoff-top-1100 \
 	top-1100-mbist:$(peak_top_mbist):top-1100,antenna-1100-mbist:signoff-top-1100-mbist \
 	top-1100-checks:$(peak_top_checks):top-1100:checks-top-1100 \
-	rebuilt:$(peak_rebuilt):eco,top-1-2,top-1-3:check-rebuilt-all \
+	rebuilt:$(peak_rebuilt):eco,top-1-2,top-1-3,top-1100:check-rebuilt-all-1-5 \
 	antenna-1100-release:$(peak_antenna_signoff):antenna-1100-signoff:release-antenna-1100 \
 	top-1100-release:$(peak_top_signoff):top-1100-signoff:release-top-1100
 peak_layout = 2
@@ -188,10 +202,13 @@ peak_top_signoff = 21
 peak_top_mbist = 3
 peak_top_checks = 2
 peak_rebuilt = 17
+peak_spares = 2
+peak_arcs = 6
 
 .PHONY: signoff signoff-1-1
 signoff:
-	python3 scripts/run_within_memory.py --logs build/release $(release_runs)
+	python3 scripts/run_within_memory.py --logs build/release \
+		--exclusive top-1-5-signoff,top-1-5-release,top-1100-signoff,top-1100-release $(release_runs)
 
 # release 1.1: every level, the sign-off command on each, the project's checks
 # on the 1.0 top, then the slot-stop ECO, its sign-off and the checks on it
@@ -222,3 +239,8 @@ include flow/handoff.mk
 -include flow/grade_1100.mk
 -include scripts/checks_1100.mk
 -include flow/handoff_1100.mk
+
+# release 1.5: the next base of the 1.0 GHz partition, with spare cells
+-include flow/release_1_5.mk
+-include flow/release_1_5_spares.mk
+-include flow/handoff_1_5.mk

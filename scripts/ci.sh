@@ -71,6 +71,13 @@ step "1.2 top placement" make place-top-1-2
 step "1.2 top early" signoff run signoff/redm_top_1_2.toml --early build/redm_top_1_2/results/3_3_place_gp.def \
     --out build/signoff/ci_top_1_2_early
 
+# release 1.5: the partition laid out afresh with spare cells, through
+# placement, on the 1.0 partition's routed pins, and its constraints before
+# routing
+step "1.5 partition placement" make place-antenna-1-5
+step "1.5 partition early" signoff run signoff/redm_antenna_1_5.toml --early build/redm_antenna_1_5/results/3_place.def \
+    --out build/signoff/ci_antenna_1_5_early
+
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done

@@ -6,7 +6,8 @@ as last recorded, AFTER a comma-separated list of runs that must have passed
 first (or -), and TARGET the make target. A run starts once the runs it
 waits for have passed and the peaks of the runs under way, with its own,
 stay within the budget (a share of MemTotal); a run that is alone always
-starts. Each run's output goes to LOGS/NAME.log and its measured peak memory,
+starts. Runs named together in an --exclusive group never run at the same
+time, whatever the memory. Each run's output goes to LOGS/NAME.log and its measured peak memory,
 wall time and exit status to LOGS/NAME.memory. A failed run stops the runs
 that wait for it, which are reported as not run, and the others go on; the
 exit status is 1 if any run failed or was not run.
@@ -31,6 +32,8 @@ def main():
     parser.add_argument('--logs', required=True)
     parser.add_argument('--share', type=float, default=0.85, help='share of MemTotal that runs may take')
     parser.add_argument('--make', default='make')
+    parser.add_argument('--exclusive', action='append', default=[],
+                        help='comma-separated runs of which at most one runs at a time')
     parser.add_argument('runs', nargs='+')
     args = parser.parse_args()
 
@@ -49,6 +52,12 @@ def main():
         for other in run['after']:
             if other not in runs:
                 sys.exit(f'run_within_memory: run {name} waits for {other}, which is not given')
+
+    groups = [group.split(',') for group in args.exclusive]
+    for group in groups:
+        for name in group:
+            if name not in runs:
+                sys.exit(f'run_within_memory: exclusive run {name} is not given')
 
     budget = total_memory_gb() * args.share
     os.makedirs(args.logs, exist_ok=True)
@@ -77,6 +86,8 @@ def main():
             if state[name] != 'waiting' or any(state[o] != 'passed' for o in run['after']):
                 continue
             if active and in_use + run['peak'] > budget:
+                continue
+            if any(name in group and any(other in active for other in group) for group in groups):
                 continue
             log = open(os.path.join(args.logs, f'{name}.log'), 'w')
             command = [sys.executable, recorder, os.path.join(args.logs, f'{name}.memory'), '--',
