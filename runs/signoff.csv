@@ -17,6 +17,24 @@ redm_antenna,setup_slack_ns,0.037296
 redm_antenna,synth_cells,12984
 redm_antenna,timed_endpoints,45871
 redm_antenna,wire_length_um,192913
+redm_antenna-1.5,bench_first_re_latency,7
+redm_antenna-1.5,bench_mbist_end_ns,19632
+redm_antenna-1.5,bench_mbist_start_ns,16832
+redm_antenna-1.5,bench_symbol_cycles,964
+redm_antenna-1.5,bench_traffic_end_ns,49863
+redm_antenna-1.5,bench_traffic_start_ns,3864
+redm_antenna-1.5,cell_area_um2,3292.09
+redm_antenna-1.5,core_area_um2,27048.5
+redm_antenna-1.5,die_area_um2,27791.9
+redm_antenna-1.5,excepted_endpoints,0
+redm_antenna-1.5,exceptions,11
+redm_antenna-1.5,hold_slack_ns,0.004957
+redm_antenna-1.5,period_ns,1
+redm_antenna-1.5,power_mw,34.916
+redm_antenna-1.5,setup_slack_ns,0.016577
+redm_antenna-1.5,synth_cells,12984
+redm_antenna-1.5,timed_endpoints,45919
+redm_antenna-1.5,wire_length_um,192097
 redm_antenna_1100,bench_first_re_latency,7
 redm_antenna_1100,bench_mbist_end_ns,19392
 redm_antenna_1100,bench_mbist_start_ns,16832
@@ -35,25 +53,6 @@ redm_antenna_1100,setup_slack_ns,0.023745
 redm_antenna_1100,synth_cells,13022
 redm_antenna_1100,timed_endpoints,45871
 redm_antenna_1100,wire_length_um,189484
-redm_top_1100,bench_first_re_latency,7
-redm_top_1100,bench_mbist_end_ns,19392
-redm_top_1100,bench_mbist_start_ns,16832
-redm_top_1100,bench_symbol_cycles,964
-redm_top_1100,bench_traffic_end_ns,45754
-redm_top_1100,bench_traffic_start_ns,3863
-redm_top_1100,cell_area_um2,3794.63
-redm_top_1100,core_area_um2,143105
-redm_top_1100,die_area_um2,143820
-redm_top_1100,excepted_endpoints,6784
-redm_top_1100,exceptions,28
-redm_top_1100,hold_slack_ns,0.010265
-redm_top_1100,max_delays_ns,30.909
-redm_top_1100,period_ns,0.909
-redm_top_1100,power_mw,173.541
-redm_top_1100,setup_slack_ns,0.022253
-redm_top_1100,synth_cells,16401
-redm_top_1100,timed_endpoints,47884
-redm_top_1100,wire_length_um,370417
 redm_top,bench_first_re_latency,7
 redm_top,bench_mbist_end_ns,19632
 redm_top,bench_mbist_start_ns,16832
@@ -111,6 +110,25 @@ redm_top-1.3,setup_slack_ns,0.054366
 redm_top-1.3,synth_cells,16422
 redm_top-1.3,timed_endpoints,47922
 redm_top-1.3,wire_length_um,362469
+redm_top-1.5,bench_first_re_latency,7
+redm_top-1.5,bench_mbist_end_ns,19632
+redm_top-1.5,bench_mbist_start_ns,16832
+redm_top-1.5,bench_symbol_cycles,964
+redm_top-1.5,bench_traffic_end_ns,49863
+redm_top-1.5,bench_traffic_start_ns,3864
+redm_top-1.5,cell_area_um2,3606.73
+redm_top-1.5,core_area_um2,143105
+redm_top-1.5,die_area_um2,143820
+redm_top-1.5,excepted_endpoints,6848
+redm_top-1.5,exceptions,28
+redm_top-1.5,hold_slack_ns,0.010508
+redm_top-1.5,max_delays_ns,31
+redm_top-1.5,period_ns,1
+redm_top-1.5,power_mw,158.885
+redm_top-1.5,setup_slack_ns,0.052066
+redm_top-1.5,synth_cells,16422
+redm_top-1.5,timed_endpoints,47922
+redm_top-1.5,wire_length_um,362469
 redm_top-eco,bench_first_re_latency,7
 redm_top-eco,bench_mbist_end_ns,19632
 redm_top-eco,bench_mbist_start_ns,16832
@@ -130,3 +148,22 @@ redm_top-eco,setup_slack_ns,0.051536
 redm_top-eco,synth_cells,16345
 redm_top-eco,timed_endpoints,47699
 redm_top-eco,wire_length_um,360062
+redm_top_1100,bench_first_re_latency,7
+redm_top_1100,bench_mbist_end_ns,19392
+redm_top_1100,bench_mbist_start_ns,16832
+redm_top_1100,bench_symbol_cycles,964
+redm_top_1100,bench_traffic_end_ns,45754
+redm_top_1100,bench_traffic_start_ns,3863
+redm_top_1100,cell_area_um2,3794.63
+redm_top_1100,core_area_um2,143105
+redm_top_1100,die_area_um2,143820
+redm_top_1100,excepted_endpoints,6784
+redm_top_1100,exceptions,28
+redm_top_1100,hold_slack_ns,0.010265
+redm_top_1100,max_delays_ns,30.909
+redm_top_1100,period_ns,0.909
+redm_top_1100,power_mw,173.541
+redm_top_1100,setup_slack_ns,0.022253
+redm_top_1100,synth_cells,16401
+redm_top_1100,timed_endpoints,47884
+redm_top_1100,wire_length_um,370417
