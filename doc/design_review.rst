@@ -22,7 +22,9 @@ in it, from the requirements, the request and the plan's settings and
 sections. Rows 49 to 56 come from a review of the request for
 release 1.3, before its ECO steps were written, and rows 57 to 64 from a
 review of the request for the 1.1 GHz grade of release 1.4, before its
-constraints and scripts were copied. Testbench runs are named as in the testbench, and sign-off runs are
+constraints and scripts were copied. Rows 65 to 77 come from a review of
+the request for release 1.5, the partition's base with spare cells under
+the unchanged 1.3 top, before its scripts were written. Testbench runs are named as in the testbench, and sign-off runs are
 those of the partition and the top.
 
 .. list-table::
@@ -578,3 +580,115 @@ those of the partition and the top.
      - The grade plants only faults that the ten runs reach: a register
        stage on a port path shifts the workload's beats.
      - the faults of the grade top's release run
+   * - 65
+     - (release 1.5) The 1.3 top's wiring meets the 1.0 partition's pins,
+       the 16 scan pins included, which the 1.0 chain script places where
+       its strips end.
+     - serious
+     - Every pin is placed from the 1.0 partition's routed DEF at the
+       floorplan, which stops on any other result, and the chain script's
+       copy stitches toward the fixed scan pins.
+     - the partition's frozen pins, pin order and outline in its sign-off,
+       and the abstract comparison (``make lef-compare-1-5``)
+   * - 66
+     - (release 1.5) The 1.3 rules merge the 1.0 partition's GDS into the
+       top, so a top signed off on the new views would ship the old layout.
+     - serious
+     - The 1.5 top's GDS is a new merge in a folder of its own, checked cell
+       for cell against the 1.5 partition's GDS and mask for mask outside
+       the partitions against the 1.3 top's.
+     - the merge check (``make merge-check-top-1-5``), the top's DRC and LVS
+       on the merged GDS, and the hand-off's GDS
+   * - 67
+     - (release 1.5) ``scripts/spare_plan.py`` and the top's spare script
+       feed the 1.2 and 1.1 GHz tops, so changing them for the partition
+       would move those layouts.
+     - serious
+     - The partition's plan, mix, report and reach are new scripts, and its
+       spare script is a new file that takes every setting from the flow's
+       variables.
+     - the rebuilt comparison of the 1.2, 1.3 and 1.1 GHz tops
+   * - 68
+     - (release 1.5) ``make signoff`` must keep the grade's seven runs when
+       it adds those of 1.5.
+     - serious
+     - The run list holds both products' sign-off, MBIST, checks and
+       release runs, and the rebuilt comparison takes in the grade's two
+       layouts.
+     - ``make signoff`` from a clean clone
+   * - 69
+     - (release 1.5) The configuration names and record rows of 1.5 must not
+       replace those of 1.0.
+     - moderate
+     - The configurations are named ``redm_antenna-1.5`` and
+       ``redm_top-1.5`` and record rows of their own, committed before the
+       clean run.
+     - the record check of both release runs
+   * - 70
+     - (release 1.5) A macro netlist is read as SPICE, so naming the
+       partition's netlist under ``[[macro]]`` would unharden it.
+     - serious
+     - ``[[macro]]`` gives the 1.5 partition's LEF, GDS and Liberty at each
+       corner, and the netlist and SPEF go to flat timing and the hand-off.
+     - the top's sign-off, and the project's flat timing of 1.5
+   * - 71
+     - (release 1.5) The port budgets set no minimum delay, the top's
+       registers lead the partitions' by 40 ps, and the top's hold cells
+       were sized on the 1.0 arcs, so a budget-clean partition can still
+       break the frozen top.
+     - serious
+     - The 1.5 partition's Liberty arcs are compared with the 1.0
+       partition's per port and corner, each change bounded by the 1.3
+       top's slack at the endpoints that the port reaches, right after
+       route.
+     - the boundary comparison (``make arcs-1-5``), the top's sign-off and
+       flat timing
+   * - 72
+     - (release 1.5) The top's MBIST drop counted each partition at the 1.0
+       partition's MBIST power.
+     - serious
+     - The 1.5 top's MBIST configuration counts the 1.5 partition's own
+       MBIST power.
+     - the MBIST drop of the 1.5 top
+   * - 73
+     - (release 1.5) A top rebuilt by the flow would not be the 1.3 layout
+       to the bit.
+     - serious
+     - A step of its own copies the 1.3 top's DEF and database, held to the
+       1.3 DEF's checksum, and the ``[frozen]`` table compares them with
+       every routing and via layer and goals of zero change.
+     - ``make check-frozen-top-1-5`` and the rebuilt comparison of the 1.3
+       top; the sign-off command's frozen check and goals refuse a start
+       equal to the final layout and stay pending ('tool:')
+   * - 74
+     - (release 1.5) A boundary miss at the top could tempt a change of the
+       frozen top.
+     - serious
+     - A miss is fixed in the partition. Only after three attempts there
+       would the top change, through its spares and with its own frozen
+       table, and a miss that remains makes the release run fail and is
+       recorded so.
+     - the top's release run
+   * - 75
+     - (release 1.5) The hand-off's SPEF files are the project's extraction,
+       and a view whose comparison with sign-off's extraction has no run
+       could pass unnoticed.
+     - moderate
+     - Each manifest compares the SPEF files with sign-off's extraction of
+       the same layout, and says so where that run is missing.
+     - ``make handoff``
+   * - 76
+     - (release 1.5) CI's early check reads the partition before its spares
+       exist if it stops at global placement.
+     - moderate
+     - CI places the 1.5 partition through the spare cells and the chains
+       and runs the early check on that database; the top's early check is
+       unchanged.
+     - CI
+   * - 77
+     - (release 1.5) A mix taken from the top's worked case would not fit
+       the partition's control logic.
+     - moderate
+     - The mix is the partition's synthesized control logic counted by type
+       by a make rule, over the types of at least 1% of it.
+     - ``make spare-mix-1-5`` and the spare report

@@ -812,6 +812,9 @@ From release 1.2 the top also holds spare cells (section Spare cells), which
 are counted apart from the planned instances. The routed 1.2 top has 26,293
 instances: 24,485 of its own logic and 1,808 spares (1,152 gates, 42 flops
 and 614 tie cells, 161.7 um2 of cell area).
+From release 1.5 the partition holds spare cells too (section Release 1.5).
+The routed 1.5 partition has 19,347 instances of its own logic and 516
+spares (336 gates, 12 flops and 168 tie cells, 45.8 um2 of cell area).
 
 
 Memories
@@ -1358,3 +1361,204 @@ outline. The grade's bench is the 1.3 bench unchanged, whose ten runs apply
 0.91 ns. Two planted faults, a register stage on ``data_ready`` and one on
 ``cmd_valid``, stand for the stage that the grade must not add on a port
 path, and each must fail the bench.
+
+Release 1.5
+===========
+
+Release 1.5 is the next base of the 1.0 GHz partition. The partition is laid
+out afresh from its unchanged RTL with spare cells, and drops in under the
+1.3 top, whose own layout does not change. The 1.1 GHz grade stays release
+1.4. Its partition can take the same spares in a later base, so the
+partition's spare scripts read every setting from the flow's variables.
+
+The partition's settings and every script that it changes are copies or new
+files (``flow/redm_antenna_1_5``, ``flow/scripts_1_5``,
+``scripts/partition_spare_plan.py``, ``scripts/partition_spare_mix.py``),
+with build folders of their own. The top's spare tooling, which feeds the
+1.2 and 1.1 GHz tops, is not changed. Every layout of releases 1.0 to 1.4
+rebuilds to its checksum.
+
+Partition base
+--------------
+
+The floorplan, macro places, power grid, clock plan and constraints are the
+1.0 partition's. Every pin, the 16 scan pins included, takes the layer,
+shape and place that it has in the 1.0 partition's routed DEF, and the
+floorplan stops on any pin that comes out otherwise. The chains are stitched
+by place as in 1.0, each strip toward its fixed ``scan_in`` and ``scan_out``
+pins, and the eight chains stay within one flop of each other. The abstract
+must equal the 1.0 partition's, since the 1.3 top's wiring was made on it. A
+project check compares the two LEF files, statement by statement, and fails
+on any difference.
+
+The spares are added after global placement, so the floorplan and its
+starting utilization of 52% are the 1.0 partition's. The clock tree takes
+the spare flops as sinks.
+
+Spare cells of the partition
+----------------------------
+
+The partition's spares follow the top's method (section Spare cells),
+derived again for the partition's logic and floorplan.
+
+Mix
+~~~
+
+The mix follows the partition's synthesized control logic: the fan-in cones
+of the registers of the write control (``u_write_assembler``), the command
+input, the burst sequencer and both packers, back to a register, a macro or
+a port. These 899 registers hold 1,289 combinational cells, counted by type
+by ``make spare-mix-1-5``. A cluster takes 26 gates over the 14 types of at
+least 1% of that logic, one of each and the rest in proportion, with a
+buffer and an XOR added, which makes 28 gates (the top's band cluster) and
+one scan flop.
+
+==============  ==========  =======  ============================================
+cell (LVT)      control     cluster  reason
+==============  ==========  =======  ============================================
+``INVx1``       343         7        polarity of a condition or an enable
+``AO32x1``      235         5        the mux and hold terms of a register's next
+                                     state, and a datapath bit's select
+``OA332x1``     160         3        wide enable and stall conditions
+``AND2x2``      100         1        one each: the rest of the control logic's
+``OAI21x1``     64          1        types, from a qualifier (``AND3x1``,
+``OA211x2``     55          1        ``NOR2x1``) to the complex AND-OR terms of
+``OA22x2``      50          1        a state update
+``NOR2x1``      43          1
+``AND3x1``      32          1
+``OAI22x1``     32          1
+``OA222x2``     30          1
+``OR2x2``       21          1
+``AO21x1``      19          1
+``OA21x2``      16          1
+``XOR2x2``      7           1        a count or compare, or a datapath bit
+``BUFx2``       0           1        a wire that the change makes longer
+``SDFHx1``      (flops)     1        a new register, with an enable of gates
+``TIELOx1``     (none)      13       one for every 8 gate inputs, and one for
+                                     the flop's D
+``TIEHIx1``     (none)      1        a constant one for a fix that needs it
+==============  ==========  =======  ============================================
+
+A cluster is 28 gates, a scan flop and 14 tie cells, 43 cells. Every
+register has two clusters in reach (below), so a fix of up to 56 gates of
+this mix and two registers needs no new cell. A plausible control fix, such
+as a changed stall or end-of-burst condition in a packer, adds a term to an
+enable and a state register's next state, which these types map. A datapath
+fix of a few bits needs per bit a select (``AO32x1`` with an inverter) and
+often an XOR, so a 4-bit change takes about 4 ``AO32x1``, 4 ``XOR2x2`` and
+an inverter. The two clusters in reach hold the first but only two XORs, so
+a wider datapath fix maps XORs onto AND-OR cells or needs a new base.
+
+Distance rule
+~~~~~~~~~~~~~
+
+The rule takes the top's assumptions: up to two gate levels of x1 cells,
+about 60 ps at the slow corner, and the wire to the cluster and back at
+0.88 L + 0.0028 L^2 ps for L um. On the 1.0 layout the tenth percentile of
+setup slack at the partition's register inputs, each register at its worst
+over the four modes at the slow corner, is 342 ps. The FIFOs and the bank
+read logic dominate it. The two gates leave 282 ps, or 197 um there and
+back, so every register must have the mix within 98 um (Manhattan, centre
+to centre). The plan places at 94 um, 4 um within the rule as the top's
+plan does.
+
+The control registers have far less slack. Their tenth percentile is 46.5
+ps on the 1.5 layout (23.4 ps in the write control and 35.7 ps in the
+command input, whose pin registers keep only the port budget's 200 ps), so
+a fix through spares on most of them needs a repair or a new base, however
+near the spares stand.
+
+Placement
+~~~~~~~~~
+
+The clusters stand on two lattices of diamonds of the plan's distance D over
+the whole core, at (x0 + i D, y0 + j D), the first lattice where i + j is
+even and the second where it is odd. Each lattice leaves no place further
+than D from one of its points, so every register has two clusters within D.
+A point moves to the nearest row of at least 8 um (the rows are cut around
+the macros), 2 um inside its ends, and outside the pin fields. A pin field
+reaches 12 um into the core from each pin and 5 um along the edge beyond
+it, since the 1.0 partition's port buffers stand within 10 um of their pins
+(all but 14 of 394 pin loads). A point that reaches a register is kept, and
+then slides toward the mean of the registers it reaches, as far as it still
+reaches all of them, so that a lattice point in an empty corner stands
+nearer the logic. The offset (x0, y0) is taken on a grid of D/8, fewest
+points first and then the least sum of distances from the registers.
+
+On the 1.5 layout that gives 12 clusters (6 in each lattice): eight in the
+strip toward the band and four in the channels between the macro pairs.
+Spares are created after global placement, like the top's, and every
+cluster stands within 0.5 um of its point after placement.
+
+Connection and names
+~~~~~~~~~~~~~~~~~~~~
+
+The connection follows section Spare cells. Every gate input is tied to a
+tie-low cell of its own cluster, eight to a tie cell, outputs are left open,
+and gates, tie cells and tie nets are do-not-touch. A spare flop is a plain
+scan flop on ``clk``, its D on a tie cell of its own, free for the clock tree
+and the chain stitching. Names begin with ``spare_``, then the cluster
+(``a00`` to ``a11``, apart from the top's ``c``, ``s`` and ``p`` clusters), as
+in ``spare_a03_ao32_2`` or ``spare_a07_flop_0``. A spare flop's output net
+becomes a chain net and begins with ``scan_from_spare_``.
+
+Reach and size
+~~~~~~~~~~~~~~
+
+The spare report of the routed partition (``make spares-1-5``) gives these
+figures.
+
+=======================================================  ==============
+figure                                                   1.5 partition
+=======================================================  ==============
+spare cells (gates, flops, tie cells)                    516 (336, 12, 168)
+share of the partition's instances, macros counted       2.60%
+share of its standard-cell area, fill and taps aside     1.39% (45.8 um2)
+registers with the mix of two clusters within 98 um      100% of 5,021
+worst distance from a register to its nearest cluster    63.5 um
+registers where a two-gate fix fits its own slack        97.3%
+registers where a one-gate fix fits its own slack        97.5%
+the same for the 899 control registers                   89.8% and 89.8%
+=======================================================  ==============
+
+Boundary with the frozen top
+----------------------------
+
+The top is not laid out again, so the partition must present the 1.0
+partition's boundary to it. The port budgets alone do not ensure that, since
+they set no minimum delay, the top's registers lead the partitions' by 40
+ps on purpose, and the top's hold cells were sized on the 1.0 arcs. The
+contract is therefore the 1.0 partition's Liberty arcs, per port and
+corner. Each port's change is bounded by the 1.3 top's slack at the
+endpoints that the port reaches: hold at the fast corner, read with the 1.0
+views, and setup from flat timing of the 1.3 layouts at the slow corner.
+The comparison runs right after the partition's route, before its
+sign-off, and fails on any port beyond its bound (``make arcs-1-5``).
+
+The top
+-------
+
+The 1.5 top's DEF and database are a copy of the 1.3 top's, held to the 1.3
+DEF's checksum. Its GDS is a new merge of that layout with the 1.5
+partition's GDS, in a folder of its own. A project check compares the
+merged partition cell with the 1.5 partition's GDS, shape for shape, and
+every mask outside the four partition outlines with the 1.3 top's GDS
+(``make merge-check-top-1-5``). The hand-off ships this GDS.
+
+The top's scan chains are the 1.3 top's segments with the longer partition
+chains, 749 to 751 flops.
+
+Sign-off
+--------
+
+The configurations are ``redm_antenna-1.5`` and ``redm_top-1.5``, with their
+``-mbist`` variants, on the locked limits of both levels. The partition's
+``[frozen]`` table starts from the 1.0 partition's routed DEF and keeps its
+pins, their order and its outline. The top's ``[[macro]]`` takes the 1.5
+partition's LEF, GDS and Liberty at each corner. Its ``[frozen]`` table
+starts from the 1.3 top's routed DEF and keeps netlist, placement, base
+layers, pins, pin order, outline and clock tree, with every routing and via
+layer, and its goals allow no cell added, removed, resized or moved and no
+net rerouted. The top's MBIST IR configuration counts each partition at the
+1.5 partition's own MBIST power. The RTL is unchanged, so the release runs
+plant no new fault.

@@ -57,6 +57,11 @@ top-1100-chains         n/r      routed         +21.5   n/r     n/a      n/r    
 top-1100-ports          22e4750  routed         +20.7   n/r     n/a      n/r       0          n/r
 antenna-1100            e447d9f  sign-off PASS  +23.7   0       +2.9     0         0          3,086
 top-1100                e447d9f  release PASS   +22.3   0       +10.3    0         0          3,795
+antenna-1-5-first       n/r      routed         +39.1   n/r     n/r      n/r       0          n/r
+antenna-1-5-spread      n/r      routed         +26.2   n/r     n/r      n/r       0          n/r
+antenna-1-5-slide       n/r      sign-off PASS  n/r     0       n/r      0         0          n/r
+antenna-1-5             703852b  release PASS   +16.6   0       +5.0     0         0          3,292
+top-1-5                 703852b  sign-off OPEN  +52.1   0       +10.5    0         0          n/r
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -116,3 +121,11 @@ Records:
   checks and release runs in the working build, the clean clone's rebuild
   of every layout against its checksum, and the release's own checks on bad
   inputs.
+- *Partition base 1.5*: the 1.5 partition's plan, spare mix, the runs that
+  placed its spare clusters (``antenna-1-5-*``; the timing of
+  ``antenna-1-5-first`` and ``-spread`` is the flow's), the boundary
+  comparison with the 1.0 partition and the figures before and after.
+  ``antenna-1-5`` and ``top-1-5`` ran in the working build of the files of
+  commit 703852b.
+- *Release 1.5*: the clean run of release 1.5, each run's verdict, wall time
+  and peak memory, and what stays open.
