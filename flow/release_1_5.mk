@@ -180,7 +180,7 @@ $(t15_chains): $(t15_results)/6_final.odb $(a15_chains) flow/scripts/top_scan_tr
 		$(call odb_script,flow/scripts/top_scan_trace.tcl,$@.log)
 	tail -1 $@.log
 
-route-top-1-5: $(t15_results)/6_final.gds scan-top-1-5 merge-check-top-1-5 lef-compare-1-5 check-frozen-top-1-5 \
+route-top-1-5: $(t15_results)/6_final.gds scan-top-1-5 merge-check-top-1-5 abstract-antenna-1-5 check-frozen-top-1-5 \
 	eco13-sources
 
 # scan-chain definitions of both 1.5 levels
