@@ -7,100 +7,147 @@ afresh from its unchanged RTL with spare cells, under the 1.3 top, whose own
 layout does not change (*Kushiro-REDM specification*, section Release 1.5;
 run record *Partition base 1.5*). The 1.1 GHz grade stays release 1.4.
 
-How it was run
-==============
+The clean run
+=============
 
-``make signoff`` was started at 18:06 UTC from a fresh clone of commit
-703852b with an empty ``build/`` on a machine of 15 cores and 47 GB, with
-``/usr/bin/time`` around it; each run's exit status, wall time and peak
-memory (the sum of its processes' proportional set sizes) are make's
-runner's records in ``build/release``. It was started late in a session,
-and was stopped at 20:11 UTC during its last run, so it has no exit
-status of its own and does not count as the release's clean run.
+``make signoff`` was started at 20:33:49 UTC, two minutes into a session,
+from a fresh clone of commit 291e3e7 with an empty ``build/`` (a link to a
+new folder) on a machine of 15 cores and 47 GB, with ``/usr/bin/time -v``
+around it. It ran whole and ended at 23:05:40 UTC after 2 h 31 min 50 s,
+with exit status 2: make's runner ran all 27 runs, and one of them,
+``top-1-5-release``, failed. Each run's exit status, wall time and peak
+memory (the sum of its processes' proportional set sizes) are the runner's
+records in ``build/release``. The runner's log and every run's verdict
+line are kept in the report excerpt ``release_1_5_clean.txt`` under
+``runs/reports``.
 
-``top-1-5-mbist`` failed at 18:33 on a missing typical view of the 1.5
-partition: ``route-top-1-5`` built only the slow view. Commit d3ec894 makes
-every view part of that step; it was pulled into the clone at 18:42, so the
-runs that started after it ran on d3ec894, and the run was repeated alone in
-the same build (``top-1-5-mbist-repeat``). The partition's MBIST run started
-before the lock folder was reachable from the clone, so its lock check is
-N/A; every later run compared the lock.
+``make handoff`` then ran as a whole in the same build, from 23:05:40 to
+23:10:45 UTC (305 s, exit 0, largest process 1.1 GB).
 
-``make handoff`` ran as a whole in the same build while the top sign-off
-runs were still to come (19:15 to 19:23 UTC, exit 0, 476 s, 15.6 GB), so the
-manifests of the levels whose sign-off extraction was not there yet say
-that their SPEF files were not compared.
+``top-1-5-release`` was then repeated alone in the same build
+(``top-1-5-release-repeat``, 23:21:16 to 23:39:11 UTC). It gave the
+same verdict: SIGNOFF FAIL, 29 checks passing and only the frozen table
+and the goals failing, on their pending 'tool:' rows.
 
 Runs
 ====
 
-Exit status, wall time and peak memory of each run, in the order in which
-they ended.
+Exit status, wall time and peak memory of each run of the clean run, in the
+order in which they ended, and the repeat after it. An exit status of 2 is
+make's, for a recipe that failed.
 
-=====================  ====  ======  =========  ====================================================
-run                    exit  wall s  peak MB    verdict or result
-=====================  ====  ======  =========  ====================================================
-antenna                0     58      668        routed, chains
-antenna-1-5            0     66      691        routed with 516 spares, chains, equivalence
-top-1-0                0     90      1,599      routed
-synth-1-1              0     6       276        synthesized
-spares-1-5             0     123     647        spare report and reach
-antenna-1-5-mbist      0     255     2,856      power and IR pass, 35.98 mW; lock N/A (see above)
-eco                    0     340     1,087      the 1.1 ECO
-top-1-2                0     413     1,667      routed
-synth-1-3              0     4       279        synthesized
-top-1-3                0     754     1,140      the 1.3 change
-top-1-5                0     227     906        1.3 layout copied to its checksum, new GDS merge,
-                                                merge check, abstract and LEF comparison, chains
-top-1-5-mbist          2     8       417        SIGNOFF FAIL: no typical partition view
-top-1100               0     706     1,802      the grade's partition and top routed
-top-1-5-mbist-repeat   0     364     2,820      lock, power and IR pass, 163.57 mW
-antenna-1100-mbist     0     328     2,850      lock, power and IR pass
-top-1-5-checks         0     1,185   1,583      every project check passes
-top-1100-mbist         0     384     2,757      lock, power and IR pass
-antenna-1100-signoff   0     730     18,229     SIGNOFF PASS ``redm_antenna_1100``
-arcs-1-5               0     1,296   5,264      PASS arc comparison, 5,480 tables, 0 failures
-top-1100-checks        0     1,209   1,569      every project check passes
-antenna-1-5-signoff    0     659     14,718     SIGNOFF PASS ``redm_antenna-1.5``, 29 checks
-antenna-1-5-release    0     684     16,982     SIGNOFF PASS ``redm_antenna-1.5`` ``--release``
-rebuilt                0     380     16,482     every earlier layout equal to its release
-top-1100-signoff       0     1,917   20,490     SIGNOFF PASS ``redm_top_1100``, 32 checks
-antenna-1100-release   0     578     16,692     SIGNOFF PASS ``redm_antenna_1100`` ``--release``
-top-1-5-signoff        0     1,140   20,907     SIGNOFF OPEN ``redm_top-1.5``: 29 checks pass;
-                                                frozen and goals open ('tool:')
-top-1-5-release        2     968     21,824     SIGNOFF FAIL ``redm_top-1.5`` ``--release``: 29
-                                                checks pass; frozen and goals fail, as expected
-                                                while they are pending ('tool:')
-top-1100-release       --    --      --         started at 20:00 UTC and stopped at 20:11 UTC
-                                                with the whole run, unfinished
-=====================  ====  ======  =========  ====================================================
+======================  ====  ======  =======  =====================================================
+run                     exit  wall s  peak MB  verdict or result
+======================  ====  ======  =======  =====================================================
+antenna                 0     60      789      the 1.0 partition routed, chains
+antenna-1-5             0     78      731      routed with 516 spares, chains, equivalence
+top-1-0                 0     102     1,661    the 1.0 top routed
+synth-1-1               0     6       324      synthesized
+spares-1-5              0     117     647      spare report and reach
+antenna-1-5-mbist       0     267     2,817    lock, power and IR pass, 35.98 mW
+eco                     0     346     1,086    the 1.1 ECO
+top-1-2                 0     418     1,754    the 1.2 top routed
+synth-1-3               0     4       275      synthesized
+top-1-3                 0     828     1,139    the 1.3 change
+top-1-5                 0     308     939      1.3 layout copied to its checksum, new GDS merge,
+                                               merge check, abstract and LEF comparison, chains
+top-1-5-mbist           0     396     2,781    lock, power and IR pass, 163.57 mW
+top-1100                0     863     1,814    the grade's partition and top routed
+antenna-1100-mbist      0     384     2,876    lock, power and IR pass, 39.35 mW
+antenna-1100-signoff    0     750     15,835   SIGNOFF PASS ``redm_antenna_1100``, 28 checks
+arcs-1-5                0     1,344   5,265    PASS arc comparison, 5,480 tables, 0 failures
+top-1100-mbist          0     444     2,747    lock, power and IR pass, 178.89 mW
+top-1-5-checks          0     1,480   1,596    every project check passes on the 1.5 layouts
+top-1100-checks         0     1,433   1,758    every project check passes on the grade's layouts
+antenna-1-5-signoff     0     845     15,091   SIGNOFF PASS ``redm_antenna-1.5``, 29 checks
+antenna-1-5-release     0     865     16,586   SIGNOFF PASS ``redm_antenna-1.5`` ``--release``
+rebuilt                 0     473     16,498   the 1.0 partition, the 1.0, 1.1, 1.2 and 1.3 tops and
+                                               both levels of the grade equal to their releases
+top-1100-signoff        0     2,372   22,030   SIGNOFF PASS ``redm_top_1100``, 32 checks
+antenna-1100-release    0     857     16,222   SIGNOFF PASS ``redm_antenna_1100`` ``--release``
+top-1-5-signoff         0     1,569   21,066   SIGNOFF OPEN ``redm_top-1.5``: 29 checks pass;
+                                               frozen and goals open ('tool:')
+top-1-5-release         2     1,034   19,405   SIGNOFF FAIL ``redm_top-1.5`` ``--release``: 29
+                                               checks pass; frozen and goals fail, as they must
+                                               while they are pending ('tool:')
+top-1100-release        0     1,077   20,780   SIGNOFF PASS ``redm_top_1100`` ``--release``
+top-1-5-release-repeat  2     1,072   19,123   SIGNOFF FAIL ``redm_top-1.5`` ``--release``, the
+                                               same 29 passes and the same two failures
+======================  ====  ======  =======  =====================================================
+
+The four top sign-off and release runs ran one at a time, as the runner's
+exclusive group sets, and took 101 minutes of the 152; the largest sum of
+the runs' reserved memory was 39 GB of the 40.1 GB budget.
+
+Hand-off
+========
+
+``make handoff`` built the views of every release beside each other in
+``build/handoff``: the 1.5 partition (18 files, among them Liberty and SPEF
+at the slow, typical and fast corners, the scan-chain definition of 8
+chains of 629 to 630 flops and the list of its 516 spares) and the 1.5 top
+(19 files, with the GDS of the new merge, the 32 chains of 749 to 751 flops
+and the list of its 1,808 spares), with those of 1.0 to 1.4. Every SPEF of
+the 1.5 levels and of the grade is equal to the sign-off command's
+extraction in this build but for its date. The SPEF files of the 1.0
+partition, the 1.0 top and the 1.3 top are marked "not compared" in their
+manifests, since ``make signoff`` of release 1.5 runs no sign-off of those
+levels.
 
 Figures
 =======
 
-The clean build gave the figures of the working build again: the 1.5
-partition's setup +16.6 ps, hold +5.0 ps and 34.9 mW; the 1.5 top's setup
-+52.1 ps, hold +10.5 ps and 158.9 mW; flat setup +43.6 ps and hold +3.9 ps
-over every mode at both corners; clock insertion 459.3 ps and skew 68.4 ps
-over 23,913 sinks; SLVT 1.2% in the partition and 16.9% at the top; 8
-partition chains of 629 to 630 flops and 32 top chains of 749 to 751 with 44
-lockups, which shift without a mismatch; no unknown output after reset; and
-gate-level MBIST through the TAP that passes and reports exactly the planted
-bit. The arc comparison's tightest margins are 0.84 ps (``pilot_ready``,
-setup at the slow corner) and 6.16 ps (``fft_re[27]``, hold at the fast
-corner), as in *Partition base 1.5*. The rebuilt check found the 1.0
-partition, the 1.0, 1.1, 1.2 and 1.3 tops and both levels of the 1.1 GHz
-grade equal to their checksums, and the 1.5 top's DEF equal to the 1.3
-top's (md5 9fb56abc954525ce57ce7b6f4e2498a2).
+The clean run gave the figures of the working build and of the earlier
+attempt again: the 1.5 partition's setup +16.6 ps, hold +5.0 ps and
+34.9 mW; the 1.5 top's setup +52.1 ps, hold +10.5 ps and 158.9 mW; flat
+setup +43.6 ps and hold +3.9 ps over every mode at both corners; clock
+insertion 459.3 ps and skew 68.4 ps over 23,913 sinks; SLVT 1.2% in the
+partition and 16.9% at the top; 8 partition chains of 629 to 630 flops and
+32 top chains of 749 to 751 with 44 lockups, which shift without a
+mismatch; no unknown output after reset; and gate-level MBIST through the
+TAP that passes and reports exactly the planted bit. The arc comparison's
+tightest margins are 0.84 ps (``pilot_ready``, setup at the slow corner) and
+6.16 ps (``fft_re[27]``, hold at the fast corner), as in *Partition base
+1.5*. The 1.5 top's DEF equals the 1.3 top's (md5
+9fb56abc954525ce57ce7b6f4e2498a2). The record check of each sign-off run
+found its figures within 2% of ``runs/signoff.csv``.
+
+The grade, release 1.4, passed every run in the same clean run: SIGNOFF
+PASS with and without ``--release`` at both levels (partition setup
++23.7 ps and hold +2.9 ps, top setup +22.3 ps and hold +10.3 ps), MBIST IR
+at both levels, and every project check (flat setup +3.6 ps and hold
++2.1 ps).
+
+The frozen table
+================
+
+Before the clean run, the frozen check was tried again with the sign-off
+command 1.6d on a minimal layout of one cell: with a start DEF equal to the
+final DEF it refuses ("frozen.start is the final layout itself"); with a
+start that differs in one instance name it runs and compares. The 1.5 top's
+DEF must equal the 1.3 top's, so its frozen table cannot run and stays
+pending ('tool:'), with its five goals. ``make check-frozen-top-1-5`` stands
+in, and passed in ``top-1-5-checks``: the 1.5 top's DEF and database equal
+the 1.3 top's byte for byte.
 
 Open
 ====
 
-- The clean ``make signoff`` must run whole, started early in a session.
-- The 1.5 top's frozen table and its five goals stay pending ('tool:'): the
-  sign-off command, 1.6d included, refuses a start equal to the final
-  layout. ``make check-frozen-top-1-5`` stands in. While they are pending
-  the 1.5 top's verdict is SIGNOFF OPEN and its release run fails, so a
-  whole ``make signoff`` exits 1.
-- ``make handoff`` must run again after a whole ``make signoff``, so that
-  every SPEF comparison has its sign-off extraction.
+- The 1.5 top's frozen table and its five goals stay pending ('tool:').
+  While they are, the 1.5 top's verdict is SIGNOFF OPEN, its release run
+  fails, and a whole ``make signoff`` exits 2; the clean run cannot exit 0
+  with this command.
+- Every other run of the clean run passed, and ``make handoff`` passed as a
+  whole after it.
+
+The earlier attempt
+===================
+
+A first ``make signoff`` was started at 18:06 UTC from a fresh clone of
+commit 703852b, late in a session, and stopped at 20:11 UTC during its last
+run (``top-1100-release``), so it had no exit status. In it,
+``top-1-5-mbist`` failed on a missing typical view of the 1.5 partition
+(commit d3ec894 makes every view part of ``route-top-1-5``, pulled into the
+clone mid-run; the repeat passed), and ``make handoff`` ran before the top
+sign-off runs, so some SPEF files were not compared. Every other run that
+ended gave the verdicts above.

@@ -62,44 +62,48 @@ antenna-1-5-spread      n/r      routed         +26.2   n/r     n/r      n/r    
 antenna-1-5-slide       n/r      sign-off PASS  n/r     0       n/r      0         0          n/r
 antenna-1-5             703852b  release PASS   +16.6   0       +5.0     0         0          3,292
 top-1-5                 703852b  sign-off OPEN  +52.1   0       +10.5    0         0          n/r
+antenna-1-5-clean       291e3e7  release PASS   +16.6   0       +5.0     0         0          3,292
+top-1-5-clean           291e3e7  release FAIL   +52.1   0       +10.5    0         0          3,607
+antenna-1100-clean      291e3e7  release PASS   +23.7   0       +2.9     0         0          3,086
+top-1100-clean          291e3e7  release PASS   +22.3   0       +10.3    0         0          3,795
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
 
-- *Partition sizing* (``partition_sizing.rst``): the output FIFO depth.
-- *Partition placement* (``partition_placement.rst``): the outline and the first
+- *Partition sizing*: the output FIFO depth.
+- *Partition placement*: the outline and the first
   placed timing.
-- *Top placement* (``top_placement.rst``): the side-pin layers and the first
+- *Top placement*: the side-pin layers and the first
   placed top.
-- *Partition routing* (``antenna_route.rst``): scan chains, clock tree, routing
+- *Partition routing*: scan chains, clock tree, routing
   and the first full sign-off of the partition.
-- *Top routing* (``top_route.rst``): scan segments and lockup latches, the clock
+- *Top routing*: scan segments and lockup latches, the clock
   trunk, the memory pairs and port buffers against global route congestion,
   and the top's sign-off. Its runs before ``top-route`` stopped at the clock
   tree or global route, and their figures are the flow's own.
-- *Partition IR drop* (``antenna_ir.rst``): the MBIST workload and the M6 straps.
-- *Top IR drop* (``top_ir.rst``): both workloads at the top.
-- *Closure* (``closure.rst``): the edge strips and port buffers, the
+- *Partition IR drop*: the MBIST workload and the M6 straps.
+- *Top IR drop*: both workloads at the top.
+- *Closure*: the edge strips and port buffers, the
   partitions' scan inputs in the equivalence checks, the worst paths, and the
   clean ``make signoff`` of both levels from which the README's figures come.
   The partition rows of that run equal ``antenna-straps-centred``.
-- *Release 1.0* (``release.rst``): the release runs of both levels.
-- *Top timing against sign-off* (``correlation.rst``): why the flow's view of
+- *Release 1.0*: the release runs of both levels.
+- *Top timing against sign-off*: why the flow's view of
   the 1.0 top was kinder than sign-off's, and the ECO's timing view.
-- *Proof of top mutant 20* (``mutant_proof.rst``): the k-induction proof and
+- *Proof of top mutant 20*: the k-induction proof and
   its negative run.
-- *Slot stop ECO* (``eco.rst``): the change of release 1.1 on the routed top
+- *Slot stop ECO*: the change of release 1.1 on the routed top
   (run ``eco``).
-- *Release 1.1* (``release_1_1.rst``): the clean run of release 1.1 and the
+- *Release 1.1*: the clean run of release 1.1 and the
   release review's findings.
-- *Release 1.2 base* (``top_1_2.rst``): the spare plan and its worked case,
+- *Release 1.2 base*: the spare plan and its worked case,
   the 1.2 layout runs, the spares as placed, and the base against release
   1.1. The figures of ``top-1-2-first`` and ``top-1-2-reach`` are the 1.2
   flow's timing view before its hold repair, not sign-off's.
-- *Release 1.2* (``release_1_2.rst``): the 1.0 top's sign-off, the clean
+- *Release 1.2*: the 1.0 top's sign-off, the clean
   run of release 1.2 with each run's peak memory, and the checksums of the
   rebuilt releases.
-- *NUM_RB guard ECO* (``eco_1_3.rst``): the change of release 1.3 through
+- *NUM_RB guard ECO*: the change of release 1.3 through
   the 1.2 top's spares (runs ``top-1-3-*``). The timing of ``top-1-3`` is
   the ECO stage's view, which is sign-off's extraction and timer. The
   release trial ran the sign-off command with ``--release`` on ``top-1-3``
@@ -107,17 +111,17 @@ Records:
   the bench, and it failed on ``drc`` alone, whose GDS a rebuild of the
   same build had removed under it, and on ``record``, which had no row for
   the 1.3 top yet.
-- *Release 1.3* (``release_1_3.rst``): the clean run of release 1.3 with
+- *Release 1.3*: the clean run of release 1.3 with
   each run's peak memory, the checksum of the 1.3 top, and the release's
   own checks on bad inputs.
-- *Speed grade 1.1 GHz* (``grade_1100.rst``): the classes of paths of the
+- *Speed grade 1.1 GHz*: the classes of paths of the
   1.1 GHz grade at 1.0 GHz, at its first layout and after each change, and
   its layout runs (``antenna-1100-*``, ``top-1100-*``). The timing of the
   routed ``top-1100-*`` runs that did not reach sign-off is the flow's view
   in ``func`` on sign-off's extraction and timer, with the partition's
   views; ``top-1100-chains`` and ``top-1100-ports`` were stopped after
   detailed routing, before their hold repair.
-- *Release 1.4* (``release_1_4.rst``): the grade's sign-off, MBIST, project
+- *Release 1.4*: the grade's sign-off, MBIST, project
   checks and release runs in the working build, the clean clone's rebuild
   of every layout against its checksum, and the release's own checks on bad
   inputs.
@@ -127,5 +131,8 @@ Records:
   comparison with the 1.0 partition and the figures before and after.
   ``antenna-1-5`` and ``top-1-5`` ran in the working build of the files of
   commit 703852b.
-- *Release 1.5*: the clean run of release 1.5, each run's verdict, wall time
-  and peak memory, and what stays open.
+- *Release 1.5*: the clean run of release 1.5 (the ``*-clean`` rows, one
+  whole ``make signoff`` of commit 291e3e7 from a fresh clone; the 1.5
+  top's release run fails only on its frozen table and goals, pending
+  'tool:'), each run's verdict, wall time and peak memory, the hand-off
+  after it, the earlier attempt, and what stays open.
