@@ -180,7 +180,7 @@ $(t15_chains): $(t15_results)/6_final.odb $(a15_chains) flow/scripts/top_scan_tr
 		$(call odb_script,flow/scripts/top_scan_trace.tcl,$@.log)
 	tail -1 $@.log
 
-route-top-1-5: $(t15_results)/6_final.gds scan-top-1-5 merge-check-top-1-5 abstract-antenna-1-5 check-frozen-top-1-5 \
+route-top-1-5: $(t15_results)/6_final.gds scan-top-1-5 merge-check-top-1-5 abstract-antenna-1-5 check-unchanged-top-1-5 \
 	eco13-sources
 
 # scan-chain definitions of both 1.5 levels
@@ -292,15 +292,33 @@ check-rebuilt-1-4:
 
 check-rebuilt-all-1-5: check-rebuilt-all check-rebuilt-1-4
 
-# The sign-off command refuses a [frozen] table whose start equals the final
-# layout byte for byte, which the 1.5 top's must. This stands in: the 1.5
-# top's DEF against the 1.3 top's checksum and its database against the 1.3
-# top's.
-.PHONY: check-frozen-top-1-5
-check-frozen-top-1-5: $(t15_results)/6_final.def $(t15_results)/6_final.odb
-	python3 scripts/check_rebuilt.py --name redm_top-1.5 --def $(t15_results)/6_final.def --md5 $(top13_def_md5)
-	cmp $(t15_results)/6_final.odb $(top13_results)/6_final.odb
-	@echo "PASS redm_top-1.5: database equal to the 1.3 top's"
+# The 1.5 top's layout is the 1.3 top's, unchanged: a guard on the copy of
+# make layout-top-1-5. Its DEF is held to the 1.3 top's checksum and its
+# database to the 1.3 top's, byte for byte.
+# $(call check_unchanged,DEF,database)
+check_unchanged = python3 scripts/check_rebuilt.py --name redm_top-1.5 --def $1 --md5 $(top13_def_md5) \
+	&& cmp $2 $(top13_results)/6_final.odb \
+	&& echo "PASS redm_top-1.5: database equal to the 1.3 top's"
+
+.PHONY: check-unchanged-top-1-5 check-unchanged-top-1-5-bad-input
+check-unchanged-top-1-5: $(t15_results)/6_final.def $(t15_results)/6_final.odb
+	$(call check_unchanged,$(t15_results)/6_final.def,$(t15_results)/6_final.odb)
+
+# The guard on two bad inputs, each of which must fail it: a copy of the DEF
+# with its first placed standard cell moved one site to the right (with the
+# true database), and the true DEF with a database that differs in its last
+# byte.
+t15_bad = $(t15_dir)/unchanged_bad_input
+check-unchanged-top-1-5-bad-input: $(t15_results)/6_final.def $(t15_results)/6_final.odb
+	rm -rf $(t15_bad) && mkdir -p $(t15_bad)
+	python3 scripts/bad_copy.py --move-first-cell $(t15_results)/6_final.def $(t15_bad)/moved.def
+	python3 scripts/bad_copy.py --flip-last-byte $(t15_results)/6_final.odb $(t15_bad)/changed.odb
+	if ( $(call check_unchanged,$(t15_bad)/moved.def,$(t15_results)/6_final.odb) ); then \
+		echo "FAIL the guard passed a DEF with an instance moved"; exit 1; \
+	else echo "PASS the guard failed on a DEF with an instance moved"; fi
+	if ( $(call check_unchanged,$(t15_results)/6_final.def,$(t15_bad)/changed.odb) ); then \
+		echo "FAIL the guard passed a database that differs"; exit 1; \
+	else echo "PASS the guard failed on a database that differs"; fi
 
 # placement picture of the 1.5 partition with its spare clusters
 .PHONY: picture-antenna-1-5
