@@ -123,7 +123,7 @@ h15a_signoff_parasitics = $(call h15_signoff_parasitics,antenna_1_5)
 h15t_signoff_parasitics = $(call h15_signoff_parasitics,top_1_5)
 
 h15_view_from = $(or \
-	$(if $(filter %.gds,$(3)),$(1)/6_final.gds), \
+	$(if $(filter %.gds,$(3)),$(1)/6_final.gds$(if $(filter redm_top%,$(3)), build/$(a15)/results/6_final.gds)), \
 	$(if $(filter %_pg.v %.lef,$(3)),$(1)/6_final.odb), \
 	$(if $(filter %.v,$(3)),$(1)/6_final.v), \
 	$(if $(filter %.spef,$(3)),$(1)/6_final.def flow/scripts/extract_parasitics.tcl), \
@@ -153,9 +153,11 @@ handoff-antenna-1-5: $(h15a_handoff_files) $(a15_scan_definition) flow/scripts/h
 	$(call h15_manifest,$(a15),route-antenna-1-5,$(h15a_handoff_files),$(h15a_signoff_parasitics)) \
 		--file $(a15)/$(notdir $(a15_scan_definition)) route-antenna-1-5 "$(a15_chains)"
 
-handoff-top-1-5: $(h15t_handoff_files) $(t15_scan_definition) flow/scripts/handoff_manifest.py
+handoff-top-1-5: $(h15t_handoff_files) $(t15_scan_definition) $(t15_dir)/merge/merge_check.json \
+		flow/scripts/handoff_manifest.py
 	$(call h15_manifest,$(t15),route-top-1-5,$(h15t_handoff_files),$(h15t_signoff_parasitics)) \
 		--run route-antenna-1-5 build/$(a15)/results/6_final.odb \
+		--merged $(t15)/redm_top.gds build/$(a15)/results/6_final.gds $(t15_dir)/merge/merge_check.txt \
 		--file $(t15)/$(notdir $(t15_scan_definition)) route-top-1-5 "$(t15_chains) $(a15_chains)"
 
 # Other rules write into the same folders, so only these views are removed.

@@ -45,6 +45,8 @@ def main():
                         help="the flow step and rules file that the SPEF files of a folder come from")
     parser.add_argument("--spef-signoff", nargs=2, action="append", default=[], metavar=("PATH", "SIGNOFF"),
                         help="sign-off's extraction of the same layout, which the SPEF file is compared with")
+    parser.add_argument("--merged", nargs=3, action="append", default=[], metavar=("PATH", "GDS", "REPORT"),
+                        help="a partition's GDS merged into the listed GDS file, and the merge check's report")
     arguments = parser.parse_args()
 
     commit = git("rev-parse", "HEAD").strip()
@@ -91,6 +93,21 @@ def main():
             lines.append("%s  %d  %s  -  not made by make handoff" % (sha256(full), os.path.getsize(full), path))
             print("manifest: %s is not made by make handoff, listed without its run" % path)
             others += 1
+
+    # Each merged GDS names the partition GDS in it, with that file's digest,
+    # and the report of the check that compared the two.
+    if arguments.merged:
+        lines += ["#", "# merged GDS"]
+    for path, gds, report in arguments.merged:
+        if path not in digests:
+            print("manifest: merged GDS %s is not a listed file" % path)
+            return 1
+        for needed in (gds, report):
+            if not os.path.isfile(needed) or os.path.getsize(needed) == 0:
+                print("manifest: %s, merged into %s, is missing or empty" % (needed, path))
+                return 1
+        lines.append("# %s: holds the partition GDS %s (sha256 %s, %d bytes, written %s); merge check %s" % (
+            path, gds, sha256(gds), os.path.getsize(gds), modified(gds), report))
 
     # Each SPEF file names its extraction and is compared with sign-off's
     # extraction of the same layout, where a sign-off run is in the build.
