@@ -24,7 +24,9 @@ release 1.3, before its ECO steps were written, and rows 57 to 64 from a
 review of the request for the 1.1 GHz grade of release 1.4, before its
 constraints and scripts were copied. Rows 65 to 77 come from a review of
 the request for release 1.5, the partition's base with spare cells under
-the unchanged 1.3 top, before its scripts were written. Testbench runs are named as in the testbench, and sign-off runs are
+the unchanged 1.3 top, before its scripts were written. Row 78 comes
+from the first clean run of release 1.5, whose top could not be signed off
+with a frozen table. Testbench runs are named as in the testbench, and sign-off runs are
 those of the partition and the top.
 
 .. list-table::
@@ -655,11 +657,14 @@ those of the partition and the top.
        to the bit.
      - serious
      - A step of its own copies the 1.3 top's DEF and database, held to the
-       1.3 DEF's checksum, and the ``[frozen]`` table compares them with
-       every routing and via layer and goals of zero change.
-     - ``make check-frozen-top-1-5`` and the rebuilt comparison of the 1.3
-       top; the sign-off command's frozen check and goals refuse a start
-       equal to the final layout and stay pending ('tool:')
+       1.3 DEF's checksum, and ``make check-unchanged-top-1-5`` holds both
+       copies to the 1.3 top's byte for byte ahead of every run of the 1.5
+       top. The 1.5 top has no ``[frozen]`` table, since its layout does not
+       change (row 78).
+     - ``make check-unchanged-top-1-5``, seen to fail on a DEF with one
+       instance moved and on a database that differs
+       (``make check-unchanged-top-1-5-bad-input``); the rebuilt comparison
+       of the 1.2 and 1.3 tops; the 1.3 top's own frozen table against 1.2
    * - 74
      - (release 1.5) A boundary miss at the top could tempt a change of the
        frozen top.
@@ -692,3 +697,17 @@ those of the partition and the top.
      - The mix is the partition's synthesized control logic counted by type
        by a make rule, over the types of at least 1% of it.
      - ``make spare-mix-1-5`` and the spare report
+   * - 78
+     - (release 1.5) A ``[frozen]`` table whose start is the final layout
+       cannot run: the sign-off command refuses a start equal to the final
+       DEF, so the 1.5 top stays SIGNOFF OPEN, its release run fails and the
+       whole ``make signoff`` exits 2.
+     - serious
+     - The 1.5 top's configuration has no ``[frozen]`` table and no change
+       goals. That its layout is unchanged rests on the chain that
+       ``make signoff`` runs: the 1.2 base and the 1.3 change rebuilt to
+       their checksums, the 1.3 top signed off with its own frozen table
+       against 1.2, and ``make check-unchanged-top-1-5`` ahead of every run
+       of the 1.5 top.
+     - the clean ``make signoff`` of the release commit, in the run record
+       *Release 1.5*

@@ -277,67 +277,72 @@ Its top figures were setup +51.6 ps, hold +1.6 ps, IR drop 1.47% func and
 Make targets by release
 =======================
 
-=================================  =================================================
-command                            result
-=================================  =================================================
-``make place-antenna``             partition from RTL through global placement
-``make route-antenna``             partition routed, GDS, DEF, netlist, SPEF, chains
-``make route-top``                 1.0 top routed with the partitions merged
-``make checks``                    the project's own checks on the 1.0 layouts
-``make route-eco``                 release 1.1: the slot-stop ECO on the routed top
-``make signoff-eco``               the ECO's sign-off and its MBIST drop
-``make checks-eco``                the project's own checks on the ECO's layout
-``make route-top-1-2``             release 1.2: the top laid out afresh with
-                                   spare cells, its chains and spare report
-``make checks-top-1-2``            the project's own checks on the 1.2 layout
-``make signoff-top-1-2``           the 1.2 top's sign-off
-``make route-top-1-3``             release 1.3: the NUM_RB guard through the 1.2
-                                   top's spares, its timing in every mode, GDS,
-                                   chains, spare report and changed masks
-``make checks-top-1-3``            the project's own checks on the 1.3 layout
-``make signoff-top-1-3``           the 1.3 top's sign-off
-``make check-rebuilt``             the partition, the 1.0 top, the ECO and the
-                                   1.2 top compared with their releases
-``make route-top-1100``            release 1.4: the 1.1 GHz grade's partition and
-                                   top to GDS, chains, spare report and reach
-``make checks-top-1100``           the project's own checks on the grade
-``make signoff-top-1100``          the grade top's sign-off (and
-                                   ``signoff-antenna-1100``, ``-mbist`` and
-                                   ``release-*-1100`` targets)
-``make check-rebuilt-all``         the partition and the 1.0, 1.1, 1.2 and 1.3
-                                   tops compared with their releases
-``make route-antenna-1-5``         release 1.5: the partition laid out afresh
-                                   with spare cells on the 1.0 partition's pins
-``make spares-1-5``                the 1.5 partition's spare report and reach
-``make arcs-1-5``                  the 1.5 partition's boundary arcs against the
-                                   1.0 partition's, within the 1.3 top's slack
-``make route-top-1-5``             the 1.3 top's layout held to its checksum,
-                                   merged with the 1.5 partition, its chains,
-                                   merge check, LEF comparison and frozen check
-``make checks-top-1-5``            the project's own checks on the 1.5 layouts
-``make signoff-top-1-5``           the 1.5 top's sign-off (and
-                                   ``signoff-antenna-1-5``, ``-mbist`` and
-                                   ``release-*-1-5`` targets)
-``make check-rebuilt-all-1-5``     every earlier layout, the 1.4 grade's
-                                   included, compared with its checksum
-``make signoff``                   release 1.5: every level to GDS, the earlier
-                                   releases compared, and for the 1.5 levels
-                                   and the 1.1 GHz grade's: sign-off, MBIST
-                                   drop, the checks on the top and the release
-                                   runs, side by side as memory allows, two top
-                                   sign-off runs never together
-``make signoff-1-1``               the release 1.1 sequence
-``make handoff``                   hand-off views of the partition and of the
-                                   1.0, 1.1, 1.2 and 1.3 tops, of both levels
-                                   of the grade and of both 1.5 levels, after
-                                   ``make signoff``
-``make prove-mutant-top-20``       the proof that top mutant 20 is equivalent
-``make picture-top``               the picture of the 1.0 top
-``make picture-top-1-2``           the picture of the routed 1.2 top
-``make picture-top-1-3``           the placement picture of the 1.3 spares
-``make picture-top-1100``          the picture of the grade's top
-                                   (``picture-antenna-1100`` for the grade's
-                                   partition)
-``make ci``                        the CI sequence, which is the test command
-``python3 model/make_cases.py``    regenerates ``tests/cases``
-=================================  =================================================
+===================================  =================================================
+command                              result
+===================================  =================================================
+``make place-antenna``               partition from RTL through global placement
+``make route-antenna``               partition routed, GDS, DEF, netlist, SPEF, chains
+``make route-top``                   1.0 top routed with the partitions merged
+``make checks``                      the project's own checks on the 1.0 layouts
+``make route-eco``                   release 1.1: the slot-stop ECO on the routed top
+``make signoff-eco``                 the ECO's sign-off and its MBIST drop
+``make checks-eco``                  the project's own checks on the ECO's layout
+``make route-top-1-2``               release 1.2: the top laid out afresh with
+                                     spare cells, its chains and spare report
+``make checks-top-1-2``              the project's own checks on the 1.2 layout
+``make signoff-top-1-2``             the 1.2 top's sign-off
+``make route-top-1-3``               release 1.3: the NUM_RB guard through the 1.2
+                                     top's spares, its timing in every mode, GDS,
+                                     chains, spare report and changed masks
+``make checks-top-1-3``              the project's own checks on the 1.3 layout
+``make signoff-top-1-3``             the 1.3 top's sign-off
+``make check-rebuilt``               the partition, the 1.0 top, the ECO and the
+                                     1.2 top compared with their releases
+``make route-top-1100``              release 1.4: the 1.1 GHz grade's partition and
+                                     top to GDS, chains, spare report and reach
+``make checks-top-1100``             the project's own checks on the grade
+``make signoff-top-1100``            the grade top's sign-off (and
+                                     ``signoff-antenna-1100``, ``-mbist`` and
+                                     ``release-*-1100`` targets)
+``make check-rebuilt-all``           the partition and the 1.0, 1.1, 1.2 and 1.3
+                                     tops compared with their releases
+``make route-antenna-1-5``           release 1.5: the partition laid out afresh
+                                     with spare cells on the 1.0 partition's pins
+``make spares-1-5``                  the 1.5 partition's spare report and reach
+``make arcs-1-5``                    the 1.5 partition's boundary arcs against the
+                                     1.0 partition's, within the 1.3 top's slack
+``make route-top-1-5``               the 1.3 top's layout held to its checksum,
+                                     merged with the 1.5 partition, its chains,
+                                     merge check, LEF comparison and the check
+                                     that it is unchanged
+``make check-unchanged-top-1-5``     the 1.5 top's DEF and database against the
+                                     1.3 top's, byte for byte (``-bad-input``:
+                                     the same check on a moved instance and on a
+                                     changed database, each of which must fail)
+``make checks-top-1-5``              the project's own checks on the 1.5 layouts
+``make signoff-top-1-5``             the 1.5 top's sign-off (and
+                                     ``signoff-antenna-1-5``, ``-mbist`` and
+                                     ``release-*-1-5`` targets)
+``make check-rebuilt-all-1-5``       every earlier layout, the 1.4 grade's
+                                     included, compared with its checksum
+``make signoff``                     release 1.5: every level to GDS, the earlier
+                                     releases compared, and for the 1.5 levels
+                                     and the 1.1 GHz grade's: sign-off, MBIST
+                                     drop, the checks on the top and the release
+                                     runs, side by side as memory allows, two top
+                                     sign-off runs never together
+``make signoff-1-1``                 the release 1.1 sequence
+``make handoff``                     hand-off views of the partition and of the
+                                     1.0, 1.1, 1.2 and 1.3 tops, of both levels
+                                     of the grade and of both 1.5 levels, after
+                                     ``make signoff``
+``make prove-mutant-top-20``         the proof that top mutant 20 is equivalent
+``make picture-top``                 the picture of the 1.0 top
+``make picture-top-1-2``             the picture of the routed 1.2 top
+``make picture-top-1-3``             the placement picture of the 1.3 spares
+``make picture-top-1100``            the picture of the grade's top
+                                     (``picture-antenna-1100`` for the grade's
+                                     partition)
+``make ci``                          the CI sequence, which is the test command
+``python3 model/make_cases.py``      regenerates ``tests/cases``
+===================================  =================================================
