@@ -709,5 +709,6 @@ those of the partition and the top.
        their checksums, the 1.3 top signed off with its own frozen table
        against 1.2, and ``make check-unchanged-top-1-5`` ahead of every run
        of the 1.5 top.
-     - the clean ``make signoff`` of the release commit, in the run record
-       *Release 1.5*
+     - the clean ``make signoff`` of commit eac4b59, which exited 0 with
+       SIGNOFF PASS for the 1.5 top with and without ``--release`` (run
+       record *Release 1.5*, section The second clean run)

@@ -2,9 +2,30 @@
 Release history
 ===============
 
-This is the record of Kushiro-REDM releases 1.0 to 1.4, with the status,
-figures and open items as they stood at release 1.4 and the make targets
-of each release.
+This is the record of Kushiro-REDM releases 1.0 to 1.5: how release 1.5
+was signed off, the status, figures and open items as they stood at
+release 1.4, and the make targets of each release.
+
+Release 1.5
+===========
+
+Release 1.5 is the next base of the 1.0 GHz product: the partition laid out
+afresh from its unchanged RTL with 516 spare cells in 12 clusters, under the
+1.3 top, whose own layout does not change (*Kushiro-REDM specification*,
+section Release 1.5; run records *Partition base 1.5* and *Release 1.5*).
+Both products, release 1.5 and the 1.1 GHz grade of release 1.4, are
+signed off by one clean run of commit eac4b59: a whole ``make signoff``
+from a fresh clone with an empty ``build/`` ran all 27 runs, every run
+passed, and it exited 0. In it ``redm_antenna-1.5``, ``redm_top-1.5``,
+``redm_antenna_1100`` and ``redm_top_1100`` gave SIGNOFF PASS with and
+without ``--release``, every MBIST IR run and every project check passed,
+and every earlier layout rebuilt to its checksum; ``make handoff`` ran as a
+whole after it. The 1.5 top has no frozen table, since its layout is the
+1.3 top's byte for byte; ``make check-unchanged-top-1-5`` holds it to the
+1.3 top's (*Kushiro-REDM design review*, row 78). A first clean run, of
+commit 291e3e7, had that table and exited 2 on it, the 1.5 top's release
+run failing; every other run of it passed. The README gives the figures
+of release 1.5 and its open items.
 
 Status at release 1.4
 =====================

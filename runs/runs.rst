@@ -66,6 +66,11 @@ antenna-1-5-clean       291e3e7  release PASS   +16.6   0       +5.0     0      
 top-1-5-clean           291e3e7  release FAIL   +52.1   0       +10.5    0         0          3,607
 antenna-1100-clean      291e3e7  release PASS   +23.7   0       +2.9     0         0          3,086
 top-1100-clean          291e3e7  release PASS   +22.3   0       +10.3    0         0          3,795
+top-1-5-no-frozen       7a30843  release PASS   +52.1   0       +10.5    0         0          3,607
+antenna-1-5-clean-2     eac4b59  release PASS   +16.6   0       +5.0     0         0          3,292
+top-1-5-clean-2         eac4b59  release PASS   +52.1   0       +10.5    0         0          3,607
+antenna-1100-clean-2    eac4b59  release PASS   +23.7   0       +2.9     0         0          3,086
+top-1100-clean-2        eac4b59  release PASS   +22.3   0       +10.3    0         0          3,795
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -131,8 +136,13 @@ Records:
   comparison with the 1.0 partition and the figures before and after.
   ``antenna-1-5`` and ``top-1-5`` ran in the working build of the files of
   commit 703852b.
-- *Release 1.5*: the clean run of release 1.5 (the ``*-clean`` rows, one
-  whole ``make signoff`` of commit 291e3e7 from a fresh clone; the 1.5
-  top's release run fails only on its frozen table and goals, pending
-  'tool:'), each run's verdict, wall time and peak memory, the hand-off
-  after it, the earlier attempt, and what stays open.
+- *Release 1.5*: the two clean runs of release 1.5. The ``*-clean`` rows
+  are one whole ``make signoff`` of commit 291e3e7 from a fresh clone, in
+  which the 1.5 top's release run failed only on the frozen table that its
+  configuration then had. ``top-1-5-no-frozen`` is the 1.5 top's sign-off
+  and release run without that table, in the build of that clean run with
+  the files of commit 7a30843. The ``*-clean-2`` rows are one whole
+  ``make signoff`` of commit eac4b59 from a fresh clone, in which all 27
+  runs passed and which exited 0. The record gives each run's verdict, wall
+  time and peak memory, the hand-off after each clean run, the guard on bad
+  inputs, the earlier attempt, and what stays open.
