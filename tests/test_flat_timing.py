@@ -27,9 +27,9 @@ HEADER = """*SPEF "ieee 1481-1999"
 """
 
 
-def inputs(tmp_path, clock):
-    (tmp_path / "partition.v").write_text(synthetic.partition())
-    (tmp_path / "top.v").write_text(synthetic.top())
+def inputs(tmp_path, clock, top_macros=4, late_macro=0):
+    (tmp_path / "partition.v").write_text(synthetic.partition(macros=8, late_macro=late_macro))
+    (tmp_path / "top.v").write_text(synthetic.top(macros=top_macros))
     (tmp_path / "partition.spef").write_text(HEADER.format(design="redm_antenna", net="clock", driver="clock_buffer"))
     (tmp_path / "top.spef").write_text(HEADER.format(design="redm_top", net="enable", driver="enable_buffer"))
     (tmp_path / "mode.sdc").write_text("create_clock -name clk -period 1000 [get_ports clk]\n" + clock)
@@ -67,7 +67,20 @@ def test_missing_top_parasitics_fail(tmp_path):
 def test_clock_within_limits_passes(tmp_path):
     result = run("flat_clock.tcl", inputs(tmp_path, ""))
     assert result.returncode == 0, result.stdout
-    assert "160 sinks" in result.stdout
+    assert "196 sinks (160 registers, 36 macros)" in result.stdout
+
+
+def test_missing_macro_fails(tmp_path):
+    result = run("flat_clock.tcl", inputs(tmp_path, "", top_macros=3))
+    assert result.returncode == 1
+    assert "FAIL 35 macro sinks of clk, expected 36" in result.stdout
+
+
+def test_late_macro_fails(tmp_path):
+    result = run("flat_clock.tcl", inputs(tmp_path, "", late_macro=60))
+    assert result.returncode == 1
+    assert "/u_bank_h1_b3.u_macro/clk), earliest" in result.stdout
+    assert "FAIL insertion" in result.stdout
 
 
 def test_late_clock_fails(tmp_path):
