@@ -85,7 +85,8 @@
       "+test=mbist_fail +stuck_macro=h1_b2 +stuck_low_macro=h0_b3 +all_stuck_until_ns=24000",
       "+test=tap_reset,num_rb_guard",
       "+test=slot_stop_cases,test_mode",
-      "+test=slot_stop_edges,num_rb_stop"
+      "+test=slot_stop_edges,num_rb_stop",
+      "+test=merge_pilot_skip,merge_skip_gap,merge_random +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -462,9 +462,9 @@ are ignored except that ``ID`` answers only at 0x000. ``ID`` is answered in the
 ``pclk`` domain after one wait state, without the handshake, and a write to it
 is ignored and answers OKAY with ``apb_prdata`` 0. All other registers lie in
 the ``clk`` domain. For them the bridge holds ``apb_pready`` low until the core
-has answered, so the number of wait states varies. While ``rst_n`` is low and
-for two ``pclk`` edges after it rises, such an access ends with ``PSLVERR``
-after one wait state and has no effect. The other outcomes at a reset are given
+has answered, so the number of wait states varies. From the third ``pclk``
+edge after ``rst_n`` falls until four ``pclk`` edges after it rises, such an
+access ends with ``PSLVERR`` after one wait state and has no effect. The other outcomes at a reset are given
 in *Kushiro-REDM specification*, section Resets. Unmapped addresses answer
 ``PSLVERR``. Writes to read-only registers have no effect and answer without
 error.
@@ -974,10 +974,12 @@ resource.
        afterwards, and a core reset is needed.
    * - core registers
      - APB access and a core reset or its release
-     - An access waiting for the core when the reset is asserted ends with
-       ``PSLVERR`` at the next ``pclk`` edge. A register write is undone by
+     - An access waiting for the core when the reset is asserted, or
+       reaching its access phase at one of the next two ``pclk`` edges, ends
+       with ``PSLVERR`` at the third edge, unless the core's answer reaches
+       the bridge first. A register write is undone by
        the reset, and a descriptor write may or may not be in the memory.
-       Until two ``pclk`` edges after the release, accesses answer
+       Until four ``pclk`` edges after the release, accesses answer
        ``PSLVERR`` with no effect, and a request still pending at the
        release is discarded.
    * - core registers
@@ -1012,10 +1014,10 @@ resource.
    * - ``NUM_RB``
      - APB write and a core reset or its release
      - As for every core register, the bridge answers ``PSLVERR`` without
-       passing the write to the core while ``rst_n`` is low and for two
-       ``pclk`` edges after it rises, so the write has no effect. A write
-       waiting for the core when the reset is asserted also ends with
-       ``PSLVERR``, and whether the core took or refused it, the reset
+       passing the write to the core from the third ``pclk`` edge after
+       ``rst_n`` falls until four ``pclk`` edges after it rises, so the write
+       has no effect. A write waiting for the core when the reset is asserted
+       ends as given above, and whether the core took or refused it, the reset
        returns ``NUM_RB`` to 273 and clears ``STATUS`` bit 5. Bit 5 thus reads
        0 after every core reset. ``ENABLE`` is 0 then, so the first
        ``NUM_RB`` write that the core serves is taken.

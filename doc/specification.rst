@@ -172,12 +172,15 @@ reset         effect of this reset alone
               from release 1.3, ``NUM_RB`` write refused) and the descriptor
               holding register take their reset values, and the merge starts again at symbol 0 of memory 0.
               The SRAMs keep their contents. The APB bridge sees the reset
-              through its own synchronizer on ``pclk``. While ``rst_n`` is low
-              and for two ``pclk`` edges after it rises, accesses other than
-              ``ID`` end with ``PSLVERR`` after one wait state. An access that
-              is waiting for the core when the reset is asserted ends with
-              ``PSLVERR`` at the next ``pclk`` edge, whether or not the core
-              has already made it. A register write made in this way is undone
+              through its own reset synchronizer and a two-flop synchronizer
+              on ``pclk``. From the third ``pclk``
+              edge after ``rst_n`` falls until four ``pclk`` edges after it
+              rises, accesses other than ``ID`` end with ``PSLVERR`` after one
+              wait state. An access that is waiting for the core when the reset
+              is asserted, or that reaches its access phase at one of the next
+              two ``pclk`` edges, ends with ``PSLVERR`` at the third edge,
+              unless the core's answer reaches the bridge at one of the two
+              edges before. A register write made in this way is undone
               by the reset, and a descriptor write may or may not be in the
               memory. A request still pending when the core leaves reset is
               discarded. A run of MBIST stops. If ``MBIST_CTRL.run`` is still
@@ -326,9 +329,10 @@ even when its ``SYMBOLS`` bit is 0, and it stops after descriptor 7 when no
 Merge
 =====
 
-The merge holds a running entry R = [Rs, Re) with pilot and skip masks (Rp, Rk).
-The tree's winner is W = [Ws, We) with (Wp, Wk). In each cycle one of
-these actions is taken:
+The merge holds a running entry R = [Rs, Re) with pilot and skip masks (Rp, Rk),
+and a stack of up to eight remainders of R. The tree's winner is W = [Ws, We)
+with (Wp, Wk). The merge takes a step only while every generator shows a head or
+is done. In each step one of these actions is taken:
 
 1. R is empty. R takes W and W is popped.
 2. Ws >= Re. If Ws = Re and either the masks are equal or both R and W are
@@ -339,12 +343,31 @@ these actions is taken:
    head is replaced by [Re, We) with W's masks.
 4. R is not a skip interval and Rs < Ws < Re. [Rs, Ws) is emitted with R's
    masks and Rs takes Ws. W stays.
-5. R is not a skip interval and Ws = Rs. With e = min(Re, We), R becomes [Rs, e) with masks (Rp | Wp,
-   Rk | Wk). The winner's head is replaced by the remainder [e, max(Re, We)) of
-   the longer entry, with that entry's masks. If Re = We the winner is popped.
+5. R is not a skip interval and Ws = Rs. R takes the masks (Rp | Wp, Rk | Wk).
+   If We > Re, the winner's head is replaced by [Re, We) with W's masks. If
+   We = Re, W is popped. If We < Re, W is popped, Re takes We, and [We, Re)
+   with R's masks from before the OR is pushed onto the stack.
 
-When all generators are done, R is emitted if it holds an entry, the
-end-of-symbol word is written and the next symbol starts.
+The remainder [We, Re) of action 5 is not written back into the winner's head,
+because that generator's next run may start below Re, and the tree compares
+heads only. Whenever the stack holds an entry, its top starts at Re, and each
+entry ends where the one below it starts. The top is taken when no valid head
+starts below Re, so it wins a tie at Re. It is then handled as in action 2 with
+Ws = Re. Re takes its end if the masks are equal or both are skip intervals,
+and otherwise R is emitted and R takes the top. The top is popped in both
+cases, and no head is popped or trimmed in that step. Because of the tie rule,
+Re never passes the top without taking it, so while the stack holds an entry
+the winner starts below Re and only actions 3, 4 and 5 occur. The choice
+between the stack and the tree uses the compares of each head against Re that
+are made beside the tree, so it does not lengthen the merge loop.
+
+Eight entries are enough. A generator that pushes at a boundary B shows every
+later head at or above B, and while its entry is on the stack Re <= B holds, so
+it cannot win below Re and push again. Every entry on the stack was therefore
+pushed by a different generator.
+
+When all generators are done and the stack is empty, R is emitted if it holds
+an entry, the end-of-symbol word is written and the next symbol starts.
 
 From release 1.1 the merge does not begin symbol 0 of a slot while
 ``CTRL.SLOT_STOP`` is set. The carrier counts as drained when the merge waits

@@ -9,12 +9,13 @@
 	cts-top-1100 groute-top-1100 route-top-1100 route-top-1100-layout scan-top-1100 spares-top-1100 \
 	clean-1100
 
-# sources: the 1.3 copy (slot-stop and guard patches) with the grade's own
-# patch applied after them, and the locked bench with its two patches
+# sources: the 1.6 copy (slot-stop, guard, merge and bridge patches) with the
+# grade's own patch applied after them, and the locked bench with its patches
 g11_dir = build/grade_1100
 g11_src = $(g11_dir)/src
-g11_rtl_patches = eco/slot_stop_rtl.patch eco/num_rb_guard_rtl.patch $(wildcard eco/grade_1100_rtl.patch)
-g11_tb_patches = eco/slot_stop_tb.patch eco/num_rb_guard_tb.patch
+g11_rtl_patches = eco/slot_stop_rtl.patch eco/num_rb_guard_rtl.patch eco/merge_remainder_rtl.patch \
+	eco/core_ready_rtl.patch $(wildcard eco/grade_1100_rtl.patch)
+g11_tb_patches = eco/slot_stop_tb.patch eco/num_rb_guard_tb.patch eco/merge_remainder_tb.patch
 
 grade-sources: $(g11_src)/applied
 

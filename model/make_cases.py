@@ -91,7 +91,7 @@ def ring_fill_case():
 def merge_rotation(first_symbol):
     # in symbol first_symbol + g, generator g meets a skip pattern of generator g + 1 and
     # masked runs of generator g + 2, so that every generator is absorbed, extended, split,
-    # combined and swapped, and loads descriptors with new masks behind a waiting head
+    # combined with a remainder left on the stack, and loads descriptors with new masks behind a waiting head
     generators = {g: [] for g in range(GENERATORS)}
     for lead in range(GENERATORS):
         symbols = symbol_bits(first_symbol + lead)

@@ -178,14 +178,30 @@ def merge(run_lists):
     heads = [deque(runs) for runs in run_lists]
     entries = []
     running = None
+    # remainders of the running entry, top last, each starting where the one
+    # above it ends and the top at the running end
+    stack = []
     actions = 0
     while True:
         live = [g for g in range(len(heads)) if heads[g]]
-        if not live:
+        if not live and not stack:
             break
+        actions += 1
+
+        # the stack's top wins ties at the running end
+        if stack and all(heads[g][0].start >= running.end for g in live):
+            top = stack.pop()
+            assert top.start == running.end
+            joins = top.masks == running.masks or (running.skip == ALL_POSITIONS and top.skip == ALL_POSITIONS)
+            if joins:
+                running = replace(running, end=top.end)
+            else:
+                entries.append(running)
+                running = top
+            continue
+
         winner_generator = min(live, key=lambda g: (heads[g][0].start, g))
         winner = heads[winner_generator][0]
-        actions += 1
 
         if running is None:
             running = winner
@@ -209,12 +225,13 @@ def merge(run_lists):
             running = replace(running, start=winner.start)
         else:
             end = min(running.end, winner.end)
-            if running.end == winner.end:
+            if winner.end <= running.end:
                 heads[winner_generator].popleft()
-            elif running.end > winner.end:
-                heads[winner_generator][0] = replace(running, start=end)
             else:
                 heads[winner_generator][0] = replace(winner, start=end)
+            if winner.end < running.end:
+                stack.append(replace(running, start=end))
+                assert len(stack) <= len(heads)
             running = Entry(running.start, end, running.pilot | winner.pilot,
                             running.skip | winner.skip)
 

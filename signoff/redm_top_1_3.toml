@@ -70,3 +70,12 @@ fails = "bench"
 patch = "tests/faults/num_rb_flag_read_zero.patch"
 build = "make eco13-sources"
 fails = "bench"
+
+# the common file's core reset entry names the clk registers by module, and the
+# change's flag is a spare flop outside them
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["spare_c18_flop_0"]
+modes = ["func", "mbist", "jtag"]
+reason = "the NUM_RB write guard's flag is a spare flop of the clk domain, reset through the core reset's synchronizer like every register of that domain"
