@@ -257,12 +257,15 @@ Streams
 =======
 
 ``data_ready`` must never wait for pilots that are still to be delivered. Both
-streams of an antenna are fed by one sequencer, so a stall on either stream
-stops both. A detector that holds ``data_ready`` until it has received the
+streams of an antenna are fed by one sequencer in RE order. A stalled stream
+whose output FIFO is full holds the sequencer at the next cycle that feeds
+it, at the latest at the end-of-symbol command, and the other stream goes on
+until then. A detector that holds ``data_ready`` until it has received the
 pilots of a symbol stalls the pilots behind the held data beats and deadlocks
 the partition. A detector that needs the pilots first must buffer the data.
-Holding ``pilot_ready`` low is allowed, and the data stream then waits with
-it.
+Holding ``pilot_ready`` low is allowed. The data stream then goes on until
+the pilot FIFO is full and the sequencer reaches a cycle with a pilot RE or
+the end of the symbol.
 
 
 Descriptor ready flags
@@ -310,10 +313,12 @@ From release 1.3 the top refuses a write to ``NUM_RB`` while
 ``CTRL.ENABLE`` is 1. The write answers ``PSLVERR``, ``NUM_RB`` keeps its
 value and ``STATUS`` bit 5 (write refused) is set. A 1.2 top takes such a
 write, so a driver that ran on 1.2 must be checked for ``NUM_RB`` writes made
-while the carrier is enabled. The driver changes ``NUM_RB`` only with
-``ENABLE`` at 0, that is after a core reset, after it has written
-``ENABLE`` = 0, or after a completed slot stop (section Stopping between
-slots).
+while the carrier is enabled. The driver changes ``NUM_RB`` only at a slot
+boundary, that is after a core reset or after a completed slot stop (section
+Stopping between slots). A write made after ``ENABLE`` = 0 alone is taken as
+well, but the carrier may then be held in the middle of a slot, and the rest
+of that slot is read at the new size (*Kushiro-REDM interface*, section APB
+registers).
 
 A ``PSLVERR`` on a ``NUM_RB`` write is then a driver bug, unless it comes
 from a core reset, which also answers ``PSLVERR``. To tell the two apart, the

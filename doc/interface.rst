@@ -37,7 +37,9 @@ Ports of redm_top
      - in
      - 1
      -
-     - APB clock, 100 MHz
+     - APB clock, up to 100 MHz with no lower limit (100 MHz with the
+       edges of ``clk`` in shift). Its period may vary, but none may be
+       shorter than 10 ns.
    * - ``presetn``
      - in
      - 1
@@ -312,17 +314,23 @@ the same half.
 ``fft_ready`` is low while the half that the next RE would go to still holds an
 unreleased symbol, while the partition is in reset, and while ``bist_run`` is
 high. It goes low one cycle after the partition's ``rst_n`` or ``bist_run`` pin
-register changes to reset. The FFT should send at least 12 ``NUM_RB`` REs per
-symbol, because REs read past the end of the written symbol carry undefined
-values.
+register changes to reset, and rises one cycle after the pin register leaves
+reset, since the reset has freed both halves. At the top it is high from the
+fourth ``clk`` edge after ``rst_n`` rises, or the fifth if the release meets an
+edge, and from the fifth ``clk`` edge after ``MBIST_CTRL.run`` is cleared, or
+the sixth if the change meets an edge, because ``bist_run`` falls behind the
+request synchronizer and the sequencer's register. The FFT should send at
+least 12 ``NUM_RB`` REs per symbol, because REs read past the end of the
+written symbol carry undefined values.
 
 ``fft_ready`` is registered and formed a cycle ahead, before the last RE of a
 symbol has been seen. It therefore stays high in the cycle after that RE, and
 one more RE can be accepted there even when the next half is still full. This
 RE waits in lane 0, and ``fft_ready`` then stays low and nothing is written
 until the half is released. If the RE is a complete symbol of one RE, its
-write waits for the release as well, and ``half_full`` of its half rises after
-the release instead of four cycles after the transfer. In every other case
+write waits for the release as well, and ``half_full`` of its half rises
+four cycles after the release's ``cmd_credit`` pulse instead of four cycles
+after the transfer (section Timing rules). In every other case
 ``fft_ready`` stays high across the end of a symbol unless the next half is
 busy.
 
@@ -393,7 +401,7 @@ Data flow, with class 3 acting as class 2. An end-of-symbol command takes one
 sequencer cycle, makes the empty beat on both streams and frees its half once
 the reads of the symbol are made.
 With an idle partition the first read of a command is made in cycle 2 after its
-issue, and consecutive commands follow each other with no idle cycle.
+issue, and commands issued back to back are read with no idle cycle.
 
 
 Timing rules
@@ -410,18 +418,22 @@ testbench measures them.
      - rule
    * - last FFT transfer of a symbol into half h in cycle t
      - ``half_full[h]`` high at the partition port from cycle t + 4, except
-       for a one-RE symbol held in lane 0 (section FFT input)
+       for a one-RE symbol held in lane 0 (section FFT input). That symbol's
+       ``half_full`` rises in cycle c + 4, where c is the cycle of the
+       ``cmd_credit`` pulse of the release that it waits for.
    * - end-of-symbol command for half h returns its ``cmd_credit`` pulse in
        cycle c
      - ``half_full[h]`` low at the partition port from cycle c + 2. If the
        FFT input waits for half h and holds no one-RE symbol,
-       ``fft_ready`` is high from cycle c + 1.
+       ``fft_ready`` is high from cycle c + 1. If it holds one, ``fft_ready``
+       is high from cycle c + 2 if the other half is free.
    * - first command of symbol n
      - on the command bus (issue register output) in cycle
        max(t\ :sub:`n` + 6, eos\ :sub:`n-1` + 1)
    * - following commands of symbol n
      - a burst of L REs occupies ceil(L/4) cycles and an end-of-symbol
-       command 1 cycle, with no gap
+       command 1 cycle. The next command follows with no gap if it has been
+       formed by then (below), and otherwise waits for its words.
    * - first beat of a burst
      - valid at the stream port 7 cycles after the burst's issue cycle
 
@@ -429,6 +441,33 @@ Here t\ :sub:`n` is the cycle of the last antenna's last FFT transfer of symbol
 n, and eos\ :sub:`n-1` is the issue cycle of the end-of-symbol command of
 symbol n - 1. The first beat of a symbol that starts at t\ :sub:`n` + 6 is at
 the port in cycle t\ :sub:`n` + 13.
+
+The issuer forms the commands from the list words in the ring. With the list of
+a symbol in the ring before its first command is issued, each word is taken
+and each command formed in the first cycle that these rules allow, with
+entries, words and commands counted in list and issue order:
+
+* A masked run takes two ring words and every other entry, the end-of-symbol
+  word included, one. Words are taken at most one per cycle, and a word of
+  entry i not before the cycle in which the former starts entry i - 2.
+* The former starts entry i in the second cycle after the entry's last word is
+  taken, and not before the cycle after its last cycle on entry i - 1. It
+  spends one cycle on each command that the entry makes, the data burst for a
+  gap in front of it first, and one cycle on an entry that makes no command
+  of its own (a skip interval, or an entry clipped away).
+* The former's cycle for command k, or for an entry without a command of its
+  own that follows command k - 1, comes after the issue cycle of command
+  k - 4.
+* A command is issued at the earliest in the cycle after it is formed.
+
+At the first command of such a symbol the issuer holds, as far as the lists
+reach, four formed commands, the entry in the former, two decoded entries and
+four ring words. A list that
+needs more words or former cycles than its commands occupy uses that store up
+and then leaves gaps. One-RE masked runs at positions 0 to 7 of every RB, with
+eight different masks, take 16 words for the 9 commands of each RB, and
+command 11 of the symbol is the first to come a cycle late. A late command
+loses and reorders no RE.
 
 The testbench reports two figures.
 
@@ -458,7 +497,8 @@ APB registers
 
 The APB port follows the AMBA APB protocol with ``PREADY`` and ``PSLVERR``.
 Registers are 32 bits wide at word-aligned byte addresses, and address bits 1:0
-are ignored except that ``ID`` answers only at 0x000. ``ID`` is answered in the
+are ignored except that ``ID`` answers only at 0x000, while 0x001 to 0x003 are
+unmapped and answer ``PSLVERR``. ``ID`` is answered in the
 ``pclk`` domain after one wait state, without the handshake, and a write to it
 is ignored and answers OKAY with ``apb_prdata`` 0. All other registers lie in
 the ``clk`` domain. For them the bridge holds ``apb_pready`` low until the core
@@ -467,7 +507,7 @@ edge after ``rst_n`` falls until four ``pclk`` edges after it rises, such an
 access ends with ``PSLVERR`` after one wait state and has no effect. The other outcomes at a reset are given
 in *Kushiro-REDM specification*, section Resets. Unmapped addresses answer
 ``PSLVERR``. Writes to read-only registers have no effect and answer without
-error.
+error. Bits outside the fields read 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -507,11 +547,12 @@ error.
    * - 0x010
      - ``STATUS``
      - RO
-     - 0x0000_0000
+     - 0x0000_0002
      - [0] MBIST active, from the synchronized request until 4 cycles after
-       ``bist_run`` falls, [1] merge waiting for descriptors, [2] ring full
-       (511 words), [3] slot stop complete, [4] descriptor memory of the
-       merge's next slot or symbol, [5] ``NUM_RB`` write refused (from
+       ``bist_run`` falls, [1] merge waiting at a slot boundary for the
+       ``DESC_READY`` flag of its next memory, also while ``ENABLE`` is 0,
+       [2] ring full (511 words), [3] slot stop complete, [4] descriptor
+       memory of the merge's next slot or symbol, [5] ``NUM_RB`` write refused (from
        release 1.3), [24:16] ring level in words (0 to 511)
    * - 0x014
      - ``SYMBOLS_DONE``
@@ -542,6 +583,15 @@ refused while a slot stop is pending and during MBIST as long as ``ENABLE``
 is 1. A 1.2 top takes every ``NUM_RB`` write and reads bit 5 as 0. The
 outcomes where a ``NUM_RB`` write meets other requests are given in section
 Shared resources.
+
+A write of ``ENABLE`` = 0 can hold the carrier in the middle of a slot, and a
+``NUM_RB`` write is then taken. The issuer clips each list entry with
+``NUM_RB`` as it stands when the entry enters its command former, and ends a
+symbol's tail data burst at the carrier size in force when that burst is
+formed. It goes on forming while ``ENABLE`` is 0 until four commands wait, and
+these and the entry in its former keep the old size, while the rest of the
+slot is read at the new one. A slot is read at one size when ``NUM_RB`` is
+changed only at a slot boundary, after a core reset or a completed slot stop.
 
 Descriptor window
 -----------------
@@ -956,8 +1006,12 @@ resource.
        seen at the ports.
    * - sequencer
      - a stalled stream and the next reads or the next symbol
-     - The stall holds the sequencer, and through the credits the issuer, on
-       both streams of all antennas. Nothing is lost. The next symbol waits.
+     - Once the stalled stream's output FIFO is full, the sequencer is held
+       at its next cycle that feeds that stream, at the latest at the
+       end-of-symbol command, and the other stream goes on until then. The
+       held sequencer returns no credits, so the issuer stops for all
+       antennas once four commands are outstanding.
+       Nothing is lost. The next symbol waits.
    * - buffer half
      - FFT writes and a half not yet released
      - ``fft_ready`` stays low until the end-of-symbol command frees the

@@ -165,7 +165,10 @@ reset         effect of this reset alone
 ``rst_n``     The partitions and the top control return to their reset state.
               ``fft_ready``, the stream valids and ``cmd_credit`` go low one
               cycle after the partition's reset pin register goes low, and a
-              beat on show is withdrawn. Both buffer halves are free, the output
+              beat on show is withdrawn. ``fft_ready`` rises one cycle after
+              the pin register leaves reset, which at the top is from the
+              fourth ``clk`` edge after ``rst_n`` rises, or the fifth if the
+              release meets an edge. Both buffer halves are free, the output
               and command FIFOs are empty, and the next symbol from the FFT goes
               to half 0. ``CTRL``, ``NUM_RB``, ``DESC_READY``,
               ``SYMBOLS_DONE``, the ``STATUS`` flags (slot stop complete and,
@@ -308,7 +311,11 @@ B          11:0          ``SKIP_MASK``
 A position (rb, k) is the RE index 12 rb + k, and positions compare as RE
 indices. Run i (0 to ``COUNT`` - 1) covers [S, E) with
 S = (``START_RB`` + i ``PERIOD_RB``, ``START_K``) and
-E = S + (``LEN_RB``, ``LEN_K``), where k carries into rb at 12. An RE of the
+E = S + (``LEN_RB``, ``LEN_K``), where k carries into rb at 12. A list
+position holds rb in nine bits. A run that would start past RB 511 therefore
+ends its descriptor, and an end past RB 511 is cut to (511, 15), which lies
+above every position of the carrier, and the run then reaches to the
+carrier's end. An RE of the
 run at position k in its RB is skipped if ``SKIP_MASK[k]``, else pilot if
 ``PILOT_MASK[k]``, else data. A plain pilot interval has ``PILOT_MASK`` FFF and
 ``SKIP_MASK`` 0, and a plain skip interval has ``SKIP_MASK`` FFF.
@@ -379,9 +386,12 @@ at which both hold, and the core registers then clear ``ENABLE`` and
 
 The list of a symbol is sorted by start and has no overlap. The class of each RE
 is the OR over all entries that cover it, with skip over pilot over data.
-Adjacent entries with equal masks are joined, and so are adjacent skip
-intervals. Action 3 keeps a run of skip entries (an allocation gap over a
-pattern, say) from taking list words and issuer cycles that make no burst. REs covered by no entry are not
+Entries are joined only by the extend of action 2, when the entry that the
+merge takes next, from the tree or the remainder stack, starts exactly at Re
+and has R's masks, or when both are skip intervals. Pieces split by actions 4
+and 5 can therefore stay apart with equal masks (generator 0 [0, 10) and
+generator 1 [5, 8), both pilot, give [0, 5) and [5, 10)). Action 3 keeps a
+run of skip entries (an allocation gap over a pattern, say) from taking list words and issuer cycles that make no burst. REs covered by no entry are not
 listed and are read as data.
 
 
@@ -433,9 +443,15 @@ first RE, length and class of 0. The issuer takes a ``NUM_RB`` above 341 as
 341, so N is at most 4,092 and no burst exceeds the 4,096 REs of a half.
 
 A burst of L REs occupies ceil(L/4) issue cycles and an end-of-symbol command
-one. The next command is issued in the cycle after the last of these, so the
-partitions run back to back without an idle cycle or a queue. The issuer prefetches list words
-from the ring so that the next command is formed in time. A command is issued
+one. The next command is issued in the cycle after the last of these if it
+has been formed, so that the partitions run back to back without an idle
+cycle or a queue. The issuer takes at most one ring word per cycle into two
+decoded entries, and its former spends one cycle on each command, the data
+burst for a gap in front of an entry included, and one on each skip interval,
+feeding a queue of four commands. A list that needs words or former cycles
+faster than its commands occupy the bus, such as one-RE masked runs side by
+side, uses up this store and then leaves gaps between commands, as given in
+*Kushiro-REDM interface*, section Timing rules. A command is issued
 only when each partition holds a credit. Each partition starts with four
 credits and returns one each time its sequencer takes a command. A returned
 credit counts in the cycle in which its pulse arrives, so four credits cover
@@ -455,8 +471,9 @@ slot are ready about 35 cycles later.
 Throughput
 ==========
 
-A burst of L REs takes ceil(L/4) cycles in the sequencer. The readout of a
-symbol is the sum over its bursts plus one cycle for the end-of-symbol command,
+A burst of L REs takes ceil(L/4) cycles in the sequencer. When the commands
+follow with no gap, the readout of a symbol is the sum over its bursts plus
+one cycle for the end-of-symbol command,
 and its last beat leaves 7 cycles after that command is issued.
 
 The reference symbol has all 273 RBs (3,276 REs) allocated and a PTRS RE at
