@@ -281,14 +281,12 @@ checks-top-1-5: $(a15_scan_definition) $(t15_scan_definition) route-top-1-5
 		ANTENNA_SCAN_DEFINITION=$(a15_scan_definition) TOP_SCAN_DEFINITION=$(t15_scan_definition) \
 		bump_points=$(top12_dir)/reports/bump_points.txt
 
-# the 1.1 GHz grade's layouts of release 1.4 against their checksums, and
+# the 1.1 GHz grade's partition of release 1.4 against its checksum, and
 # every earlier layout
 .PHONY: check-rebuilt-1-4 check-rebuilt-all-1-5
 check-rebuilt-1-4:
 	python3 scripts/check_rebuilt.py --name redm_antenna_1100 --def $(g11a_results)/6_final.def \
 		--md5 f043b6121c530887781ed3562f257d5a
-	python3 scripts/check_rebuilt.py --name redm_top_1100 --def $(g11t_results)/6_final.def \
-		--md5 06daac9601ca5e5c852ee934a9e0424a
 
 check-rebuilt-all-1-5: check-rebuilt-all check-rebuilt-1-4
 

@@ -144,3 +144,17 @@ $(checks_folder)/top_%/redm_top.v: $(checks_folder)/top_%/redm_top.def $(PARTITI
 		$(kit_lef)/asap7sc7p5t_28_L_1x_220121a.lef $(kit_lef)/asap7sc7p5t_28_SL_1x_220121a.lef \
 		$(kit_lef)/fakeram7_128x64.lef $(kit_lef)/fakeram7_256x32.lef $(PARTITION_LEF)" \
 		openroad -exit -no_init scripts/def_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# the core reset as seen from pclk leaves its reset synchronizer at any time,
+# so it must reach the pclk registers only through a two-flop synchronizer.
+# The sign-off command does not judge reset-domain crossings.
+.PHONY: check-core-ready check-core-ready-bad-input
+check-core-ready:
+	@test -n "$(NETLIST)" || { echo "FAIL check-core-ready needs NETLIST, a flat netlist of redm_top"; exit 1; }
+	python3 scripts/check_reset_fanout.py --netlist $(NETLIST) --top redm_top \
+		--synchronizer u_apb_bridge.u_core_ready --receiver u_apb_bridge.u_core_ready_sync \
+		--bypass-select test_mode
+
+# the 1.3 top's routed netlist, from the sources before the mend, must fail it
+check-core-ready-bad-input:
+	! $(MAKE) --no-print-directory check-core-ready NETLIST=build/redm_top_1_3/results/6_final.v

@@ -37,3 +37,4 @@ checks-top-1100: $(grade_antenna_scan_definition) $(grade_top_scan_definition)
 		bump_points=$(grade_top_dir)/reports/bump_points.txt \
 		CHECK_CONSTRAINTS=constraints/redm_top_1100 CHECK_FLOW_CONFIG=flow/redm_top_1100/config.mk \
 		CHECK_SIGNOFF_CONFIG=signoff/redm_top_1100.common.toml CHECK_CLOCK_PERIOD=0.909
+	$(MAKE) check-core-ready NETLIST=$(grade_top_results)/6_final.v

@@ -37,16 +37,26 @@ step "ECO function" signoff run signoff/redm_top_eco.toml --only lock,design,ben
 # release 1.3: the NUM_RB guard on a copy of its own, with the bench that
 # merges the 1.0, slot-stop and guard cases
 step "1.3 sources" make eco13-sources
+step "1.3 function" signoff run signoff/redm_top_1_3.toml --only lock,design,bench \
+    --out build/signoff/ci_top_1_3_function
 
-# The 1.1 GHz grade's copy holds the 1.3 RTL and bench, and differs only once
-# the grade has an RTL patch of its own. Until then the grade's run, at 909 ps,
-# stands for the 1.3 run, which would repeat the same ten runs at 1 ns.
+# release 1.6: the merge and bridge mends on a copy of their own
+step "1.6 sources" make eco16-sources
+
+# The 1.1 GHz grade's copy holds the 1.6 RTL and bench, and differs only once
+# the grade has an RTL patch of its own. While the copies and the two designs'
+# bench runs are equal, the grade's run at 909 ps, with coverage and mutants,
+# stands for the 1.6 run, which would repeat the same runs at 1 ns.
 step "grade sources" make grade-sources
-if diff -rq build/eco13/src build/grade_1100/src > /dev/null; then
-    echo "=== 1.3 function: the grade's copy equals the 1.3 copy, so the grade function covers it"
+same_runs() {
+    python3 -c 'import json, sys; runs = [json.load(open(name))["bench"]["plusargs"] for name in sys.argv[1:]]; sys.exit(runs[0] != runs[1])' \
+        designs/redm_top_1_6.json designs/redm_top_1100.json
+}
+if diff -rq build/eco16/src build/grade_1100/src > /dev/null && same_runs; then
+    echo "=== 1.6 function: the grade's copy and bench runs equal the 1.6 ones, so the grade function covers it"
 else
-    step "1.3 function" signoff run signoff/redm_top_1_3.toml --only lock,design,bench,coverage,mutants \
-        --out build/signoff/ci_top_1_3_function
+    step "1.6 function" signoff run signoff/redm_top_1_6.toml --only lock,design,bench \
+        --out build/signoff/ci_top_1_6_function
 fi
 step "grade function" signoff run signoff/redm_top_1100.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_grade_function

@@ -22,3 +22,10 @@ fails = "bench"
 patch = "tests/faults/grade_command_stage.patch"
 build = "make grade-sources"
 fails = "bench"
+
+# without the merge's remainder stack, the runs that compare every RE with the
+# class rule must fail
+[[fault]]
+patch = "tests/faults/grade_merge_unmended.patch"
+build = "make grade-sources"
+fails = "bench"
