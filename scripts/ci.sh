@@ -23,7 +23,7 @@ step() {
 }
 
 # model and testbench
-step "reference model" python3 -m pytest -q tests/test_model.py
+step "reference model" python3 -m pytest -q tests/test_model.py tests/test_merge_classes.py
 step "partition function" signoff run signoff/redm_antenna.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_antenna_function
 step "top function" signoff run signoff/redm_top.toml --only lock,design,bench,coverage,mutants \
