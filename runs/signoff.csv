@@ -129,6 +129,25 @@ redm_top-1.5,setup_slack_ns,0.052066
 redm_top-1.5,synth_cells,16422
 redm_top-1.5,timed_endpoints,47922
 redm_top-1.5,wire_length_um,362469
+redm_top-1.6,bench_first_re_latency,7
+redm_top-1.6,bench_mbist_end_ns,19632
+redm_top-1.6,bench_mbist_start_ns,16832
+redm_top-1.6,bench_symbol_cycles,964
+redm_top-1.6,bench_traffic_end_ns,49863
+redm_top-1.6,bench_traffic_start_ns,3864
+redm_top-1.6,cell_area_um2,3753.01
+redm_top-1.6,core_area_um2,143105
+redm_top-1.6,die_area_um2,143820
+redm_top-1.6,excepted_endpoints,6822
+redm_top-1.6,exceptions,28
+redm_top-1.6,hold_slack_ns,0.010381
+redm_top-1.6,max_delays_ns,31
+redm_top-1.6,period_ns,1
+redm_top-1.6,power_mw,159.482
+redm_top-1.6,setup_slack_ns,0.061335
+redm_top-1.6,synth_cells,17208
+redm_top-1.6,timed_endpoints,50963
+redm_top-1.6,wire_length_um,362735
 redm_top-eco,bench_first_re_latency,7
 redm_top-eco,bench_mbist_end_ns,19632
 redm_top-eco,bench_mbist_start_ns,16832
@@ -154,16 +173,16 @@ redm_top_1100,bench_mbist_start_ns,16832
 redm_top_1100,bench_symbol_cycles,964
 redm_top_1100,bench_traffic_end_ns,45754
 redm_top_1100,bench_traffic_start_ns,3863
-redm_top_1100,cell_area_um2,3794.63
+redm_top_1100,cell_area_um2,3997.08
 redm_top_1100,core_area_um2,143105
 redm_top_1100,die_area_um2,143820
-redm_top_1100,excepted_endpoints,6784
+redm_top_1100,excepted_endpoints,6806
 redm_top_1100,exceptions,28
-redm_top_1100,hold_slack_ns,0.010265
+redm_top_1100,hold_slack_ns,0.010328
 redm_top_1100,max_delays_ns,30.909
 redm_top_1100,period_ns,0.909
-redm_top_1100,power_mw,173.541
-redm_top_1100,setup_slack_ns,0.022253
-redm_top_1100,synth_cells,16401
-redm_top_1100,timed_endpoints,47884
-redm_top_1100,wire_length_um,370417
+redm_top_1100,power_mw,174.152
+redm_top_1100,setup_slack_ns,0.021006
+redm_top_1100,synth_cells,17631
+redm_top_1100,timed_endpoints,50958
+redm_top_1100,wire_length_um,367083

@@ -24,8 +24,9 @@ build = "make grade-sources"
 fails = "bench"
 
 # without the merge's remainder stack, the runs that compare every RE with the
-# class rule must fail
+# class rule must fail; the copy is made again (-B) because its stamp follows
+# the patches, not their list
 [[fault]]
 patch = "tests/faults/grade_merge_unmended.patch"
-build = "make grade-sources"
+build = "make -B grade-sources"
 fails = "bench"

@@ -50,8 +50,9 @@ build = "make eco16-sources"
 fails = "bench"
 
 # without the merge's remainder stack, the runs that compare every RE with the
-# class rule must fail
+# class rule must fail; the copy is made again (-B) because its stamp follows
+# the patches, not their list
 [[fault]]
 patch = "tests/faults/merge_unmended.patch"
-build = "make eco16-sources"
+build = "make -B eco16-sources"
 fails = "bench"
