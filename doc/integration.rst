@@ -142,19 +142,23 @@ limit                           600 ps
 skew over all ``clk`` sinks     under 100 ps
 ==============================  =============
 
-The project's flat clock check reads 401 to 461 ps from the pin to the
-registers at the slow corner, a skew of 60 ps over all 23,823 sinks (run
-record *Closure*).
+The project's flat clock check counts every ``clk`` sink, the 36 SRAM clock
+pins among them. At the slow corner it reads 395 to 458 ps from the pin, a
+skew of 62.4 ps over 24,255 sinks, on the 1.0 GHz layouts of release 1.6, and
+397 to 481 ps, a skew of 83.8 ps over 24,208 sinks, on those of the 1.1 GHz
+grade (run record *Release 1.6*).
 
-==================  ======  ==================
-registers           sinks   insertion (slow)
-==================  ======  ==================
-top's own           3,739   401 to 413 ps
-each partition      5,021   431 to 461 ps
-==================  ======  ==================
+==========================  ====================  ====================
+sinks                       1.0 GHz               1.1 GHz grade
+==========================  ====================  ====================
+top's own registers         4,087, 395 to 407 ps  4,088, 397 to 414 ps
+top's SRAMs                 4, 409 to 415 ps      4, 410 to 424 ps
+each partition's registers  5,033, 428 to 458 ps  5,021, 445 to 475 ps
+each partition's SRAMs      8, 436 to 453 ps      8, 470 to 481 ps
+==========================  ====================  ====================
 
 The port budgets count from the mean clock arrival at the block's registers,
-so the chip clock tree must balance that mean, about 440 ps after the pin at
+so the chip clock tree must balance that mean, about 450 ps after the pin at
 the slow corner, against the FFT's and the detector's registers.
 
 ``pclk`` (100 MHz) and ``tck`` (25 MHz) are asynchronous to ``clk``. ``pclk``

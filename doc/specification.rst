@@ -606,7 +606,8 @@ margin                          50 ps
 skew over all ``clk`` sinks     under 100 ps
 ==============================  =============
 
-The budgets hold at the slow corner. The partitions are equidistant from the
+The budgets hold at the slow corner, and insertion and skew count every
+``clk`` sink, the 36 SRAM clock pins included. The partitions are equidistant from the
 band centre, so the far partition sees no more trunk than the near one. The
 trunk has four stages (three BUFx16f to the band centre and one branch buffer
 for each column of partitions) and reaches the partitions' clock pins at about
