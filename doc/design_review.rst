@@ -26,7 +26,9 @@ constraints and scripts were copied. Rows 65 to 77 come from a review of
 the request for release 1.5, the partition's base with spare cells under
 the unchanged 1.3 top, before its scripts were written. Row 78 comes
 from the first clean run of release 1.5, whose top could not be signed off
-with a frozen table. Testbench runs are named as in the testbench, and sign-off runs are
+with a frozen table. Rows 79 and 80 come from two faults found in the top's RTL
+after release 1.5, and rows 81 to 83 from a review of the mended merge and
+bridge of release 1.6, from the requirements and the changed sections alone. Testbench runs are named as in the testbench, and sign-off runs are
 those of the partition and the top.
 
 .. list-table::
@@ -712,3 +714,58 @@ those of the partition and the top.
      - the clean ``make signoff`` of commit eac4b59, which exited 0 with
        SIGNOFF PASS for the 1.5 top with and without ``--release`` (run
        record *Release 1.5*, section The second clean run)
+   * - 79
+     - (release 1.6) Action 5 wrote the running entry's remainder into the
+       winner generator's head, ahead of that generator's own next run. The
+       tree compares heads only, so a later winner started below the
+       running entry: generator 0 [0, 10) pilot, generator 1 [2, 20) data and
+       generator 2 [0, 2) and [4, 6) skip gave the entry [10, 4), skipped REs
+       as pilots and REs on both streams.
+     - serious
+     - The winner is popped and the remainder goes onto a remainder stack
+       in the merge, whose top starts at Re and wins ties there
+       (*Kushiro-REDM specification*, section Merge).
+     - bench runs ``merge_pilot_skip``, ``merge_skip_gap`` and
+       ``merge_random``, the model's class test, and the planted fault
+       without the mend in both tops' sign-off
+   * - 80
+     - (release 1.6) The APB bridge used the core reset's synchronizer
+       output, which falls through its clear at any time against ``pclk``,
+       as data in its ``pclk`` registers, so one edge could complete an
+       access with OKAY and mixed data and the next answer ``PSLVERR``
+       with no wait state.
+     - moderate
+     - The output passes a two-flop synchronizer on ``pclk`` first, and the
+       documents give the new edge counts.
+     - ``make check-core-ready``, since the crossings check does not judge
+       reset-domain crossings (``signoff/pending``)
+   * - 81
+     - (release 1.6) A pattern run under three abutting skip runs gives
+       three skip entries, since each skip run splits the running entry and
+       the remainder wins the tie at Re. The interface said that abutting
+       skip intervals are joined.
+     - minor
+     - The interface says which skip intervals are joined, and that split
+       pieces take a list word and an issuer cycle each. The cost is one
+       cycle of the command former for each skipped RB, less than the bus
+       time of a read RB.
+     - none; documents only
+   * - 82
+     - (release 1.6) The bridge's edge counts at a core reset did not say
+       where an access is decided and where it ends, nor the case where the
+       reset's change meets a ``pclk`` edge.
+     - minor
+     - The specification's section Resets gives the counts once, with the
+       meeting edge, and the interface refers to it.
+     - a scratch bench of the mended bridge, which is not kept
+   * - 83
+     - (release 1.6) At a core reset the core's handshake state goes from
+       BUSY to DRAIN, which changes two bits at once. If both synchronizers
+       resolve the wrong way at one ``pclk`` edge while ``core_ready`` is
+       still seen high, a waiting read could complete with OKAY and the
+       previous access's data.
+     - minor
+     - None in this release, whose change is limited to the two mends. The
+       state could pass through ACKED with an error, or the bridge could
+       take ACKED only when seen at two edges in a row.
+     - open item in the README

@@ -502,10 +502,11 @@ unmapped and answer ``PSLVERR``. ``ID`` is answered in the
 ``pclk`` domain after one wait state, without the handshake, and a write to it
 is ignored and answers OKAY with ``apb_prdata`` 0. All other registers lie in
 the ``clk`` domain. For them the bridge holds ``apb_pready`` low until the core
-has answered, so the number of wait states varies. From the third ``pclk``
-edge after ``rst_n`` falls until four ``pclk`` edges after it rises, such an
-access ends with ``PSLVERR`` after one wait state and has no effect. The other outcomes at a reset are given
-in *Kushiro-REDM specification*, section Resets. Unmapped addresses answer
+has answered, so the number of wait states varies. During a core reset and
+for four ``pclk`` edges after it, such an access ends with ``PSLVERR`` after
+one wait state and has no effect. The edges at which this begins and ends
+and the other outcomes at a reset are given in *Kushiro-REDM
+specification*, section Resets. Unmapped addresses answer
 ``PSLVERR``. Writes to read-only registers have no effect and answer without
 error. Bits outside the fields read 0, and writes to them are ignored.
 
@@ -998,8 +999,10 @@ resource.
      - overlapping entries of several generators
      - The masks are ORed, so each RE gets skip over pilot over data. REs
        covered by no entry are data. A skip interval absorbs the parts of
-       other entries inside it, and abutting skip intervals are joined, so
-       the skipped REs take no list word and no command.
+       other entries inside it, and skip intervals that the merge takes one
+       after another are joined. Pieces split off a running entry by a
+       remainder can stay apart, and each then takes a list word and an
+       issuer cycle that make no command.
    * - ring memory
      - merge write and issuer read of one macro in one cycle
      - The issuer reads and the merge writes in a later cycle. Nothing is
@@ -1028,14 +1031,13 @@ resource.
        afterwards, and a core reset is needed.
    * - core registers
      - APB access and a core reset or its release
-     - An access waiting for the core when the reset is asserted, or
-       reaching its access phase at one of the next two ``pclk`` edges, ends
-       with ``PSLVERR`` at the third edge, unless the core's answer reaches
-       the bridge first. A register write is undone by
-       the reset, and a descriptor write may or may not be in the memory.
-       Until four ``pclk`` edges after the release, accesses answer
-       ``PSLVERR`` with no effect, and a request still pending at the
-       release is discarded.
+     - An access waiting for the core when the reset is asserted ends with
+       ``PSLVERR`` unless the core's answer reaches the bridge first, at the
+       ``pclk`` edges that *Kushiro-REDM specification*, section Resets,
+       gives. A register write is undone by the reset, and a descriptor
+       write may or may not be in the memory. Until the bridge sees the
+       release, accesses answer ``PSLVERR`` with no effect, and a request
+       still pending at the release is discarded.
    * - core registers
      - APB access and an APB reset
      - An access that has reached the core completes there, and its response
@@ -1068,9 +1070,8 @@ resource.
    * - ``NUM_RB``
      - APB write and a core reset or its release
      - As for every core register, the bridge answers ``PSLVERR`` without
-       passing the write to the core from the third ``pclk`` edge after
-       ``rst_n`` falls until four ``pclk`` edges after it rises, so the write
-       has no effect. A write waiting for the core when the reset is asserted
+       passing the write to the core during the reset and for four ``pclk``
+       edges after it, so the write has no effect. A write waiting for the core when the reset is asserted
        ends as given above, and whether the core took or refused it, the reset
        returns ``NUM_RB`` to 273 and clears ``STATUS`` bit 5. Bit 5 thus reads
        0 after every core reset. ``ENABLE`` is 0 then, so the first

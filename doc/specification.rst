@@ -174,16 +174,18 @@ reset         effect of this reset alone
               ``SYMBOLS_DONE``, the ``STATUS`` flags (slot stop complete and,
               from release 1.3, ``NUM_RB`` write refused) and the descriptor
               holding register take their reset values, and the merge starts again at symbol 0 of memory 0.
-              The SRAMs keep their contents. The APB bridge sees the reset
-              through its own reset synchronizer and a two-flop synchronizer
-              on ``pclk``. From the third ``pclk``
-              edge after ``rst_n`` falls until four ``pclk`` edges after it
-              rises, accesses other than ``ID`` end with ``PSLVERR`` after one
-              wait state. An access that is waiting for the core when the reset
-              is asserted, or that reaches its access phase at one of the next
-              two ``pclk`` edges, ends with ``PSLVERR`` at the third edge,
-              unless the core's answer reaches the bridge at one of the two
-              edges before. A register write made in this way is undone
+              The SRAMs keep their contents. The APB bridge sees the reset through its own reset synchronizer
+              and a two-flop synchronizer on ``pclk``, and decides each access
+              at a ``pclk`` edge. Edges are counted from the fall or the rise
+              of ``rst_n``, one more if that change meets an edge. Accesses
+              other than ``ID`` that are decided from the third edge after the
+              fall through the fourth edge after the rise end with ``PSLVERR``
+              after one wait state, and the first access served is decided at
+              the fifth edge after the rise. An access that is waiting for the
+              core when the reset is asserted, or that reaches its access phase
+              at one of the first two edges, is decided at the third edge with
+              ``PSLVERR`` and ends at the fourth, unless the core's answer
+              reaches the bridge at one of the first two edges. A register write made in this way is undone
               by the reset, and a descriptor write may or may not be in the
               memory. A request still pending when the core leaves reset is
               discarded. A run of MBIST stops. If ``MBIST_CTRL.run`` is still
