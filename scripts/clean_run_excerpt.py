@@ -15,10 +15,10 @@ import re
 import sys
 
 SIGNOFF_RUNS = ['antenna-1-5-signoff', 'antenna-1-5-release', 'antenna-1-5-mbist',
-                'top-1-5-signoff', 'top-1-5-release', 'top-1-5-mbist',
+                'top-1-6-signoff', 'top-1-6-release', 'top-1-6-mbist',
                 'antenna-1100-signoff', 'antenna-1100-release', 'antenna-1100-mbist',
                 'top-1100-signoff', 'top-1100-release', 'top-1100-mbist']
-CHECK_RUNS = ['top-1-5', 'top-1-5-checks', 'top-1100-checks', 'rebuilt', 'arcs-1-5']
+CHECK_RUNS = ['top-1-5', 'top-1-6', 'top-1-6-checks', 'top-1100-checks', 'rebuilt', 'arcs-1-5']
 VERDICT = re.compile(r'\b(PASS|FAIL)\b')
 # lines that make echoes for a recipe, rather than a result
 RECIPE = re.compile(r'^\s*(if |else |echo |python3 |cmp |status=|\|\||\$|\()|; then|\\$')
