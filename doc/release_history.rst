@@ -2,9 +2,28 @@
 Release history
 ===============
 
-This is the record of Kushiro-REDM releases 1.0 to 1.5: how release 1.5
-was signed off, the status, figures and open items as they stood at
-release 1.4, and the make targets of each release.
+This is the record of Kushiro-REDM releases 1.0 to 1.6: how releases 1.5
+and 1.6 were signed off, the status, figures and open items as they stood
+at release 1.4, and the make targets of each release.
+
+Release 1.6
+===========
+
+Release 1.6 mends two faults of the top's RTL in both products, the order
+of the merge's remainders and the APB bridge's use of the core reset's
+asynchronous fall, by the patches ``eco/merge_remainder_rtl.patch`` and
+``eco/core_ready_rtl.patch`` and the bench patch
+``eco/merge_remainder_tb.patch``. The top of each product is laid out afresh
+with the 1.3 top's pins, pin order and outline: ``redm_top-1.6`` over the
+unchanged 1.5 partition, and the grade's ``redm_top_1100`` over its
+unchanged partition, which replaces the grade's top of release 1.4 (run
+record *Release 1.6*). The flat clock check counts the 36 SRAM clock pins
+from this release on. A clean ``make signoff`` of commit c9d26d9 ran all 28 runs in 2 h 33 min 30 s
+and exited 2: all four levels gave SIGNOFF PASS with and without
+``--release``, and every run passed but the grade's project checks, whose
+flat setup misses by 2.9 ps on the ``data_ready`` inputs. The 1.0 GHz
+product is signed off and the 1.1 GHz grade is not. The README gives the figures of
+release 1.6 and its open items.
 
 Release 1.5
 ===========
@@ -344,19 +363,34 @@ command                              result
 ``make signoff-top-1-5``             the 1.5 top's sign-off (and
                                      ``signoff-antenna-1-5``, ``-mbist`` and
                                      ``release-*-1-5`` targets)
-``make check-rebuilt-all-1-5``       every earlier layout, the 1.4 grade's
-                                     included, compared with its checksum
-``make signoff``                     release 1.5: every level to GDS, the earlier
-                                     releases compared, and for the 1.5 levels
-                                     and the 1.1 GHz grade's: sign-off, MBIST
-                                     drop, the checks on the top and the release
-                                     runs, side by side as memory allows, two top
-                                     sign-off runs never together
+``make check-rebuilt-all-1-5``       every earlier layout and the 1.4 grade's
+                                     partition compared with its checksum
+``make route-top-1-6``               release 1.6: the mended top laid out afresh
+                                     over the 1.5 partition with the 1.3 top's
+                                     pins, chains and spare report
+``make checks-top-1-6``              the project's own checks on the 1.6 layouts,
+                                     with ``check-core-ready``
+``make signoff-top-1-6``             the 1.6 top's sign-off (and ``-mbist`` and
+                                     ``release-top-1-6``)
+``make check-core-ready``            the bridge's view of the core reset reaches
+                                     only a two-flop synchronizer, in the netlist
+                                     that ``NETLIST`` names (``-bad-input``: the
+                                     1.3 top's netlist, which must fail)
+``make check-rebuilt-all-1-6``       every earlier layout, and the 1.6 top and
+                                     the grade's mended top against the
+                                     checksums of their working build
+``make signoff``                     release 1.6: every level to GDS, the earlier
+                                     releases compared, and for the 1.5
+                                     partition, the 1.6 top and both grade
+                                     levels: sign-off, MBIST drop, the checks on
+                                     the top and the release runs, side by side
+                                     as memory allows, two top sign-off runs
+                                     never together
 ``make signoff-1-1``                 the release 1.1 sequence
 ``make handoff``                     hand-off views of the partition and of the
                                      1.0, 1.1, 1.2 and 1.3 tops, of both levels
-                                     of the grade and of both 1.5 levels, after
-                                     ``make signoff``
+                                     of the grade, of both 1.5 levels and of
+                                     the 1.6 top, after ``make signoff``
 ``make prove-mutant-top-20``         the proof that top mutant 20 is equivalent
 ``make picture-top``                 the picture of the 1.0 top
 ``make picture-top-1-2``             the picture of the routed 1.2 top

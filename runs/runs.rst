@@ -71,6 +71,13 @@ antenna-1-5-clean-2     eac4b59  release PASS   +16.6   0       +5.0     0      
 top-1-5-clean-2         eac4b59  release PASS   +52.1   0       +10.5    0         0          3,607
 antenna-1100-clean-2    eac4b59  release PASS   +23.7   0       +2.9     0         0          3,086
 top-1100-clean-2        eac4b59  release PASS   +22.3   0       +10.3    0         0          3,795
+top-1-6-working         6cfd21d  sign-off FAIL  +61.3   0       +10.4    0         0          3,753
+top-1100-1-6-working    6cfd21d  sign-off part  +21.0   0       +10.3    0         n/r        3,997
+top-1100-ready-delay    n/r      routed         +15.7   0       +9.8     0         n/r        n/r
+antenna-1-5-clean-3     c9d26d9  release PASS   +16.6   0       +5.0     0         0          3,292
+top-1-6-clean-3         c9d26d9  release PASS   +61.3   0       +10.4    0         0          3,753
+antenna-1100-clean-3    c9d26d9  release PASS   +23.7   0       +2.9     0         0          3,086
+top-1100-clean-3        c9d26d9  release PASS   +21.0   0       +10.3    0         0          3,997
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -146,3 +153,17 @@ Records:
   runs passed and which exited 0. The record gives each run's verdict, wall
   time and peak memory, the hand-off after each clean run, the guard on bad
   inputs, the earlier attempt, and what stays open.
+- *Release 1.6*: the mended merge and bridge, the clock check over every
+  sink, and the layouts of the 1.6 top and the grade's mended top.
+  ``top-1-6-working`` is the 1.6 top's sign-off in the working build of the
+  files of commit 6cfd21d, which failed only its planted fault without the
+  merge's mend (the copy was not made again); ``top-1100-1-6-working`` is the
+  grade's top in the same build, signed off without the drc, lvs, equiv, rtl,
+  gatesim, coverage, mutants and faults checks, to record its figures.
+  ``top-1100-ready-delay`` is the grade's top laid out in a build of its own
+  with 15 ps more input delay on the ready inputs in the layout's
+  constraints; its timing is the flow's route view, and flat setup missed by
+  4.2 ps, so it was not kept.
+  The ``*-clean-3`` rows are one whole ``make signoff`` of commit c9d26d9
+  from a fresh clone, which exited 2 because the grade's project checks
+  failed on flat setup (-2.9 ps); every other run passed.
