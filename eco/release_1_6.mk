@@ -38,12 +38,12 @@ $(eco16_netlist): $(eco16_src)/rtl.applied $(top_sdc) $(wildcard constraints/red
 
 # the layouts of release 1.6 against the checksums of its working build, and
 # every earlier layout; the grade's top of release 1.4 is replaced by the
-# mended one
+# mended one, with the ready inputs' ECO after its hold repair
 .PHONY: check-rebuilt-1-6 check-rebuilt-all-1-6
 check-rebuilt-1-6:
 	python3 scripts/check_rebuilt.py --name redm_top-1.6 --def build/redm_top_1_6/results/6_final.def \
 		--md5 a16ea95f90318c0f91757e8cf51fc8ed
 	python3 scripts/check_rebuilt.py --name redm_top_1100 --def build/redm_top_1100/results/6_final.def \
-		--md5 af645383c2725c403d4e6649c75e56ec
+		--md5 87a5b7835fcc6ac2e6dd8a0968ea70f2
 
 check-rebuilt-all-1-6: check-rebuilt-all-1-5 check-rebuilt-1-6

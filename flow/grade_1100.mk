@@ -232,15 +232,47 @@ $(g11t_results)/route_start_view.txt: $(g11t_results)/route_start.spef flow/scri
 		|| { tail -20 $(g11t_logs)/route_start_view.log; exit 1; }
 	cat $@
 
-$(g11t_results)/6_1_fill.odb: $(g11t_results)/5_route.odb $(g11t_results)/route_start_view.txt \
+$(g11t_results)/6_0_route_hold.odb: $(g11t_results)/5_route.odb $(g11t_results)/route_start_view.txt \
 		flow/scripts_1100/route_hold_repair.tcl
-	rm -f $(g11t_results)/6_*
+	rm -f $(g11t_results)/6_* $(g11t_results)/route_repaired.spef
 	HOLD_IN_ODB=5_route.odb HOLD_SPEF=$(g11t_results)/route_start.spef \
 		HOLD_VIEW=$(g11t_results)/route_start_view.txt HOLD_PROJECT=$(CURDIR) HOLD_OUT_ODB=$@ \
 		$(call flow,$(g11t),run RUN_SCRIPT=$(CURDIR)/flow/scripts_1100/route_hold_repair.tcl \
 		RUN_LOG_NAME_STEM=6_0_route_hold) > /dev/null
-	cp $(g11t_results)/5_route.sdc $(g11t_results)/6_1_fill.sdc
 	grep -h '^route hold' $(g11t_logs)/6_0_route_hold.log
+
+# the ready inputs' ECO (its script gives the reason), in two steps, each on
+# the extraction of the layout before it: the repeaters are moved, then
+# cells are swapped
+$(g11t_results)/route_repaired.spef: $(g11t_results)/6_0_route_hold.def flow/scripts/extract_parasitics.tcl
+	PLATFORM_DIR=$(eco_kit) EXTRACT_LEFS="$(g11t_lefs)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+		openroad -no_splash -exit flow/scripts/extract_parasitics.tcl > $(g11t_logs)/route_repaired_extract.log 2>&1 \
+		|| { tail -20 $(g11t_logs)/route_repaired_extract.log; exit 1; }
+
+$(g11t_results)/6_0_ready_moved.odb: $(g11t_results)/6_0_route_hold.odb $(g11t_results)/route_repaired.spef \
+		flow/scripts_1100/ready_inputs_eco.tcl flow/$(g11t)/config.mk
+	rm -f $(g11t_results)/6_0_ready_moved.* $(g11t_results)/ready_moved.spef $(g11t_results)/6_1_* \
+		$(g11t_results)/6_final.*
+	READY_ECO_STEP=move ECO_IN_ODB=6_0_route_hold.odb ECO_SPEF=$(g11t_results)/route_repaired.spef \
+		ECO_PROJECT=$(CURDIR) ECO_OUT_ODB=$@ \
+		$(call flow,$(g11t),run RUN_SCRIPT=$(CURDIR)/flow/scripts_1100/ready_inputs_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_ready_move) > /dev/null
+	grep -h '^ready inputs ECO' $(g11t_logs)/6_0_ready_move.log
+
+$(g11t_results)/ready_moved.spef: $(g11t_results)/6_0_ready_moved.def flow/scripts/extract_parasitics.tcl
+	PLATFORM_DIR=$(eco_kit) EXTRACT_LEFS="$(g11t_lefs)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \
+		openroad -no_splash -exit flow/scripts/extract_parasitics.tcl > $(g11t_logs)/ready_moved_extract.log 2>&1 \
+		|| { tail -20 $(g11t_logs)/ready_moved_extract.log; exit 1; }
+
+$(g11t_results)/6_1_fill.odb: $(g11t_results)/6_0_ready_moved.odb $(g11t_results)/ready_moved.spef \
+		flow/scripts_1100/ready_inputs_eco.tcl flow/$(g11t)/config.mk
+	rm -f $(g11t_results)/6_1_* $(g11t_results)/6_final.*
+	READY_ECO_STEP=size ECO_IN_ODB=6_0_ready_moved.odb ECO_SPEF=$(g11t_results)/ready_moved.spef \
+		ECO_PROJECT=$(CURDIR) ECO_OUT_ODB=$@ \
+		$(call flow,$(g11t),run RUN_SCRIPT=$(CURDIR)/flow/scripts_1100/ready_inputs_eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_ready_size) > /dev/null
+	cp $(g11t_results)/5_route.sdc $(g11t_results)/6_1_fill.sdc
+	grep -h '^ready inputs ECO' $(g11t_logs)/6_0_ready_size.log
 
 $(g11t_results)/route_hold.spef: $(g11t_results)/6_1_fill.def flow/scripts/extract_parasitics.tcl
 	PLATFORM_DIR=$(eco_kit) EXTRACT_LEFS="$(g11t_lefs)" EXTRACT_DEF=$< EXTRACT_SPEF=$@ \

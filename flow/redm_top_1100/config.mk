@@ -163,3 +163,17 @@ export SPARE_STRIP_POINTS = west:121 west:187 east:70 east:235
 # against sign-off). A margin of 5 ps holds the view's last difference from
 # sign-off's (under 0.3 ps) with room, and needs fewer buffers than 8.
 export ROUTE_HOLD_MARGIN = 5
+
+# The ready inputs' ECO after the hold repair after routing
+# (flow/scripts_1100/ready_inputs_eco.tcl gives the reason): the cells that
+# may stand in for a hold buffer on a ready input and for the port buffer of
+# an east one, the hold slack in ps that each swap must leave at the fast
+# corner (the flow's own hold margin), and how far in um a first repeater may
+# stand from the midpoint of its two hops before it is moved.
+export READY_ECO_CELLS = BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL \
+	HB2xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L HB1xp67_ASAP7_75t_L \
+	HB2xp67_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL
+export READY_ECO_PORT_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL \
+	BUFx12f_ASAP7_75t_SL
+export READY_ECO_HOLD_MARGIN = 10
+export READY_ECO_REPEATER_SLACK_UM = 10
