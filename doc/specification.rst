@@ -1348,6 +1348,20 @@ added after the port buffers and scan chains, ahead of the placement
 repair. Keeping those nets on M6 and M7 alone was tried first and left
 41,279 routing violations in the pin fields beside the channel.
 
+The ready inputs' budget counts from the mean clock arrival over every
+register of both levels, and the data FIFO registers that capture them are
+clocked about 52 ps before it at the slow corner, which the top's timing on
+the partition's views does not see. After the hold repair after routing, an
+ECO of the routed top therefore takes time out of the ready inputs' routes
+to the partition pins, in two steps, each on the extraction of the layout
+before it. First, on each west ready input whose first repeater was
+legalized more than 10 um from the midpoint of its two hops, the repeater
+moves to that midpoint and the port buffer that drives the hop becomes a
+``BUFx12f`` as well. Then, on the east ready inputs, each hold buffer and
+the port buffer are swapped for the faster cell that keeps 10 ps of hold
+slack at the fast corner on the top's timing, as long as a swap gains
+setup. Only the changed cells move and only their nets are routed again.
+
 Power and IR drop
 -----------------
 

@@ -149,9 +149,10 @@ shift, reset X, and MBIST through the TAP with exactly the planted bit.
 The grade's ready inputs
 ========================
 
-The grade's project checks fail flat setup in every mode at the slow corner
-by 2.9 ps (TNS -8.7 ps) on the ``data_ready`` inputs into the partitions'
-data FIFOs. Every other grade check passed, flat hold included (+2.1 ps).
+Before the ECO below, the grade's project checks failed flat setup in every
+mode at the slow corner by 2.9 ps (TNS -8.7 ps) on the ``data_ready`` inputs
+into the partitions' data FIFOs (clean run of commit c9d26d9). Every other
+grade check passed, flat hold included (+2.1 ps).
 
 =========================  ===========  ==============================================
 port                       setup        route through the top
@@ -161,20 +162,57 @@ port                       setup        route through the top
 ``pilot_ready[1]``, [3]    +1.8, +1.7   as ``data_ready[1]``
 =========================  ===========  ==============================================
 
-The capturing FIFO registers are clocked 52.5 ps before the mean arrival from
-which the port budgets count, which the partition's view does not show, so the
-top's own sign-off, timed on the views, meets setup with +21.0 ps. The hold
-buffers on the east inputs serve the view's hold at the partition pin, while
-flat hold keeps 50 ps there. Fast-corner flat hold on all eight ready inputs
-is between 50 and 79 ps.
+The capturing FIFO registers are clocked 52.5 ps before the mean arrival
+over every register of both levels (452.9 ps at the slow corner), from which
+flat timing counts the port budgets. The top's own timing, on the
+partition's views, counts them from the mean over the top's registers
+(379.8 ps), which the tree clocks 40 ps ahead on purpose, so its sign-off
+meets setup with +21.0 ps and the ready inputs with over 40 ps. These
+figures were read in a session of their own on the working build of the
+files of commit 2c1c948, which rebuilt the grade's top to its checksum
+(af645383...).
 
-One attempt was made in a separate build: the layout's constraints gave the
-ready inputs 15 ps more input delay, so that the repairs would leave that
-margin on their route. The new layout missed by 4.2 ps on ``pilot_ready[2]``
-and by 0.7 ps on ``data_ready[3]``, so the change was not kept. The miss
-stands in ``signoff/pending`` (``grade_flat_ready_inputs``). In the 1.4 grade
-the same paths met with +3.6 ps, so the margin of the ready inputs at 909 ps
-is within the spread of one layout to the next.
+Two causes lie in the top's routes. On the east inputs, the three hold
+buffers that the repair after the tree put on each route, on estimated
+wires, leave 20.2 ps of hold at the fast corner on the routed layout's
+extraction (the top's timing on the views, one corner a session and both
+corners in one session alike) and cost 115 ps at the slow corner. On the
+west inputs, the first of the three fixed repeaters was legalized at x =
+424 um instead of 390 um, 19 um from the port buffer, which left a hop of
+103 um behind it: the repeater columns in the band hold 540 nets each and
+spread over 40 um.
+
+Four tries were made on the routed top of that working build, each as a
+scripted stage after the hold repair after routing, its timing read flat in
+a session for each corner:
+
+=======================  ==========================================================  =============  ==========
+run                      change                                                      data_ready     east ready
+                                                                                     [0], [2]       inputs
+=======================  ==========================================================  =============  ==========
+``top-1100-eco-1``       first repeater of the west chains to the midpoint of its    +0.1, +3.1     +21.9 to
+                         hops; east hold buffers swapped for the cells that gain                    +35.0
+                         most setup and keep 10 ps of hold on the top's timing
+``top-1100-eco-2``       as 1, and every port buffer sized by timing on the wires    -2.0, +3.1     as 1
+                         before their routing again; the
+                         routing again of the new buffer's hop lengthened it from
+                         10.6 to 17.3 fF
+``top-1100-eco-3``       as 2, and the west chains' nets kept to M6 and M7 and       -4.1, +0.9     as 1
+                         routed again; slower than the lower layers
+``top-1100-ready-eco``   as 1, and the port buffer of each moved chain made a        +1.3, +3.1     as 1
+                         ``BUFx12f`` in the step that moves the repeater, so that
+                         the hop is routed once; kept
+=======================  ==========================================================  =============  ==========
+
+The kept stage, ``flow/scripts_1100/ready_inputs_eco.tcl``, runs twice: its
+first step moves the repeaters and makes the port buffers repeater cells, and
+its second step, on the extraction of the first one's layout, swaps the east
+inputs' hold and port buffers. Hold at the fast corner stays at 10.1 ps or
+more on the top's timing (the stage's margin), and flat hold on the ready
+inputs is 41.9 ps or more. The layout estimate ruled out other moves of the
+west chains: the port buffer beside its port, or the three repeaters evenly
+spaced, changed their slack by under 3 ps. The west ready inputs are held
+by their 260 um route across the band; ``data_ready[0]`` keeps +1.3 ps.
 
 The clean run
 =============
