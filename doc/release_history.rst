@@ -18,12 +18,14 @@ with the 1.3 top's pins, pin order and outline: ``redm_top-1.6`` over the
 unchanged 1.5 partition, and the grade's ``redm_top_1100`` over its
 unchanged partition, which replaces the grade's top of release 1.4 (run
 record *Release 1.6*). The flat clock check counts the 36 SRAM clock pins
-from this release on. A clean ``make signoff`` of commit c9d26d9 ran all 28 runs in 2 h 33 min 30 s
-and exited 2: all four levels gave SIGNOFF PASS with and without
-``--release``, and every run passed but the grade's project checks, whose
-flat setup misses by 2.9 ps on the ``data_ready`` inputs. The 1.0 GHz
-product is signed off and the 1.1 GHz grade is not. The README gives the figures of
-release 1.6 and its open items.
+from this release on. A clean ``make signoff`` of commit c9d26d9 exited 2,
+since the grade's flat setup missed by 2.9 ps on the ``data_ready`` inputs.
+The grade's top then took an ECO of its ready inputs after the hold repair
+after routing, and a clean ``make signoff`` of commit fb428fa followed: when
+its record was written 27 of its 28 runs had passed, all four levels with
+SIGNOFF PASS and the project checks of both products included, and the
+grade top's ``--release`` run was still running. The README gives the
+figures of release 1.6 and its open items.
 
 Release 1.5
 ===========

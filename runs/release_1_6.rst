@@ -217,6 +217,68 @@ by their 260 um route across the band; ``data_ready[0]`` keeps +1.3 ps.
 The clean run
 =============
 
+``make signoff`` was started at 00:07:03 UTC on 24 December from a fresh
+clone of commit fb428fa with an empty ``build/`` (a link to a new folder),
+on the machine of 15 cores and 47 GB, with ``/usr/bin/time -v`` around it.
+When this record was written, at 04:25 UTC, 27 of the 28 runs had ended,
+all passed, and the last, the grade top's ``--release`` run, had been
+running since 04:17:00 UTC; the run's end and exit status are not in this
+record. CI of commit 45d9b8c (documents
+after fb428fa) ran on the same machine from 02:43 to 03:09 UTC with an
+empty ``HOME`` and passed, 20 of 20 steps (1,584 s summed); a first
+attempt from 02:06 to 02:26, with the whole environment emptied by
+mistake, failed for want of the flow's folder. Every
+layout equalled its checksum, the grade's top that of the working build
+with the ECO (87a5b783...). The table below is taken from the runner's
+log and each run's memory record in the clean build; no report excerpt of
+this run was written, since its excerpt script needs the whole run.
+``make handoff`` was not run after it. The grade's project checks passed, flat setup +1.3 ps and flat
+hold +2.1 ps, with clock insertion 481.2 ps and skew 83.8 ps over 24,208
+sinks, SLVT 18.9% in the top, 32 chains of 757 to 759 flops with 40 lockup
+latches and a clean shift, reset X, MBIST through the TAP with exactly the
+planted bit, and ``check-core-ready``. The crossings check, run again on the
+1.3 top's netlist from this build with signoff 1.6d and ``--only
+crossings``, passed it with the core reset's entry limited to the ``clk``
+domain, so the 'tool:' row stands.
+
+Runs that had ended, in the order in which they ended (peak memory is the
+sum of each run's processes' proportional set sizes):
+
+======================  ====  ======  =======  ========================================================
+run                     exit  wall s  peak MB  verdict or result
+======================  ====  ======  =======  ========================================================
+antenna                 0     156     789      the 1.0 partition routed, chains
+antenna-1-5             0     174     673      routed with 516 spares, chains, equivalence
+top-1-0                 0     218     1,683    the 1.0 top routed
+synth-1-1               0     8       321      synthesized
+spares-1-5              0     225     651      spare report and reach
+antenna-1-5-mbist       0     498     2,858    lock, power and IR pass
+eco                     0     732     1,089    the 1.1 ECO
+top-1-2                 0     876     1,713    the 1.2 top routed
+synth-1-3               0     8       328      synthesized
+top-1-3                 0     1,732   1,161    the 1.3 change
+top-1-5                 0     532     961      1.3 layout copied, guard, merge, abstract
+top-1-6                 0     1,026   1,712    the 1.6 top routed, chains, spares
+top-1100                0     1,673   1,869    the grade's partition and mended top routed, ready inputs' ECO
+top-1-6-mbist           0     629     2,814    lock, power and IR pass
+antenna-1100-mbist      0     580     2,768    lock, power and IR pass
+arcs-1-5                0     2,014   5,265    PASS arc comparison
+top-1100-mbist          0     585     2,799    lock, power and IR pass
+antenna-1100-signoff    0     1,170   13,951   SIGNOFF PASS ``redm_antenna_1100``, 28 checks
+rebuilt                 0     569     16,522   every layout equal to its checksum
+antenna-1-5-signoff     0     926     14,369   SIGNOFF PASS ``redm_antenna-1.5``, 29 checks
+top-1-6-checks          0     1,949   1,630    every project check passes on the 1.6 layouts
+top-1100-checks         0     1,863   1,709    every project check passes on the grade's layouts
+antenna-1100-release    0     1,379   16,138   SIGNOFF PASS ``redm_antenna_1100``, 28 checks, ``--release``
+antenna-1-5-release     0     1,440   16,931   SIGNOFF PASS ``redm_antenna-1.5``, 29 checks, ``--release``
+top-1-6-signoff         0     2,692   21,018   SIGNOFF PASS ``redm_top-1.6``, 32 checks
+top-1-6-release         0     2,326   20,637   SIGNOFF PASS ``redm_top-1.6``, 32 checks, ``--release``
+top-1100-signoff        0     2,150   20,437   SIGNOFF PASS ``redm_top_1100``, 32 checks
+======================  ====  ======  =======  ========================================================
+
+The first clean run
+===================
+
 ``make signoff`` was started at 18:02:51 UTC from a fresh clone of commit
 c9d26d9 with an empty ``build/`` (a link to a new folder), on the machine
 of 15 cores and 47 GB, with ``/usr/bin/time -v`` around it. It ended at
@@ -287,5 +349,5 @@ Weaknesses found and not mended
 - ``check-core-ready`` recognises the bypass mux by structure and reports the
   first gates, not the registers, behind a failing output.
 - In ``checks-top-1100`` the stand-in check runs after the project checks in
-  the same recipe, so it does not run while the flat timing fails; it passed
-  on the grade's routed netlist when run alone.
+  the same recipe, so it does not run while the flat timing fails; in the
+  clean run of fb428fa it ran and passed.

@@ -78,6 +78,14 @@ antenna-1-5-clean-3     c9d26d9  release PASS   +16.6   0       +5.0     0      
 top-1-6-clean-3         c9d26d9  release PASS   +61.3   0       +10.4    0         0          3,753
 antenna-1100-clean-3    c9d26d9  release PASS   +23.7   0       +2.9     0         0          3,086
 top-1100-clean-3        c9d26d9  release PASS   +21.0   0       +10.3    0         0          3,997
+top-1100-eco-1          n/r      routed         +21.2   0       +10.0    0         0          n/r
+top-1100-eco-2          n/r      routed         +21.2   0       +10.0    0         n/r        n/r
+top-1100-eco-3          n/r      routed         +21.2   0       +10.0    0         n/r        n/r
+top-1100-ready-eco      fb428fa  routed         +21.2   0       +10.0    0         0          n/r
+antenna-1-5-clean-4     fb428fa  release PASS   +16.6   0       +5.0     0         0          3,292
+top-1-6-clean-4         fb428fa  release PASS   +61.3   0       +10.4    0         0          3,753
+antenna-1100-clean-4    fb428fa  release PASS   +23.7   0       +2.9     0         0          3,086
+top-1100-clean-4        fb428fa  sign-off PASS  +21.0   0       +10.0    0         0          3,997
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -167,3 +175,15 @@ Records:
   The ``*-clean-3`` rows are one whole ``make signoff`` of commit c9d26d9
   from a fresh clone, which exited 2 because the grade's project checks
   failed on flat setup (-2.9 ps); every other run passed.
+  ``top-1100-eco-1`` to ``-3`` are tries of the ready inputs' ECO on the
+  grade's routed top, in the working build of the files of commit 2c1c948
+  with the ECO's script and settings as the record gives them; their
+  WNS and hold columns are the flow's view of the top after the ECO, and the
+  deciding figure, flat setup of the ready inputs, is in the record; none
+  was kept.
+  ``top-1100-ready-eco`` is the kept ECO in the same build (commit
+  fb428fa's files), whose top equals the clean run's to the checksum;
+  its columns are the flow's view as well. The
+  ``*-clean-4`` rows are one whole ``make signoff`` of commit fb428fa from
+  a fresh clone; when they were written the grade top's ``--release`` run
+  was still running, so its row gives the sign-off run.
