@@ -220,7 +220,7 @@ The clean run
 ``make signoff`` was started at 00:07:03 UTC on 24 December from a fresh
 clone of commit fb428fa with an empty ``build/`` (a link to a new folder),
 on the machine of 15 cores and 47 GB, with ``/usr/bin/time -v`` around it.
-When this record was written, at 04:25 UTC, 27 of the 28 runs had ended,
+When this record was written, at 04:20 UTC, 27 of the 28 runs had ended,
 all passed, and the last, the grade top's ``--release`` run, had been
 running since 04:17:00 UTC; the run's end and exit status are not in this
 record. CI of commit 45d9b8c (documents
