@@ -21,10 +21,10 @@ record *Release 1.6*). The flat clock check counts the 36 SRAM clock pins
 from this release on. A clean ``make signoff`` of commit c9d26d9 exited 2,
 since the grade's flat setup missed by 2.9 ps on the ``data_ready`` inputs.
 The grade's top then took an ECO of its ready inputs after the hold repair
-after routing, and a clean ``make signoff`` of commit fb428fa followed: when
-its record was written 27 of its 28 runs had passed, all four levels with
-SIGNOFF PASS and the project checks of both products included, and the
-grade top's ``--release`` run was still running. The README gives the
+after routing, and a clean ``make signoff`` of commit fb428fa ran all 28 runs
+in 4 h 47 min 42 s and exited 0: all four levels gave SIGNOFF PASS with and without
+``--release``, and the project checks of both products passed. Both
+products are signed off. The README gives the
 figures of release 1.6 and its open items.
 
 Release 1.5

@@ -220,10 +220,9 @@ The clean run
 ``make signoff`` was started at 00:07:03 UTC on 24 December from a fresh
 clone of commit fb428fa with an empty ``build/`` (a link to a new folder),
 on the machine of 15 cores and 47 GB, with ``/usr/bin/time -v`` around it.
-When this record was written, at 04:20 UTC, 27 of the 28 runs had ended,
-all passed, and the last, the grade top's ``--release`` run, had been
-running since 04:17:00 UTC; the run's end and exit status are not in this
-record. CI of commit 45d9b8c (documents
+It ended at 04:54:45 UTC after 4 h 47 min 42 s with exit status 0: the runner
+ran all 28 runs and every one passed; the grade top's ``--release`` run,
+the last, gave SIGNOFF PASS ``redm_top_1100`` with 32 checks. CI of commit 45d9b8c (documents
 after fb428fa) ran on the same machine from 02:43 to 03:09 UTC with an
 empty ``HOME`` and passed, 20 of 20 steps (1,584 s summed); a first
 attempt from 02:06 to 02:26, with the whole environment emptied by
@@ -241,7 +240,7 @@ planted bit, and ``check-core-ready``. The crossings check, run again on the
 crossings``, passed it with the core reset's entry limited to the ``clk``
 domain, so the 'tool:' row stands.
 
-Runs that had ended, in the order in which they ended (peak memory is the
+Runs, in the order in which they ended (peak memory is the
 sum of each run's processes' proportional set sizes):
 
 ======================  ====  ======  =======  ========================================================
@@ -274,6 +273,7 @@ antenna-1-5-release     0     1,440   16,931   SIGNOFF PASS ``redm_antenna-1.5``
 top-1-6-signoff         0     2,692   21,018   SIGNOFF PASS ``redm_top-1.6``, 32 checks
 top-1-6-release         0     2,326   20,637   SIGNOFF PASS ``redm_top-1.6``, 32 checks, ``--release``
 top-1100-signoff        0     2,150   20,437   SIGNOFF PASS ``redm_top_1100``, 32 checks
+top-1100-release        0     2,263   20,531   SIGNOFF PASS ``redm_top_1100``, 32 checks, ``--release``
 ======================  ====  ======  =======  ========================================================
 
 The first clean run

@@ -85,7 +85,7 @@ top-1100-ready-eco      fb428fa  routed         +21.2   0       +10.0    0      
 antenna-1-5-clean-4     fb428fa  release PASS   +16.6   0       +5.0     0         0          3,292
 top-1-6-clean-4         fb428fa  release PASS   +61.3   0       +10.4    0         0          3,753
 antenna-1100-clean-4    fb428fa  release PASS   +23.7   0       +2.9     0         0          3,086
-top-1100-clean-4        fb428fa  sign-off PASS  +21.0   0       +10.0    0         0          3,997
+top-1100-clean-4        fb428fa  release PASS   +21.0   0       +10.0    0         0          3,997
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -185,5 +185,4 @@ Records:
   fb428fa's files), whose top equals the clean run's to the checksum;
   its columns are the flow's view as well. The
   ``*-clean-4`` rows are one whole ``make signoff`` of commit fb428fa from
-  a fresh clone; when they were written the grade top's ``--release`` run
-  was still running, so its row gives the sign-off run.
+  a fresh clone, which exited 0.
