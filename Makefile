@@ -252,3 +252,6 @@ include flow/handoff.mk
 -include eco/release_1_6.mk
 -include flow/redm_top_1_6/top_1_6.mk
 -include flow/handoff_1_6.mk
+
+# release 1.7: the core handshake's mend, metal-only on both products' tops
+-include eco/release_1_7.mk

@@ -158,3 +158,30 @@ check-core-ready:
 # the 1.3 top's routed netlist, from the sources before the mend, must fail it
 check-core-ready-bad-input:
 	! $(MAKE) --no-print-directory check-core-ready NETLIST=build/redm_top_1_3/results/6_final.v
+
+# the bridge at core resets, with synchronizers whose first stage may take a
+# change one edge late: every access that waits at a reset must end with
+# PSLVERR or with the core's answer to it. Each seed is a run of its own.
+bridge_reset_seeds = 1 2 3
+bridge_reset_files = tb/bridge/redm_sync_late.sv $(1)/redm_reset_sync.sv $(1)/redm_apb_bridge.sv \
+	tb/bridge/redm_bridge_reset_tb.sv
+
+# $(call bridge_reset_runs,sources,folder,expected exit): every seed must exit so
+define bridge_reset_runs
+	rm -rf $(2) && mkdir -p $(2)
+	printf '$(CURDIR)/%s\n' $(call bridge_reset_files,$(1)) > $(2)/files.f
+	for seed in $(bridge_reset_seeds); do \
+		(cd $(2) && $(call simulate,files.f,redm_bridge_reset_tb,$$seed)) > $(2)/seed_$$seed.log 2>&1; \
+		status=$$?; grep -h -E '^(accesses|all accesses)' $(2)/seed_$$seed.log; \
+		test $$status -eq $(3) || { echo "FAIL bridge reset, seed $$seed exited $$status"; exit 1; }; \
+	done
+endef
+
+.PHONY: check-bridge-reset check-bridge-reset-bad-input
+check-bridge-reset: eco17-sources grade17-sources
+	$(call bridge_reset_runs,$(eco17_src)/rtl,build/bridge_reset/eco17,0)
+	$(call bridge_reset_runs,$(g17_src)/rtl,build/bridge_reset/grade17,0)
+
+# the 1.6 sources, whose reset takes BUSY to DRAIN in one edge, must fail it
+check-bridge-reset-bad-input: eco16-sources
+	$(call bridge_reset_runs,$(eco16_src)/rtl,build/bridge_reset/eco16,1)

@@ -43,6 +43,12 @@ step "1.3 function" signoff run signoff/redm_top_1_3.toml --only lock,design,ben
 # release 1.6: the merge and bridge mends on a copy of their own
 step "1.6 sources" make eco16-sources
 
+# release 1.7: the bridge's reset bench on copies of their own for both
+# products, which must fail on the 1.6 copy
+step "1.7 sources" make eco17-sources
+step "grade 1.7 sources" make grade17-sources
+step "bridge reset" make check-bridge-reset-all
+
 # The 1.1 GHz grade's copy holds the 1.6 RTL and bench, and differs only once
 # the grade has an RTL patch of its own. While the copies and the two designs'
 # bench runs are equal, the grade's run at 909 ps, with coverage and mutants,
