@@ -157,14 +157,14 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1
 -include scripts/checks.mk
 
-# Release 1.6: every level from the RTL to GDS, the earlier releases rebuilt
+# Release 1.7: every level from the RTL to GDS, the earlier releases rebuilt
 # and compared with their checksums (the 1.1 GHz grade's layouts included),
-# and for both products, the 1.0 GHz one (the 1.5 partition under the 1.6
-# top) and the 1.1 GHz grade: the sign-off command on both levels, their
-# MBIST drop, the project's checks on the top and the release runs. The 1.5
-# top is still made, for the 1.5 partition's abstract that the 1.6 top reads.
-# The 1.5 partition's boundary arcs are compared with the 1.0 partition's
-# before its sign-off.
+# the core handshake's metal-only change on the 1.6 top and on the grade's top,
+# and for both changed tops: the sign-off command, their MBIST drop, the
+# project's checks and the release runs. The partitions are unchanged since
+# release 1.6 and are rebuilt to their checksums, and each takes one sign-off
+# run, which the top's sign-off needs at the partition's level. The bridge's
+# reset bench runs on the 1.7 copies and must fail on the 1.6 copy.
 # Runs go side by side as far as memory allows, and two top sign-off runs
 # never together. Each is counted at the peak memory (GB, the sum of its
 # processes' proportional set sizes, rounded up) that the release records
@@ -180,27 +180,26 @@ release_runs = \
 	antenna-1-5:$(peak_layout):antenna:route-antenna-1-5 \
 	top-1-5:$(peak_layout):top-1-3,antenna-1-5:route-top-1-5 \
 	spares-1-5:$(peak_spares):antenna-1-5:spares-1-5 \
+	top-1-6:$(peak_layout):top-1-3,top-1-5:route-top-1-6 \
+	top-1100:$(peak_layout):top-1-3:route-top-1100 \
 	arcs-1-5:$(peak_arcs):top-1-5:arcs-1-5 \
 	antenna-1-5-signoff:$(peak_antenna_signoff):arcs-1-5:signoff-antenna-1-5 \
-	antenna-1-5-mbist:$(peak_antenna_mbist):antenna-1-5:signoff-antenna-1-5-mbist \
-	top-1-6:$(peak_layout):top-1-3,top-1-5:route-top-1-6 \
-	top-1-6-signoff:$(peak_top_signoff):top-1-6,antenna-1-5-signoff:signoff-top-1-6 \
-	top-1-6-mbist:$(peak_top_mbist):top-1-6,antenna-1-5-mbist:signoff-top-1-6-mbist \
-	top-1-6-checks:$(peak_top_checks):top-1-6:checks-top-1-6 \
-	antenna-1-5-release:$(peak_antenna_signoff):antenna-1-5-signoff:release-antenna-1-5 \
-	top-1-6-release:$(peak_top_signoff):top-1-6-signoff:release-top-1-6 \
-	top-1100:$(peak_layout):top-1-3:route-top-1100 \
 	antenna-1100-signoff:$(peak_antenna_signoff):top-1100:signoff-antenna-1100 \
-	antenna-1100-mbist:$(peak_antenna_mbist):top-1100:signoff-antenna-1100-mbist \
-	top-1100-signoff:$(peak_top_signoff):top-1100,antenna-1100-signoff:signoff-top-1100 \
-	top-1100-mbist:$(peak_top_mbist):top-1100,antenna-1100-mbist:signoff-top-1100-mbist \
-	top-1100-checks:$(peak_top_checks):top-1100:checks-top-1100 \
-	rebuilt:$(peak_rebuilt):eco,top-1-2,top-1-3,top-1-6,top-1100:check-rebuilt-all-1-6 \
-	antenna-1100-release:$(peak_antenna_signoff):antenna-1100-signoff:release-antenna-1100 \
+	synth-1-7:$(peak_layout):top-1-2:synth-1-7 \
+	top-1-7:$(peak_layout):top-1-6,synth-1-7:route-top-1-7 \
+	top-1100-1-7:$(peak_layout):top-1100,synth-1-7:route-top-1100-1-7 \
+	bridge-reset:$(peak_layout):top-1-7,top-1100-1-7:check-bridge-reset-all \
+	top-1-7-signoff:$(peak_top_signoff):top-1-7,antenna-1-5-signoff:signoff-top-1-7 \
+	top-1-7-mbist:$(peak_top_mbist):top-1-7:signoff-top-1-7-mbist \
+	top-1-7-checks:$(peak_top_checks):top-1-7:checks-top-1-7 \
+	top-1100-signoff:$(peak_top_signoff):top-1100-1-7,antenna-1100-signoff:signoff-top-1100 \
+	top-1100-mbist:$(peak_top_mbist):top-1100-1-7:signoff-top-1100-mbist \
+	top-1100-checks:$(peak_top_checks):top-1100-1-7:checks-top-1100-1-7 \
+	rebuilt:$(peak_rebuilt):eco,top-1-2,top-1-3,top-1-6,top-1100,top-1-7,top-1100-1-7:check-rebuilt-all-1-7 \
+	top-1-7-release:$(peak_top_signoff):top-1-7-signoff:release-top-1-7 \
 	top-1100-release:$(peak_top_signoff):top-1100-signoff:release-top-1100
 peak_layout = 2
 peak_antenna_signoff = 16
-peak_antenna_mbist = 3
 peak_top_signoff = 21
 peak_top_mbist = 3
 peak_top_checks = 2
@@ -211,7 +210,7 @@ peak_arcs = 6
 .PHONY: signoff signoff-1-1
 signoff:
 	python3 scripts/run_within_memory.py --logs build/release \
-		--exclusive top-1-6-signoff,top-1-6-release,top-1100-signoff,top-1100-release $(release_runs)
+		--exclusive top-1-7-signoff,top-1-7-release,top-1100-signoff,top-1100-release $(release_runs)
 
 # release 1.1: every level, the sign-off command on each, the project's checks
 # on the 1.0 top, then the slot-stop ECO, its sign-off and the checks on it
@@ -255,3 +254,6 @@ include flow/handoff.mk
 
 # release 1.7: the core handshake's mend, metal-only on both products' tops
 -include eco/release_1_7.mk
+-include flow/redm_top_1_7/top_1_7.mk
+-include flow/redm_top_1100_1_7/top_1100_1_7.mk
+-include flow/handoff_1_7.mk

@@ -63,5 +63,17 @@ synth-grade17: $(g17t_netlist)
 $(g17t_netlist): $(g17_src)/rtl.applied $(g11t_sdcs) tools/synth.tcl tools/grade_tools.mk
 	$(call synthesize_from,$(g17_src)/rtl,redm_top,$(g11t_sdc),$(g17t_synth),grade17,redm_antenna)
 
-.PHONY: check-bridge-reset-all
+.PHONY: synth-1-7 check-bridge-reset-all check-rebuilt-1-7 check-rebuilt-all-1-7
+synth-1-7: synth-eco17 synth-grade17
+
 check-bridge-reset-all: check-bridge-reset check-bridge-reset-bad-input
+
+# the layouts of release 1.7 against the checksums of its working build, and
+# every earlier layout, the 1.6 tops of both products included
+check-rebuilt-1-7:
+	python3 scripts/check_rebuilt.py --name redm_top-1.7 --def build/redm_top_1_7/results/6_final.def \
+		--md5 8fddd12815b95a4004e05b4dc0fa3fb8
+	python3 scripts/check_rebuilt.py --name redm_top_1100-1.7 --def build/redm_top_1100_1_7/results/6_final.def \
+		--md5 a718d953a10bdfe4237dcfc1d62db703
+
+check-rebuilt-all-1-7: check-rebuilt-all-1-6 check-rebuilt-1-7

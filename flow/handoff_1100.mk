@@ -149,7 +149,7 @@ g11t_notes = \
 	"from its routed database (make route-top-1100," \
 	"build/redm_top_1100/results/6_final.odb). The grade runs clk at a period" \
 	"of 909 ps in the func, capture, mbist and jtag modes and at 10 ns in" \
-	"shift, with the function of release 1.3, and lays out both levels" \
+	"shift, with the function of release 1.6, and lays out both levels" \
 	"afresh. The files carry the names of the 1.0 GHz views. redm_top.gds" \
 	"contains the four partitions and the SRAM macros. The netlists" \
 	"instantiate redm_antenna, whose views are in the folder redm_antenna_1100," \
@@ -214,7 +214,10 @@ $(g11t_handoff)/notes.txt: flow/handoff_1100.mk
 # its release run.
 g11_signoff_parasitics = $(if $(wildcard build/signoff/$(1)_full/parasitics/SS.spef),build/signoff/$(1)_full/parasitics,build/signoff/$(1)_release/parasitics)
 g11a_signoff_parasitics = $(call g11_signoff_parasitics,antenna_1100)
-g11t_signoff_parasitics = $(call g11_signoff_parasitics,top_1100)
+# The grade's sign-off runs time its top of release 1.7 from that release on,
+# so the 1.6 top's SPEF has no sign-off extraction in the build to be
+# compared with.
+g11t_signoff_parasitics = $(call g11_signoff_parasitics,top_1100_1_6)
 
 g11_view_from = $(or \
 	$(if $(filter %.gds,$(3)),$(1)/6_final.gds), \

@@ -3,24 +3,45 @@ include = ["signoff/redm_top_1100.limits.toml", "signoff/redm_top_1100.setup.tom
 [power]
 workload = "test=workload"
 
-# The grade replaces the 1.3 top in the modem's floorplan, so its pins, their
-# order and the outline are those of the 1.3 top.
+# A metal-only change of the grade's 1.6 top, which replaces the 1.3 top in
+# the modem's floorplan: the same cells in the same places, the pins, their
+# order, the outline and the clock tree, and every mask that the change's
+# wiring leaves untouched.
 [frozen]
-start = "build/redm_top_1_3/results/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the 1.1 GHz grade is a drop-in for the 1.3 top in the modem's floorplan, so it keeps the pins, their order and the outline; cells and wires are laid out afresh"
+start = "build/redm_top_1100/results/6_final.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.7 takes spare cells of the grade's 1.6 top, a drop-in for the 1.3 top, for the core handshake's mend, so only the wiring of the changed nets and its masks may differ"
 
-# A register stage on a port path would shift a beat by a cycle, which the
-# grade must not do, and the locked bench takes no new case: each planted
-# stage must fail its ten runs.
+# bounds on the change, from the ECO's trial run
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 19
+
 [[fault]]
 patch = "tests/faults/grade_ready_stage.patch"
-build = "make grade-sources"
+build = "make grade17-sources"
 fails = "bench"
 
 [[fault]]
 patch = "tests/faults/grade_command_stage.patch"
-build = "make grade-sources"
+build = "make grade17-sources"
 fails = "bench"
 
 # without the merge's remainder stack, the runs that compare every RE with the
@@ -28,5 +49,5 @@ fails = "bench"
 # the patches, not their list
 [[fault]]
 patch = "tests/faults/grade_merge_unmended.patch"
-build = "make -B grade-sources"
+build = "make -B grade17-sources"
 fails = "bench"

@@ -1,0 +1,221 @@
+.PHONY: handoff-1-7 handoff-top-1-7 handoff-top-1100-1-7 merge-check-top-1-7 clean-handoff-1-7
+
+h17t_handoff = $(handoff_dir)/$(top17)
+h17_handoff_work = $(handoff_dir)/work/release_1_7
+h17_corners = slow typical fast
+
+# The 1.0 recipes name their scratch files after the design alone, which
+# release 1.7 shares, so its views point them at a folder of their own.
+$(h17t_handoff)/% $(h17_handoff_work)/%: handoff_work = $(h17_handoff_work)
+
+# timing libraries of a corner, with the 1.5 partition's handed-off views
+h17t_libs = $(call cell_libs,$(call h15_corner_code,$(1))) $(kit_libs)/fakeram7_128x64.lib \
+	$(kit_libs)/fakeram7_256x32.lib $(h15a_handoff)/redm_antenna_$(1).lib
+
+h17t_handoff_files = $(addprefix $(h17t_handoff)/,redm_top.gds redm_top.lef redm_top.v \
+	redm_top_pg.v $(foreach corner,$(h17_corners),redm_top_$(corner).lib redm_top_$(corner).spef) \
+	$(foreach mode,$(top_modes),redm_top_$(mode).sdc) redm_top_spares.csv notes.txt)
+
+# layout and netlist
+$(h17t_handoff)/redm_top.gds: $(top17_results)/6_final.odb
+	$(call routed_copy,$(top17_results)/6_final.gds)
+
+$(h17t_handoff)/redm_top.v: $(top17_results)/6_final.odb
+	$(call routed_copy,$(top17_results)/6_final.v)
+
+# parasitics
+h17t_extract_lefs = $(extract_lefs) $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_128x64.lef \
+	fakeram7_256x32.lef) $(t15_abstract)/redm_antenna.lef
+
+$(h17_handoff_work)/redm_top.spef: $(top17_results)/6_final.odb flow/scripts/extract_parasitics.tcl
+	$(call extraction,$(top17_results),$(h17t_extract_lefs),redm_top)
+
+$(h17t_handoff)/redm_top_%.spef: $(h17_handoff_work)/redm_top.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# abstract, against the 1.5 partition's handed-off LEF
+$(h17t_handoff)/redm_top.lef $(h17t_handoff)/redm_top_pg.v &: $(top17_results)/6_final.odb \
+		$(h15a_handoff)/redm_antenna.lef flow/scripts/handoff_abstract.tcl flow/scripts/handoff_lef_edges.py
+	cmp -s <(grep -v '^#' $(t15_abstract)/redm_antenna.lef) <(grep -v '^#' $(h15a_handoff)/redm_antenna.lef) \
+		|| { echo "the top was laid out against $(t15_abstract)/redm_antenna.lef, which differs from the partition's"; exit 1; }
+	$(call abstract,$(top17_results),$(h17t_handoff)/redm_top)
+	python3 flow/scripts/handoff_lef_edges.py $(h17t_handoff)/redm_top.lef | tee $(handoff_work)/redm_top_edges.log
+
+# timing models
+$(h17t_handoff)/redm_top_%.lib: $(top17_results)/6_final.odb $(h15a_handoff)/redm_antenna_%.lib \
+		flow/scripts/handoff_liberty.tcl
+	$(call timing_model,$(top17_results),$(call h17t_libs,$*))
+
+# mode constraints
+$(h17t_handoff)/redm_top_%.sdc: constraints/redm_top/%.sdc constraints/redm_top/interface.sdc \
+		$(top17_results)/6_final.odb $(foreach corner,slow fast,$(h15a_handoff)/redm_antenna_$(corner).lib) \
+		flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl
+	$(call mode_sdc,$(top17_results),$(call h17t_libs,slow),$(call h17t_libs,fast))
+
+# spare cells of the top
+$(h17t_handoff)/redm_top_spares.csv: $(top17_spares)/redm_top_spares.csv
+	mkdir -p $(@D)
+	cp $< $@
+
+# scan-chain definition (flow/redm_top_1_7/top_1_7.mk)
+
+# notes
+h17t_notes = $(subst (make route-top$(comma) build/redm_top/results/6_final.odb),(make route-top-1-7$(comma) \
+	build/redm_top_1_7/results/6_final.odb$(comma) release 1.7: the 1.6 top changed in metal alone through its spare \
+	cells for the core handshake's mend$(comma) with the pins$(comma) pin order and outline of the 1.3 top and the 1.5 partitions merged into redm_top.gds; \
+	the partition's views are in the folder redm_antenna_1_5$(comma) and redm_top_spares.csv lists the top's spare \
+	cells with the ones the change took marked. The Liberty views are also written at the typical corner (TT$(comma) 0.70 V$(comma) 25 C)$(comma) \
+	which sign-off does not time),$(top_notes))
+
+$(h17t_handoff)/notes.txt: flow/handoff_1_7.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(h17t_notes) > $@
+
+# The merged partition cell against the 1.5 partition's GDS, and its four
+# placements. The change rewires the top in M2 to M5, whose masks the
+# change check compares with the 1.6 top, so the merge check takes the merged
+# GDS as its own reference top, and its comparisons outside the partition
+# outlines pass by construction.
+merge-check-top-1-7: $(top17_dir)/merge/merge_check.json
+
+$(top17_dir)/merge/merge_check.json: $(top17_results)/6_final.gds $(a15_results)/6_final.gds scripts/gds_merge_check.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_merge_check.py --merged $< --partition $(a15_results)/6_final.gds \
+		--reference-top $< --cell redm_antenna --threads 4 \
+		--json $@ --text $(top17_dir)/merge/merge_check.txt
+	cat $(top17_dir)/merge/merge_check.txt
+
+# manifest
+h17t_signoff_parasitics = $(call h15_signoff_parasitics,top_1_7)
+
+h17_view_from = $(or \
+	$(if $(filter %.gds,$(1)),build/$(top17)/results/6_final.gds build/$(a15)/results/6_final.gds), \
+	$(if $(filter %_pg.v %.lef,$(1)),build/$(top17)/results/6_final.odb), \
+	$(if $(filter %.v,$(1)),build/$(top17)/results/6_final.v), \
+	$(if $(filter %.spef,$(1)),build/$(top17)/results/6_final.def flow/scripts/extract_parasitics.tcl), \
+	$(if $(filter %.lib,$(1)),build/$(top17)/results/6_final.odb build/$(top17)/results/6_final.spef \
+		build/$(top17)/results/6_final.sdc $(a15)/$(subst redm_top,redm_antenna,$(1))), \
+	$(if $(filter %.sdc,$(1)),constraints/redm_top/$(lastword $(subst _, ,$(1))) build/$(top17)/results/6_final.odb), \
+	$(if $(filter %.csv,$(1)),build/$(top17)/results/6_final.def scripts/spare_plan.py), \
+	flow/handoff_1_7.mk)
+
+handoff: handoff-1-7
+
+handoff-1-7: handoff-top-1-7 handoff-top-1100-1-7
+
+handoff-top-1-7: $(h17t_handoff_files) $(top17_scan_definition) $(top17_dir)/merge/merge_check.json \
+		flow/scripts/handoff_manifest.py
+	python3 flow/scripts/handoff_manifest.py --out $(h17t_handoff)/manifest.txt --base $(handoff_dir) \
+		--run route-top-1-7 build/$(top17)/results/6_final.odb \
+		--run route-antenna-1-5 build/$(a15)/results/6_final.odb \
+		$(foreach view,$(h17t_handoff_files),--file $(top17)/$(notdir $(view)) route-top-1-7 \
+			"$(call h17_view_from,$(notdir $(view)))") \
+		--file $(top17)/$(notdir $(top17_scan_definition)) route-top-1-7 "$(top17_chains) $(a15_chains)" \
+		--merged $(top17)/redm_top.gds build/$(a15)/results/6_final.gds $(top17_dir)/merge/merge_check.txt \
+		--extraction $(top17) "$(extraction_step)" $(rc_rules) \
+		$(foreach view,$(filter %.spef,$(h17t_handoff_files)),--spef-signoff $(top17)/$(notdir $(view)) \
+			$(h17t_signoff_parasitics)/$(call h15_corner_code,$(lastword $(subst _, ,$(basename $(view))))).spef)
+
+# Other rules write into the same folders, so only these views are removed.
+clean-handoff: clean-handoff-1-7
+
+clean-handoff-1-7:
+	rm -rf $(h17t_handoff_files) $(h17t_handoff)/manifest.txt $(h17_handoff_work) \
+		$(g17t_handoff_files) $(g17t_handoff)/manifest.txt $(g17t_scan_definition) $(g17_handoff_work)
+
+# ---------------------------------------------------------------------------
+# the grade's changed top, with the grade partition's handed-off views
+g17t_handoff = $(handoff_dir)/$(g17t)
+g17_handoff_work = $(handoff_dir)/work/grade_1100_1_7
+
+$(g17t_handoff)/% $(g17_handoff_work)/%: handoff_work = $(g17_handoff_work)
+
+g17t_handoff_files = $(addprefix $(g17t_handoff)/,redm_top.gds redm_top.lef redm_top.v \
+	redm_top_pg.v $(foreach corner,$(g11_corners),redm_top_$(corner).lib redm_top_$(corner).spef) \
+	$(foreach mode,$(top_modes),redm_top_$(mode).sdc) redm_top_spares.csv notes.txt)
+
+# layout and netlist
+$(g17t_handoff)/redm_top.gds: $(g17t_results)/6_final.odb
+	$(call routed_copy,$(g17t_results)/6_final.gds)
+
+$(g17t_handoff)/redm_top.v: $(g17t_results)/6_final.odb
+	$(call routed_copy,$(g17t_results)/6_final.v)
+
+# parasitics
+$(g17_handoff_work)/redm_top.spef: $(g17t_results)/6_final.odb flow/scripts/extract_parasitics.tcl
+	$(call extraction,$(g17t_results),$(g11t_extract_lefs),redm_top)
+
+$(g17t_handoff)/redm_top_%.spef: $(g17_handoff_work)/redm_top.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+# abstract, against the grade partition's handed-off LEF
+$(g17t_handoff)/redm_top.lef $(g17t_handoff)/redm_top_pg.v &: $(g17t_results)/6_final.odb \
+		$(g11a_handoff)/redm_antenna.lef flow/scripts/handoff_abstract.tcl flow/scripts/handoff_lef_edges.py
+	cmp -s <(grep -v '^#' $(g11t_abstract)/redm_antenna.lef) <(grep -v '^#' $(g11a_handoff)/redm_antenna.lef) \
+		|| { echo "the top was laid out against $(g11t_abstract)/redm_antenna.lef, which differs from the partition's"; exit 1; }
+	$(call abstract,$(g17t_results),$(g17t_handoff)/redm_top)
+	python3 flow/scripts/handoff_lef_edges.py $(g17t_handoff)/redm_top.lef | tee $(handoff_work)/redm_top_edges.log
+
+# timing models
+$(g17t_handoff)/redm_top_%.lib: $(g17t_results)/6_final.odb $(g11a_handoff)/redm_antenna_%.lib \
+		flow/scripts/handoff_liberty.tcl
+	$(call timing_model,$(g17t_results),$(call g11t_libs,$*))
+
+# mode constraints
+$(g17t_handoff)/redm_top_%.sdc: constraints/$(g11t)/%.sdc constraints/$(g11t)/interface.sdc \
+		$(g17t_results)/6_final.odb $(foreach corner,slow fast,$(g11a_handoff)/redm_antenna_$(corner).lib) \
+		flow/scripts/handoff_sdc.tcl flow/scripts/handoff_sdc_check.tcl
+	$(call mode_sdc,$(g17t_results),$(call g11t_libs,slow),$(call g11t_libs,fast))
+
+# spare cells, the taken ones marked
+$(g17t_handoff)/redm_top_spares.csv: $(g17t_spares)/redm_top_spares.csv
+	mkdir -p $(@D)
+	cp $< $@
+
+# scan-chain definition; the chains are the grade top's
+g17t_scan_definition = $(g17t_handoff)/redm_top_scan.json
+
+$(g17t_scan_definition): $(g17t_chains) constraints/$(g11t)/shift.sdc scripts/scan_definition.py
+	python3 scripts/scan_definition.py --design redm_top --chains $(g17t_chains) \
+		--sdc constraints/$(g11t)/shift.sdc --out $@
+
+# notes
+g17t_notes = $(subst "from its routed database (make route-top-1100$(comma)" \
+	"build/redm_top_1100/results/6_final.odb). The grade runs clk at a period",\
+	"from its routed database (make route-top-1100-1-7$(comma)" \
+	"build/redm_top_1100_1_7/results/6_final.odb$(comma) the grade's top of release" \
+	"1.6 changed in metal alone through its spare cells for the core" \
+	"handshake's mend). The grade runs clk at a period",$(subst \
+	"shift$(comma) with the function of release 1.6$(comma) and lays out both levels",\
+	"shift$(comma) with the function of release 1.7$(comma) and lays out both levels",$(subst \
+	"and redm_top_spares.csv lists the spare cells.",\
+	"and redm_top_spares.csv lists the spare cells$(comma) with the ones the change took marked.",$(g11t_notes))))
+
+$(g17t_handoff)/notes.txt: flow/handoff_1_7.mk flow/handoff_1100.mk
+	mkdir -p $(@D)
+	printf '%s\n' $(g17t_notes) > $@
+
+# manifest, against sign-off's extraction of the grade's top
+g17_view_from = $(or \
+	$(if $(filter %.gds,$(1)),build/$(g17t)/results/6_final.gds), \
+	$(if $(filter %_pg.v %.lef,$(1)),build/$(g17t)/results/6_final.odb), \
+	$(if $(filter %.v,$(1)),build/$(g17t)/results/6_final.v), \
+	$(if $(filter %.spef,$(1)),build/$(g17t)/results/6_final.def flow/scripts/extract_parasitics.tcl), \
+	$(if $(filter %.lib,$(1)),build/$(g17t)/results/6_final.odb build/$(g17t)/results/6_final.spef \
+		build/$(g17t)/results/6_final.sdc $(g11a)/$(subst redm_top,redm_antenna,$(1))), \
+	$(if $(filter %.sdc,$(1)),constraints/$(g11t)/$(lastword $(subst _, ,$(1))) build/$(g17t)/results/6_final.odb), \
+	$(if $(filter %.csv,$(1)),build/$(g17t)/results/6_final.def scripts/spare_plan.py), \
+	flow/handoff_1_7.mk)
+
+handoff-top-1100-1-7: $(g17t_handoff_files) $(g17t_scan_definition) flow/scripts/handoff_manifest.py
+	python3 flow/scripts/handoff_manifest.py --out $(g17t_handoff)/manifest.txt --base $(handoff_dir) \
+		--run route-top-1100-1-7 build/$(g17t)/results/6_final.odb \
+		--run route-antenna-1100 build/$(g11a)/results/6_final.odb \
+		$(foreach view,$(g17t_handoff_files),--file $(g17t)/$(notdir $(view)) route-top-1100-1-7 \
+			"$(call g17_view_from,$(notdir $(view)))") \
+		--file $(g17t)/$(notdir $(g17t_scan_definition)) route-top-1100-1-7 "$(g17t_chains) $(g11a_chains)" \
+		--extraction $(g17t) "$(extraction_step)" $(rc_rules) \
+		$(foreach view,$(filter %.spef,$(g17t_handoff_files)),--spef-signoff $(g17t)/$(notdir $(view)) \
+			$(call g11_signoff_parasitics,top_1100)/$(call g11_corner_code,$(lastword $(subst _, ,$(basename $(view))))).spef)
