@@ -222,7 +222,13 @@ Resets
 ======
 
 Each of ``rst_n``, ``presetn`` and ``trst_n`` may be asserted at any time, and
-is released through a two-flop synchronizer of its own clock. A reset must be
+is released through a two-flop synchronizer of its own clock. ``rst_n`` must
+stay low for at least three ``pclk`` periods (30 ns at 100 MHz). An access
+decided at one of the first two ``pclk`` edges after the fall still sends its
+request to the core, where it arrives up to two ``pclk`` periods and three
+``clk`` cycles after the fall. The core leaves reset two ``clk`` edges after
+the rise, and if it has already left reset when the request arrives, it serves
+the request although the access ends with ``PSLVERR``. A reset must be
 released only while its clock is running, because the release needs two edges
 of that clock. No order between the three is needed. ``trst_n`` must be low at
 power-up, because ``MBIST_CTRL.run`` is otherwise cleared only by ``tck`` edges
@@ -540,7 +546,8 @@ Speed grade 1.1 GHz
 
 The 1.1 GHz grade of release 1.4 replaces the 1.3 top in the modem's
 floorplan. Its outline, ports, their layers and shapes and their order are
-those of the 1.3 top, and its function is the 1.3 function cycle for cycle.
+those of the 1.3 top, and its function is that of the current 1.0 GHz
+release, cycle for cycle.
 ``make handoff`` builds its views into ``build/handoff/redm_antenna_1100``
 and ``build/handoff/redm_top_1100``, beside those of the earlier releases,
 with the same file names. They add a typical corner to the Liberty views
@@ -596,6 +603,22 @@ level                   share           functional  MBIST
 partition               0.6%            0.42%       0.44%
 top                     1.8%            1.47%       1.51%
 ======================  ==============  ==========  ======
+
+Release 1.6
+===========
+
+Release 1.6 replaces the top of both products with one built from the mended
+sources and laid out afresh: at 1.0 GHz over the 1.5 partition, and in the
+grade over the grade partition. The partitions are unchanged, and each top
+keeps the outline, ports, port layers, shapes and order of the 1.3 top. The
+function is the 1.3 function with two changes. The merge keeps the order of
+the list where a run ends inside another (*Kushiro-REDM specification*,
+section Merge), and the APB bridge answers around a core reset as section
+Resets of the specification gives. ``make handoff`` builds the 1.0 GHz top's
+views into ``build/handoff/redm_top_1_6``, beside the 1.5 partition's, and the
+grade top's into ``build/handoff/redm_top_1100``, with the same file names as
+the earlier views and Liberty at SS, TT and FF. The top's scan chains hold
+759 to 761 flops at 1.0 GHz and 757 to 759 in the grade.
 
 Status
 ======

@@ -1256,12 +1256,13 @@ reaches one cluster further.
 Speed grade 1.1 GHz
 ===================
 
-Release 1.4 adds a faster speed grade of the same block: the 1.3 function,
-cycle for cycle, laid out afresh at both levels for a core clock of 1.1 GHz
-(period 909 ps), as a drop-in for the 1.3 top in the modem's floorplan.
-The 1.0 GHz releases stay as they are and rebuild to their checksums. The
-grade's sources are the 1.3 copy (the slot-stop and guard patches on the 1.0
-sources) in a folder of its own. The grade needed no RTL change, so it has
+Release 1.4 adds a faster speed grade of the same block, laid out afresh at
+both levels for a core clock of 1.1 GHz (period 909 ps), as a drop-in for the
+1.3 top in the modem's floorplan. Its function is that of the current
+1.0 GHz release, cycle for cycle. The 1.0 GHz releases stay as they are and
+rebuild to their checksums. The grade's sources are the current
+release's copy (the 1.0 sources with the patches of releases 1.1, 1.3, 1.6
+and 1.7) in a folder of its own. The grade needed no RTL change, so it has
 no patch of its own and no register stage was added anywhere. Its
 constraints, flow settings and every script that it changes are copies in
 folders of their own (``constraints/redm_antenna_1100``,
@@ -1277,7 +1278,7 @@ GHz wherever it ran at 1.0 GHz: in ``func``, ``capture``, ``mbist`` and
 ``jtag``, and in the project's MBIST and reset simulations. Scan shift
 stays at 100 MHz, ``pclk`` at 100 MHz and ``tck`` at 25 MHz. The locked
 testbench times every beat to the cycle, so symbol readout (964 cycles) and
-issue-to-first-RE latency (7 cycles) are those of release 1.3.
+issue-to-first-RE latency (7 cycles) are those of the 1.0 GHz product.
 
 =========================================  ================  ==================
 item                                       1.0 GHz           1.1 GHz
