@@ -14,7 +14,7 @@ h17t_libs = $(call cell_libs,$(call h15_corner_code,$(1))) $(kit_libs)/fakeram7_
 
 h17t_handoff_files = $(addprefix $(h17t_handoff)/,redm_top.gds redm_top.lef redm_top.v \
 	redm_top_pg.v $(foreach corner,$(h17_corners),redm_top_$(corner).lib redm_top_$(corner).spef) \
-	$(foreach mode,$(top_modes),redm_top_$(mode).sdc) redm_top_spares.csv notes.txt)
+	$(foreach mode,$(top_modes),redm_top_$(mode).sdc) redm_top_spares.csv redm_top_masks.txt notes.txt)
 
 # layout and netlist
 $(h17t_handoff)/redm_top.gds: $(top17_results)/6_final.odb
@@ -58,6 +58,11 @@ $(h17t_handoff)/redm_top_spares.csv: $(top17_spares)/redm_top_spares.csv
 	mkdir -p $(@D)
 	cp $< $@
 
+# the masks that the change makes again
+$(h17t_handoff)/redm_top_masks.txt: $(top17_masks)/mask_diff.json
+	mkdir -p $(@D)
+	cp $(top17_masks)/mask_diff.txt $@
+
 # scan-chain definition (flow/redm_top_1_7/top_1_7.mk)
 
 # notes
@@ -97,7 +102,9 @@ h17_view_from = $(or \
 	$(if $(filter %.lib,$(1)),build/$(top17)/results/6_final.odb build/$(top17)/results/6_final.spef \
 		build/$(top17)/results/6_final.sdc $(a15)/$(subst redm_top,redm_antenna,$(1))), \
 	$(if $(filter %.sdc,$(1)),constraints/redm_top/$(lastword $(subst _, ,$(1))) build/$(top17)/results/6_final.odb), \
-	$(if $(filter %.csv,$(1)),build/$(top17)/results/6_final.def scripts/spare_plan.py), \
+	$(if $(filter %.csv,$(1)),build/$(top17)/results/6_final.def build/$(top17)/edits/summary.json scripts/spare_plan.py), \
+	$(if $(filter %_masks.txt,$(1)),build/$(top16)/results/6_final.gds build/$(top17)/results/6_final.gds \
+		scripts/gds_mask_diff.py), \
 	flow/handoff_1_7.mk)
 
 handoff: handoff-1-7
@@ -133,7 +140,7 @@ $(g17t_handoff)/% $(g17_handoff_work)/%: handoff_work = $(g17_handoff_work)
 
 g17t_handoff_files = $(addprefix $(g17t_handoff)/,redm_top.gds redm_top.lef redm_top.v \
 	redm_top_pg.v $(foreach corner,$(g11_corners),redm_top_$(corner).lib redm_top_$(corner).spef) \
-	$(foreach mode,$(top_modes),redm_top_$(mode).sdc) redm_top_spares.csv notes.txt)
+	$(foreach mode,$(top_modes),redm_top_$(mode).sdc) redm_top_spares.csv redm_top_masks.txt notes.txt)
 
 # layout and netlist
 $(g17t_handoff)/redm_top.gds: $(g17t_results)/6_final.odb
@@ -174,6 +181,11 @@ $(g17t_handoff)/redm_top_spares.csv: $(g17t_spares)/redm_top_spares.csv
 	mkdir -p $(@D)
 	cp $< $@
 
+# the masks that the change makes again
+$(g17t_handoff)/redm_top_masks.txt: $(g17t_masks)/mask_diff.json
+	mkdir -p $(@D)
+	cp $(g17t_masks)/mask_diff.txt $@
+
 # scan-chain definition; the chains are the grade top's
 g17t_scan_definition = $(g17t_handoff)/redm_top_scan.json
 
@@ -206,7 +218,9 @@ g17_view_from = $(or \
 	$(if $(filter %.lib,$(1)),build/$(g17t)/results/6_final.odb build/$(g17t)/results/6_final.spef \
 		build/$(g17t)/results/6_final.sdc $(g11a)/$(subst redm_top,redm_antenna,$(1))), \
 	$(if $(filter %.sdc,$(1)),constraints/$(g11t)/$(lastword $(subst _, ,$(1))) build/$(g17t)/results/6_final.odb), \
-	$(if $(filter %.csv,$(1)),build/$(g17t)/results/6_final.def scripts/spare_plan.py), \
+	$(if $(filter %.csv,$(1)),build/$(g17t)/results/6_final.def build/$(g17t)/edits/summary.json scripts/spare_plan.py), \
+	$(if $(filter %_masks.txt,$(1)),build/$(g11t)/results/6_final.gds build/$(g17t)/results/6_final.gds \
+		scripts/gds_mask_diff.py), \
 	flow/handoff_1_7.mk)
 
 handoff-top-1100-1-7: $(g17t_handoff_files) $(g17t_scan_definition) flow/scripts/handoff_manifest.py

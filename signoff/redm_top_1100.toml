@@ -6,11 +6,12 @@ workload = "test=workload"
 # A metal-only change of the grade's 1.6 top, which replaces the 1.3 top in
 # the modem's floorplan: the same cells in the same places, the pins, their
 # order, the outline and the clock tree, and every mask that the change's
-# wiring leaves untouched.
+# wiring leaves untouched. One changed net had a piece on M6, which its new
+# route on M2 to M5 leaves out, so V5 and M6 are not kept.
 [frozen]
 start = "build/redm_top_1100/results/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "release 1.7 takes spare cells of the grade's 1.6 top, a drop-in for the 1.3 top, for the core handshake's mend, so only the wiring of the changed nets and its masks may differ"
 
 # bounds on the change, from the ECO's trial run

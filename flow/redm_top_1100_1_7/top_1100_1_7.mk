@@ -128,8 +128,11 @@ $(g17t_spares)/summary.json $(g17t_spares)/redm_top_spares.csv &: $(g17t_results
 		--taken $(g17t_edits)/summary.json \
 		--summary $(g17t_spares)/summary.json --list $(g17t_spares)/redm_top_spares.csv
 
-# the masks that the change makes again, against the grade top's GDS
+# the masks that the change makes again, against the grade top's GDS. One
+# changed net had a piece of wiring on M6, which its new route on M2 to M5
+# leaves out, so V5 and M6 change as well.
 g17t_masks = $(g17t_dir)/masks
+g17t_unchanged_masks = $(filter-out V5 M6,$(top13_unchanged_masks))
 
 masks-top-1100-1-7: $(g17t_masks)/mask_diff.json
 
@@ -137,7 +140,7 @@ $(g17t_masks)/mask_diff.json: $(g17t_results)/6_final.gds $(g11t_results)/6_fina
 	mkdir -p $(@D)
 	$(PYTHON_EXE) scripts/gds_mask_diff.py --old $(g11t_results)/6_final.gds --new $< \
 		--layers $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --json $@ --text $(g17t_masks)/mask_diff.txt \
-		--threads 4 --expect-unchanged $(top13_unchanged_masks)
+		--threads 4 --expect-unchanged $(g17t_unchanged_masks)
 	cat $(g17t_masks)/mask_diff.txt
 
 # every check of the grade's top on the changed layout; its chains equal the
