@@ -148,6 +148,25 @@ redm_top-1.6,setup_slack_ns,0.061335
 redm_top-1.6,synth_cells,17208
 redm_top-1.6,timed_endpoints,50963
 redm_top-1.6,wire_length_um,362735
+redm_top-1.7,bench_first_re_latency,7
+redm_top-1.7,bench_mbist_end_ns,19632
+redm_top-1.7,bench_mbist_start_ns,16832
+redm_top-1.7,bench_symbol_cycles,964
+redm_top-1.7,bench_traffic_end_ns,49863
+redm_top-1.7,bench_traffic_start_ns,3864
+redm_top-1.7,cell_area_um2,3753.01
+redm_top-1.7,core_area_um2,143105
+redm_top-1.7,die_area_um2,143820
+redm_top-1.7,excepted_endpoints,6830
+redm_top-1.7,exceptions,28
+redm_top-1.7,hold_slack_ns,0.010381
+redm_top-1.7,max_delays_ns,31
+redm_top-1.7,period_ns,1
+redm_top-1.7,power_mw,159.482
+redm_top-1.7,setup_slack_ns,0.061455
+redm_top-1.7,synth_cells,17420
+redm_top-1.7,timed_endpoints,50967
+redm_top-1.7,wire_length_um,362928
 redm_top-eco,bench_first_re_latency,7
 redm_top-eco,bench_mbist_end_ns,19632
 redm_top-eco,bench_mbist_start_ns,16832
