@@ -74,6 +74,6 @@ check-rebuilt-1-7:
 	python3 scripts/check_rebuilt.py --name redm_top-1.7 --def build/redm_top_1_7/results/6_final.def \
 		--md5 8fddd12815b95a4004e05b4dc0fa3fb8
 	python3 scripts/check_rebuilt.py --name redm_top_1100-1.7 --def build/redm_top_1100_1_7/results/6_final.def \
-		--md5 a718d953a10bdfe4237dcfc1d62db703
+		--md5 305c37bcffc89114bc023afbb9663dab
 
 check-rebuilt-all-1-7: check-rebuilt-all-1-6 check-rebuilt-1-7

@@ -364,10 +364,11 @@ def evaluate_plan(cells, compiled, master, plan, count):
 # the spare cells of the layout
 
 class Spares:
-    def __init__(self, routed, places, distance):
+    def __init__(self, routed, places, distance, avoid=()):
         self.routed = routed
         self.places = places
         self.distance = distance
+        self.avoid = set(avoid)
         self.free = defaultdict(list)
         self.flops = []
         self.tie_high = {}
@@ -397,7 +398,7 @@ class Spares:
         pool = self.flops if flops else self.free.get(kind, [])
         best = None
         for instance in pool:
-            if instance in self.taken:
+            if instance in self.taken or instance in self.avoid:
                 continue
             if flops and clock is not None and clock_net(self.routed, instance) != clock:
                 continue
@@ -437,6 +438,9 @@ def main():
     parser.add_argument("--cell-lef", action="append", default=[])
     parser.add_argument("--def", dest="def_file", help="routed layout, for the places of registers and spares")
     parser.add_argument("--distance", type=float, default=25.0)
+    parser.add_argument("--avoid", action="append", default=[],
+                        help="a spare instance that the change must not take, such as one whose pins the router "
+                             "could not reach")
     parser.add_argument("--tcl")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--check", help="summary of the patch: compare the routed (edited) netlist with the new one")
@@ -606,7 +610,7 @@ def main():
         sys.exit("--tcl and --def are needed to write a patch")
     sizes = lef_sizes(args.cell_lef + args.macro_lef)
     places = def_places(args.def_file, sizes)
-    spares = Spares(routed, places, args.distance)
+    spares = Spares(routed, places, args.distance, args.avoid)
     routed_sim = simulations["routed"]
     new_sim = simulations["new"]
     patched = Patched(routed, compiled, routed_sim, mask)

@@ -13,12 +13,17 @@ g17t_edits = $(g17t_dir)/edits
 g17t_macro_lefs = --macro-lef $(eco_kit)/lef/fakeram7_128x64.lef --macro-lef $(eco_kit)/lef/fakeram7_256x32.lef \
 	--macro-lef $(g11t_abstract)/redm_antenna.lef
 
-# 1. the changed cone, mapped onto the spares in reach of its register
+# 1. the changed cone, mapped onto the spares in reach of its register. The
+# gate spare_c24_ao221_0 is not taken: with the neighbours' wiring held, the
+# router left an end-of-line fault on M2 between the wires to its A1 and A2
+# pins, and further calls did not clear it.
+g17t_avoid = spare_c24_ao221_0
+
 $(g17t_edits)/core_state.tcl $(g17t_edits)/summary.json &: $(g17t_netlist) $(g11t_netlist) \
 		$(g11t_results)/6_final.gds scripts/eco_spares.py scripts/eco_diff.py scripts/netlist.py
 	mkdir -p $(g17t_edits)
 	python3 scripts/eco_spares.py --routed $(g11t_results)/6_final.v --start $(g11t_netlist) --new $(g17t_netlist) \
-		$(top13_libs) $(g17t_macro_lefs) --def $(g11t_results)/6_final.def \
+		$(top13_libs) $(g17t_macro_lefs) --def $(g11t_results)/6_final.def $(addprefix --avoid ,$(g17t_avoid)) \
 		--cell-lef $(eco_kit)/lef/asap7sc7p5t_28_L_1x_220121a.lef --cell-lef $(eco_kit)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 		--tcl $(g17t_edits)/core_state.tcl --summary $(g17t_edits)/summary.json | tee $(g17t_edits)/eco_spares.log
 
@@ -43,12 +48,13 @@ $(g17t_edits)/check.json: $(g17t_results)/spare_eco_edit.odb scripts/eco_spares.
 		--new $(g17t_netlist) $(top13_libs) $(g17t_macro_lefs) --check $(g17t_edits)/summary.json --summary $@ \
 		| tee $(g17t_edits)/check.log
 
-# 3. the changed nets routed alone, every other wire held, and spliced back
-$(g17t_results)/spare_eco_scratch.def: $(g17t_edits)/check.json flow/scripts/spare_eco_route.tcl
+# 3. the changed nets routed alone, every other wire held, and spliced back;
+# a routing violation that further calls leave stops the change
+$(g17t_results)/spare_eco_scratch.def: $(g17t_edits)/check.json flow/scripts_1100/spare_eco_route.tcl
 	mkdir -p $(call flow_dir,$(g17t))/reports
 	ECO_EDIT_DEF=$(abspath $(g17t_results))/spare_eco_edit.def ECO_CHANGED_NETS=$(abspath $(g17t_results))/changed_nets.txt \
 		ECO_DRC_REPORT=$(call flow_dir,$(g17t))/reports/spare_eco_drc.rpt ECO_ROUTED_DEF=$(abspath $@) \
-		$(call flow,$(g17t),run RUN_SCRIPT=$(CURDIR)/flow/scripts/spare_eco_route.tcl RUN_LOG_NAME_STEM=spare_eco_route) \
+		$(call flow,$(g17t),run RUN_SCRIPT=$(CURDIR)/flow/scripts_1100/spare_eco_route.tcl RUN_LOG_NAME_STEM=spare_eco_route) \
 		> /dev/null
 	grep -h '^eco:' $(g17t_logs)/spare_eco_route.log
 	test -s $@
