@@ -28,7 +28,8 @@ the unchanged 1.3 top, before its scripts were written. Row 78 comes
 from the first clean run of release 1.5, whose top could not be signed off
 with a frozen table. Rows 79 and 80 come from two faults found in the top's RTL
 after release 1.5, and rows 81 to 83 from a review of the mended merge and
-bridge of release 1.6, from the requirements and the changed sections alone. Testbench runs are named as in the testbench, and sign-off runs are
+bridge of release 1.6, from the requirements and the changed sections alone.
+Row 84 was found while the crossings were read again for the mend of row 83. Testbench runs are named as in the testbench, and sign-off runs are
 those of the partition and the top.
 
 .. list-table::
@@ -765,7 +766,18 @@ those of the partition and the top.
        still seen high, a waiting read could complete with OKAY and the
        previous access's data.
      - minor
-     - None in this release, whose change is limited to the two mends. The
-       state could pass through ACKED with an error, or the bridge could
-       take ACKED only when seen at two edges in a row.
+     - Mended in release 1.7. The reset takes BUSY to DRAIN through IDLE,
+       one bit at each edge, so every change of the code is one bit and
+       ``pclk`` sees only codes that the core held.
+     - ``make check-bridge-reset``, the bridge at 20,000 core resets with
+       synchronizers whose first stage may take a change one edge late,
+       which fails on the 1.6 copy
+   * - 84
+     - (release 1.7) A core reset clears the MBIST fail bits at its first
+       ``clk`` edge, while the TAP still sees done high for up to two more
+       ``tck`` edges through its synchronizer. A status capture in that
+       window reads done with no fail bits, as after a passing run.
+     - minor
+     - None in this release, whose change is limited to the bridge's
+       handshake.
      - open item in the README

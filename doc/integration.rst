@@ -620,6 +620,23 @@ grade top's into ``build/handoff/redm_top_1100``, with the same file names as
 the earlier views and Liberty at SS, TT and FF. The top's scan chains hold
 759 to 761 flops at 1.0 GHz and 757 to 759 in the grade.
 
+Release 1.7
+===========
+
+Release 1.7 changes the 1.6 top of both products in metal alone, through
+its spare cells, so that the APB bridge's core handshake leaves its busy
+state one bit at a time at a core reset. The APB outcomes are those that
+section Resets of the specification gives, and the function is otherwise
+that of release 1.6. The cells, their places, the pins, the clock tree and
+the scan chains are those of release 1.6. The 1.0 GHz top takes four spare
+gates and the grade's top five, in clusters ``c23`` and ``c24``, and in each
+19 nets are routed again on M2 to M5. ``make handoff`` builds
+the views into ``build/handoff/redm_top_1_7`` and
+``build/handoff/redm_top_1100_1_7``, as for release 1.6, with the spare list
+marking the taken spares and ``redm_top_masks.txt``, which names the masks
+to be made again: M2 to M5 and V1 to V4, and in the grade also V5 and M6,
+where one rerouted net had a piece of its old wiring.
+
 Status
 ======
 
