@@ -195,7 +195,7 @@ redm_top_1100,bench_traffic_start_ns,3863
 redm_top_1100,cell_area_um2,3997.08
 redm_top_1100,core_area_um2,143105
 redm_top_1100,die_area_um2,143820
-redm_top_1100,excepted_endpoints,6806
+redm_top_1100,excepted_endpoints,6814
 redm_top_1100,exceptions,28
 redm_top_1100,hold_slack_ns,0.010328
 redm_top_1100,max_delays_ns,30.909
