@@ -2,9 +2,27 @@
 Release history
 ===============
 
-This is the record of Kushiro-REDM releases 1.0 to 1.6: how releases 1.5
-and 1.6 were signed off, the status, figures and open items as they stood
+This is the record of Kushiro-REDM releases 1.0 to 1.7: how releases 1.5
+to 1.7 were signed off, the status, figures and open items as they stood
 at release 1.4, and the make targets of each release.
+
+Release 1.7
+===========
+
+Release 1.7 mends the APB bridge's core handshake, whose code changed two
+bits at once at a core reset, by the patch ``eco/core_state_rtl.patch``
+after those of release 1.6, and makes the change on the routed 1.6 top of
+both products through their spare cells, in metal alone: ``redm_top-1.7``
+over the 1.5 partition, and the grade's ``redm_top_1100`` (run record
+*Release 1.7*). The partitions do not change. A whole ``make signoff``, started from commit
+ce0141c with two later commits merged in before the runs that read them
+(commit af582e2's files throughout), exited 2: every layout equalled its
+checksum, ``redm_top-1.7``, ``redm_antenna-1.5`` and ``redm_antenna_1100``
+gave SIGNOFF PASS, and the project checks of both products passed, but the
+grade top's sign-off failed its record check on the excepted endpoints
+(6,814 against the 6,806 recorded for release 1.6), so its release run did
+not start. Commit d8d579b records the figure. Release 1.7 is not yet signed
+off as a whole; the README gives its figures and open items.
 
 Release 1.6
 ===========
@@ -381,25 +399,48 @@ command                              result
 ``make check-rebuilt-all-1-6``       every earlier layout, and the 1.6 top and
                                      the grade's mended top against the
                                      checksums of their working build
-``make signoff``                     release 1.6: every level to GDS, the earlier
-                                     releases compared, and for the 1.5
-                                     partition, the 1.6 top and both grade
-                                     levels: sign-off, MBIST drop, the checks on
-                                     the top and the release runs, side by side
-                                     as memory allows, two top sign-off runs
-                                     never together
+``make route-top-1-7``               release 1.7: the core handshake's mend
+                                     through the 1.6 top's spares, its timing in
+                                     every mode, GDS, chains, spare report and
+                                     changed masks
+``make route-top-1100-1-7``          the same change on the grade's top
+``make checks-top-1-7``              the project's own checks on the 1.7 layouts
+                                     (``checks-top-1100-1-7`` on the grade's)
+``make signoff-top-1-7``             the 1.7 top's sign-off (and ``-mbist`` and
+                                     ``release-top-1-7``); from release 1.7 on,
+                                     ``signoff-top-1100`` signs off the grade's
+                                     changed top
+``make check-bridge-reset``          the bridge's reset bench with late
+                                     synchronizer stages on both 1.7 copies
+                                     (``-bad-input``: the 1.6 copy, which must
+                                     fail)
+``make check-rebuilt-all-1-7``       every earlier layout, the 1.6 tops
+                                     included, and both 1.7 tops against the
+                                     checksums of their working build
+``make signoff``                     release 1.7: every level to GDS, the earlier
+                                     releases compared, one sign-off of each
+                                     partition, and for both 1.7 tops:
+                                     sign-off, MBIST drop, the project's checks
+                                     and the release runs, with the bridge's
+                                     reset bench, side by side as memory
+                                     allows, two top sign-off runs never
+                                     together
 ``make signoff-1-1``                 the release 1.1 sequence
 ``make handoff``                     hand-off views of the partition and of the
                                      1.0, 1.1, 1.2 and 1.3 tops, of both levels
                                      of the grade, of both 1.5 levels and of
-                                     the 1.6 top, after ``make signoff``
+                                     the 1.6 and 1.7 tops of both products,
+                                     after ``make signoff``
 ``make prove-mutant-top-20``         the proof that top mutant 20 is equivalent
 ``make picture-top``                 the picture of the 1.0 top
 ``make picture-top-1-2``             the picture of the routed 1.2 top
 ``make picture-top-1-3``             the placement picture of the 1.3 spares
-``make picture-top-1100``            the picture of the grade's top
+``make picture-top-1100``            the picture of the grade's top as laid
+                                     out, before the 1.7 change
                                      (``picture-antenna-1100`` for the grade's
-                                     partition)
+                                     partition); the committed picture of that
+                                     name shows the top of release 1.4
+``make picture-top-1100-1-7``        the picture of the grade's 1.7 top
 ``make ci``                          the CI sequence, which is the test command
 ``python3 model/make_cases.py``      regenerates ``tests/cases``
 ===================================  =================================================

@@ -86,6 +86,14 @@ antenna-1-5-clean-4     fb428fa  release PASS   +16.6   0       +5.0     0      
 top-1-6-clean-4         fb428fa  release PASS   +61.3   0       +10.4    0         0          3,753
 antenna-1100-clean-4    fb428fa  release PASS   +23.7   0       +2.9     0         0          3,086
 top-1100-clean-4        fb428fa  release PASS   +21.0   0       +10.0    0         0          3,997
+top-1-7-eco             b52f89f  routed         +61.1   0       +10.4    n/a       0          n/r
+top-1100-1-7-eco-1      b52f89f  routed         +21.2   0       +10.0    n/a       3          n/r
+top-1100-1-7-eco        af582e2  routed         +21.2   0       +10.0    n/a       0          n/r
+top-1-7-record          b52f89f  sign-off part  +61.5   0       +10.4    n/a       0          3,753
+antenna-1-5-clean-5     af582e2  sign-off PASS  +16.6   0       +5.0     0         0          3,292
+antenna-1100-clean-5    af582e2  sign-off PASS  +23.7   0       +2.9     0         0          3,086
+top-1-7-clean-5         af582e2  release PASS   +61.5   0       +10.4    0         0          3,753
+top-1100-clean-5        af582e2  sign-off FAIL  +21.0   0       +10.0    0         0          3,997
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -161,6 +169,9 @@ Records:
   runs passed and which exited 0. The record gives each run's verdict, wall
   time and peak memory, the hand-off after each clean run, the guard on bad
   inputs, the earlier attempt, and what stays open.
+- *Release 1.7*: the core handshake's mend, its bench with late
+  synchronizer stages, the metal-only change on both 1.6 tops and the
+  clean run.
 - *Release 1.6*: the mended merge and bridge, the clock check over every
   sink, and the layouts of the 1.6 top and the grade's mended top.
   ``top-1-6-working`` is the 1.6 top's sign-off in the working build of the
@@ -186,3 +197,13 @@ Records:
   its columns are the flow's view as well. The
   ``*-clean-4`` rows are one whole ``make signoff`` of commit fb428fa from
   a fresh clone, which exited 0.
+  ``top-1-7-eco`` and ``top-1100-1-7-eco*`` are the metal-only change of
+  release 1.7 on the 1.6 tops in the working build; their WNS and hold
+  columns are the open timer's view on the extraction, and DRC counts the
+  router's violations after the change's route. ``top-1100-1-7-eco-1`` took
+  ``spare_c24_ao221_0`` and was not kept. ``top-1-7-record`` is the
+  recording run of ten checks on ``top-1-7-eco``. The ``*-clean-5`` rows are
+  one whole ``make signoff`` started from commit ce0141c, with commits
+  96ea8fd and af582e2 merged in before the runs that read them, which exited
+  2 because the grade top's record check failed on one figure (run record
+  *Release 1.7*).
