@@ -172,7 +172,9 @@ status 2. ``make handoff`` was not run after it.
 
 The grade top's release run (``make release-top-1100``) was then started on
 its own in the clean build at 10:56:15 UTC with d8d579b merged into the
-clone; it had not ended when this was written.
+clone. It ended at 11:35 UTC with SIGNOFF PASS ``redm_top_1100``, 32
+checks, the record among them, so the grade's top passes every check with
+the renewed row; this run is not part of a whole clean run.
 
 Runs, in the order in which they ended (peak memory is the sum of each
 run's processes' proportional set sizes):
