@@ -229,7 +229,7 @@ IR drop, func and MBIST             1.47%, 1.51%    1.47%, 1.51%    1.60%, 1.66%
 The flat setup of the 1.0 GHz product is now set by the core reset's bound
 to ``u_top_bist.address[6]`` (the path-delay group), which went from +74.9
 to +35.2 ps; in the grade the same path went from +40.8 to +15.3 ps, behind
-``data_ready[0]``. The path was not traced to the rerouted nets. The
+``data_ready[0]``; section Flat setup after the change gives its cause. The
 project checks, scan shift, reset X, MBIST through the TAP with exactly the
 planted bit, the clock check and ``check-core-ready`` passed on both 1.7
 tops.
@@ -237,3 +237,36 @@ tops.
 The crossings check, run again with signoff 1.6d on the 1.3 top's netlist
 (``--only crossings``), passed it, so the 'tool:' row of the bridge's core
 reset stands; the check notes that Gray coding is left to the bench.
+
+Flat setup after the change
+===========================
+
+The core reset's bounded path from ``rst_n`` to ``u_top_bist.address[6]``
+was read in the flat timing logs at the slow corner in ``func`` (the
+project checks of the 1.6 tops in the working build, and of the 1.7 tops in
+the second clean run's build). It runs through the gate of the core reset
+that the change's spares read: an ``OA222x2`` whose output net is ``_04482_``
+and, after it (behind a buffer in the grade), an inverter whose output net
+is ``_04483_``. The 1.0 GHz top's spares
+take three inputs from ``_04482_`` (two of ``spare_c23_ao221_0``, one of
+``spare_c23_ao32_1``) and one from ``_04483_``; the grade's take two from
+``_04482_`` (``spare_c24_or4_0``, ``spare_c24_ao32_0``) and one from
+``_04483_``. Both nets were routed again.
+
+==========================  ==============  ==============  ==============  ==============
+stage, slow corner          1.6, 1.0 GHz    1.7, 1.0 GHz    1.6, grade      1.7, grade
+==========================  ==============  ==============  ==============  ==============
+``OA222x2``                 42.8 ps         56.0 ps         33.9 ps         48.5 ps
+next stage                  12.9 ps         32.5 ps         22.1 ps         27.7 ps
+stage after it              32.8 ps         39.4 ps         22.1 ps         25.7 ps
+arrival at the register     908.1 ps        947.8 ps        844.7 ps        870.2 ps
+slack                       +74.9 ps        +35.2 ps        +40.8 ps        +15.3 ps
+==========================  ==============  ==============  ==============  ==============
+
+At 1.0 GHz the next stage is the inverter ``_17728_`` and the one after it
+the buffer ``load_slew13307``; in the grade they are the buffer
+``rebuffer11484`` and the inverter ``_18130_``, and the two stages after
+those add 1.6 ps more; at 1.0 GHz the two after them add 0.3 ps. Every
+other stage of the path keeps its delay. The
+path keeps positive slack in both products, and the grade's worst flat
+setup stays on ``data_ready[0]`` (+1.3 ps).
