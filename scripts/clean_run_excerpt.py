@@ -7,7 +7,8 @@ exit status; the runner's log from its first 'runs:' line to the end (its
 command line left out); the last SIGNOFF line of each sign-off, release and
 MBIST run's log; and the PASS and FAIL lines of the build, check, rebuilt
 and arc comparison runs. A missing log, or a sign-off run's log without a
-SIGNOFF line, fails.
+SIGNOFF line, fails. The runs default to those of release 1.6;
+--signoff-runs and --check-runs name others, as comma-separated lists.
 """
 import argparse
 import os
@@ -39,6 +40,8 @@ def main():
     parser.add_argument('--end', required=True)
     parser.add_argument('--exit', required=True)
     parser.add_argument('--out', required=True)
+    parser.add_argument('--signoff-runs', help='sign-off, release and MBIST runs, comma-separated')
+    parser.add_argument('--check-runs', help='build, check, rebuilt and comparison runs, comma-separated')
     args = parser.parse_args()
 
     runner = read(args.runner_log)
@@ -52,14 +55,19 @@ def main():
              '#']
     lines += runner[first:]
     lines.append('#')
-    for run in SIGNOFF_RUNS:
+    signoff_runs = args.signoff_runs.split(',') if args.signoff_runs else SIGNOFF_RUNS
+    check_runs = args.check_runs.split(',') if args.check_runs else CHECK_RUNS
+    for run in signoff_runs:
         verdicts = [line for line in read(os.path.join(args.logs, f'{run}.log')) if line.startswith('SIGNOFF ')]
         if not verdicts:
             sys.exit(f'clean_run_excerpt: {run}.log has no SIGNOFF line')
         lines.append(f'{run}: {verdicts[-1]}')
-    lines += ['#', "# the verdict lines of the 1.5 top's build, the project checks, the rebuilt check and the arc"
-              ' comparison']
-    for run in CHECK_RUNS:
+    if args.check_runs:
+        lines += ['#', '# the verdict lines of the runs ' + ', '.join(check_runs)]
+    else:
+        lines += ['#', "# the verdict lines of the 1.5 top's build, the project checks, the rebuilt check and the arc"
+                  ' comparison']
+    for run in check_runs:
         for line in read(os.path.join(args.logs, f'{run}.log')):
             if VERDICT.search(line) and not RECIPE.search(line):
                 lines.append(f'{run}: {line.strip()}')
