@@ -14,15 +14,15 @@ bits at once at a core reset, by the patch ``eco/core_state_rtl.patch``
 after those of release 1.6, and makes the change on the routed 1.6 top of
 both products through their spare cells, in metal alone: ``redm_top-1.7``
 over the 1.5 partition, and the grade's ``redm_top_1100`` (run record
-*Release 1.7*). The partitions do not change. A whole ``make signoff``, started from commit
-ce0141c with two later commits merged in before the runs that read them
-(commit af582e2's files throughout), exited 2: every layout equalled its
-checksum, ``redm_top-1.7``, ``redm_antenna-1.5`` and ``redm_antenna_1100``
-gave SIGNOFF PASS, and the project checks of both products passed, but the
-grade top's sign-off failed its record check on the excepted endpoints
-(6,814 against the 6,806 recorded for release 1.6), so its release run did
-not start. Commit d8d579b records the figure. Release 1.7 is not yet signed
-off as a whole; the README gives its figures and open items.
+*Release 1.7*). The partitions do not change. One whole clean ``make
+signoff`` of commit f3e17e4 ran from 14:21:05 to 19:36:42 UTC (5 h 15 min 37
+s) and exited 0: every layout equalled its checksum, ``redm_antenna-1.5``
+and ``redm_antenna_1100`` gave SIGNOFF PASS, ``redm_top-1.7`` and
+``redm_top_1100`` SIGNOFF PASS with and without ``--release``, and the
+project checks of both products passed. An earlier whole run, of commit
+af582e2's files, exited 2 because the grade top's record row still held the
+excepted endpoints of release 1.6; commit d8d579b renews it. The README
+gives the release's figures and open items.
 
 Release 1.6
 ===========

@@ -138,8 +138,8 @@ hold, fast corner            +9.98 ps    +9.98 ps
 Every other mode of both tops keeps its 1.6 figures as closely. The grade's
 spare report finds every register with the worked case still in reach.
 
-The clean run
-=============
+The first clean run
+===================
 
 ``make signoff`` was started at 06:41:46 UTC on 24 December from a fresh
 clone of commit ce0141c with an empty ``build/`` (a link to a new folder),
@@ -270,3 +270,75 @@ those add 1.6 ps more; at 1.0 GHz the two after them add 0.3 ps. Every
 other stage of the path keeps its delay. The
 path keeps positive slack in both products, and the grade's worst flat
 setup stays on ``data_ready[0]`` (+1.3 ps).
+
+The second clean run
+====================
+
+One whole ``make signoff`` ran on a fresh clone of commit f3e17e4 with an
+empty ``build/``, from 14:21:05 to 19:36:42 UTC (5 h 15 min 37 s), and
+exited 0. The clone holds the files of af582e2 with the record row of
+d8d579b, and documents; no commit was merged into it while it ran. All 28
+runs passed, among them both grade top runs that the first clean run did not
+finish: ``top-1100-signoff`` passed 32 checks, the record with 6,814
+excepted endpoints among them, and ``top-1100-release`` gave SIGNOFF PASS
+with ``--release``. Beside it on the same machine ran CI of commit 5b27c02
+(a fresh clone with an empty ``HOME``, 17:27:11 to 18:03:47 UTC, 23 of 23
+steps passed, 2,192 s summed) and, once the sign-off of its top had ended,
+``make handoff-top-1100-1-7`` in the clean build (18:19:16 to 18:20:48 UTC),
+which reads the routed results and sign-off's extraction only.
+
+Every layout equalled its checksum, the 1.7 tops included, and every figure
+equals the first clean run's (table of figures above): top setup +61.5 and
++21.0 ps, top hold +10.4 and +10.0 ps, flat setup +35.2 and +1.3 ps, flat
+hold +3.9 and +2.1 ps, power 159.48 and 174.15 mW, MBIST drop 1.51% and
+1.66%, for the 1.0 GHz top and the grade's. The bridge's reset bench passed
+seeds 1 to 3 on both 1.7 copies with no violation (6,198, 6,145 and 6,248
+resets with the core busy at 1.0 GHz) and failed every seed on the 1.6 copy.
+``make handoff`` ran as a whole in the same build, from 18:59:16 to 19:32:04
+UTC beside the grade's release run (exit 0, largest process 1.1 GB): its
+manifests hold 15 to 29 files each, the 1.7 tops' 19 each, and the SPEF of
+both 1.7 tops equals sign-off's extraction but for its date; the merge check
+of the 1.7 top passed.
+
+The runner's log, each sign-off's verdict line and the verdict lines of the
+project checks, the rebuilt check and the arc comparison are in the report
+excerpt ``release_1_7_clean.txt`` under ``runs/reports``.
+
+Runs, in the order in which they ended:
+
+======================  ====  ======  =======  ========================================================
+run                     exit  wall s  peak MB  verdict or result
+======================  ====  ======  =======  ========================================================
+antenna                 0     119     695      the 1.0 partition routed, chains
+antenna-1-5             0     153     745      routed with 516 spares, chains, equivalence
+top-1-0                 0     194     1,625    the 1.0 top routed
+synth-1-1               0     10      327      synthesized
+spares-1-5              0     246     654      spare report and reach
+eco                     0     865     1,120    the 1.1 ECO
+top-1-2                 0     990     1,645    the 1.2 top routed
+synth-1-3               0     8       292      synthesized
+synth-1-7               0     18      335      both 1.7 copies synthesized
+top-1-3                 0     1,731   1,154    the 1.3 change
+top-1-5                 0     605     947      1.3 layout copied, guard, merge, abstract
+top-1-6                 0     1,365   1,730    the 1.6 top routed, chains, spares
+top-1100                0     2,229   1,653    the grade's partition and 1.6 top routed, ready inputs' ECO
+arcs-1-5                0     2,701   5,265    PASS arc comparison
+antenna-1100-signoff    0     1,336   16,635   SIGNOFF PASS ``redm_antenna_1100``, 28 checks
+top-1-7                 0     1,834   1,243    the 1.0 GHz 1.7 change, masks M2 to M5
+antenna-1-5-signoff     0     886     14,564   SIGNOFF PASS ``redm_antenna-1.5``, 29 checks
+top-1100-1-7            0     2,033   1,199    the grade's 1.7 change, no routing violation, masks M2 to M6
+bridge-reset            0     18      60       PASS on both 1.7 copies, every seed fails on the 1.6 copy
+top-1-7-mbist           0     621     2,812    lock, power and IR pass, 164.1 mW, drop 1.51%
+top-1100-mbist          0     735     2,831    lock, power and IR pass, 179.5 mW, drop 1.66%
+top-1-7-checks          0     2,469   1,629    every project check passes on the 1.7 layouts
+top-1100-checks         0     2,558   1,797    every project check passes on the grade's 1.7 layouts
+rebuilt                 0     817     16,247   every layout equal to its checksum
+top-1-7-signoff         0     3,490   22,111   SIGNOFF PASS ``redm_top-1.7``, 32 checks
+top-1100-signoff        0     2,911   20,652   SIGNOFF PASS ``redm_top_1100``, 32 checks
+top-1-7-release         0     2,555   21,828   SIGNOFF PASS ``redm_top-1.7``, 32 checks, ``--release``
+top-1100-release        0     2,700   21,305   SIGNOFF PASS ``redm_top_1100``, 32 checks, ``--release``
+======================  ====  ======  =======  ========================================================
+
+The crossings check was run once more with signoff 1.6d on the 1.3 top's
+netlist (``--only crossings``, in the working build at 14:33 UTC, 94 s):
+it passed, as before, so the 'tool:' row of the bridge's core reset stands.

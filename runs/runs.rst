@@ -94,6 +94,10 @@ antenna-1-5-clean-5     af582e2  sign-off PASS  +16.6   0       +5.0     0      
 antenna-1100-clean-5    af582e2  sign-off PASS  +23.7   0       +2.9     0         0          3,086
 top-1-7-clean-5         af582e2  release PASS   +61.5   0       +10.4    0         0          3,753
 top-1100-clean-5        af582e2  sign-off FAIL  +21.0   0       +10.0    0         0          3,997
+antenna-1-5-clean-6     f3e17e4  sign-off PASS  +16.6   0       +5.0     0         0          3,292
+antenna-1100-clean-6    f3e17e4  sign-off PASS  +23.7   0       +2.9     0         0          3,086
+top-1-7-clean-6         f3e17e4  release PASS   +61.5   0       +10.4    0         0          3,753
+top-1100-clean-6        f3e17e4  release PASS   +21.0   0       +10.0    0         0          3,997
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -206,4 +210,6 @@ Records:
   one whole ``make signoff`` started from commit ce0141c, with commits
   96ea8fd and af582e2 merged in before the runs that read them, which exited
   2 because the grade top's record check failed on one figure (run record
-  *Release 1.7*).
+  *Release 1.7*). The ``*-clean-6`` rows are one whole ``make signoff`` of
+  commit f3e17e4 from a fresh clone, which exited 0 (run record *Release
+  1.7*, section The second clean run).
