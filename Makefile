@@ -157,16 +157,17 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 		openroad -exit -no_init scripts/layout_picture.tcl > build/picture_antenna.log 2>&1
 -include scripts/checks.mk
 
-# Release 1.7: every level from the RTL to GDS, the earlier releases rebuilt
+# Release 1.8: every level from the RTL to GDS, the earlier releases rebuilt
 # and compared with their checksums (the 1.1 GHz grade's layouts included),
-# the core handshake's metal-only change on the 1.6 top and on the grade's top,
-# and for both changed tops: the sign-off command, their MBIST drop, the
-# project's checks and the release runs. The partitions are unchanged since
-# release 1.6 and are rebuilt to their checksums, and each takes one sign-off
-# run, which the top's sign-off needs at the partition's level. The bridge's
-# reset bench runs on the 1.7 copies and must fail on the 1.6 copy.
-# Runs go side by side as far as memory allows, and two top sign-off runs
-# never together. Each is counted at the peak memory (GB, the sum of its
+# the MBIST status mend made in metal alone on the 1.7 top and on the grade's
+# 1.7 top, and for both changed tops: the sign-off command, their MBIST drop,
+# the project's checks and the release runs. The partitions are unchanged
+# since release 1.6 and are rebuilt to their checksums, and each takes one
+# sign-off run, which the top's sign-off needs at the partition's level. The
+# bridge's reset bench runs on the 1.7 copies and must fail on the 1.6 copy,
+# and the MBIST reset bench runs on the 1.8 copies and must fail on the 1.7
+# copy. Runs go side by side as far as memory allows, and two top sign-off
+# runs never together. Each is counted at the peak memory (GB, the sum of its
 # processes' proportional set sizes, rounded up) that the release records
 # give; logs and measured peaks are in build/release.
 release_runs = \
@@ -189,14 +190,18 @@ release_runs = \
 	top-1-7:$(peak_layout):top-1-6,synth-1-7:route-top-1-7 \
 	top-1100-1-7:$(peak_layout):top-1100,synth-1-7:route-top-1100-1-7 \
 	bridge-reset:$(peak_layout):top-1-7,top-1100-1-7:check-bridge-reset-all \
-	top-1-7-signoff:$(peak_top_signoff):top-1-7,antenna-1-5-signoff:signoff-top-1-7 \
-	top-1-7-mbist:$(peak_top_mbist):top-1-7:signoff-top-1-7-mbist \
-	top-1-7-checks:$(peak_top_checks):top-1-7:checks-top-1-7 \
-	top-1100-signoff:$(peak_top_signoff):top-1100-1-7,antenna-1100-signoff:signoff-top-1100 \
-	top-1100-mbist:$(peak_top_mbist):top-1100-1-7:signoff-top-1100-mbist \
-	top-1100-checks:$(peak_top_checks):top-1100-1-7:checks-top-1100-1-7 \
-	rebuilt:$(peak_rebuilt):eco,top-1-2,top-1-3,top-1-6,top-1100,top-1-7,top-1100-1-7:check-rebuilt-all-1-7 \
-	top-1-7-release:$(peak_top_signoff):top-1-7-signoff:release-top-1-7 \
+	synth-1-8:$(peak_layout):synth-1-7:synth-1-8 \
+	top-1-8:$(peak_layout):top-1-7,synth-1-8:route-top-1-8 \
+	top-1100-1-8:$(peak_layout):top-1100-1-7,synth-1-8:route-top-1100-1-8 \
+	mbist-reset:$(peak_layout):top-1-8,top-1100-1-8:check-mbist-reset-all \
+	top-1-8-signoff:$(peak_top_signoff):top-1-8,antenna-1-5-signoff:signoff-top-1-8 \
+	top-1-8-mbist:$(peak_top_mbist):top-1-8:signoff-top-1-8-mbist \
+	top-1-8-checks:$(peak_top_checks):top-1-8:checks-top-1-8 \
+	top-1100-signoff:$(peak_top_signoff):top-1100-1-8,antenna-1100-signoff:signoff-top-1100 \
+	top-1100-mbist:$(peak_top_mbist):top-1100-1-8:signoff-top-1100-mbist \
+	top-1100-checks:$(peak_top_checks):top-1100-1-8:checks-top-1100-1-8 \
+	rebuilt:$(peak_rebuilt):eco,top-1-2,top-1-3,top-1-6,top-1100,top-1-7,top-1100-1-7,top-1-8,top-1100-1-8:check-rebuilt-all-1-8 \
+	top-1-8-release:$(peak_top_signoff):top-1-8-signoff:release-top-1-8 \
 	top-1100-release:$(peak_top_signoff):top-1100-signoff:release-top-1100
 peak_layout = 2
 peak_antenna_signoff = 16
@@ -210,7 +215,7 @@ peak_arcs = 6
 .PHONY: signoff signoff-1-1
 signoff:
 	python3 scripts/run_within_memory.py --logs build/release \
-		--exclusive top-1-7-signoff,top-1-7-release,top-1100-signoff,top-1100-release $(release_runs)
+		--exclusive top-1-8-signoff,top-1-8-release,top-1100-signoff,top-1100-release $(release_runs)
 
 # release 1.1: every level, the sign-off command on each, the project's checks
 # on the 1.0 top, then the slot-stop ECO, its sign-off and the checks on it
@@ -257,3 +262,9 @@ include flow/handoff.mk
 -include flow/redm_top_1_7/top_1_7.mk
 -include flow/redm_top_1100_1_7/top_1100_1_7.mk
 -include flow/handoff_1_7.mk
+
+# release 1.8: the MBIST status at a core reset, metal-only on both products' tops
+-include eco/release_1_8.mk
+-include flow/redm_top_1_8/top_1_8.mk
+-include flow/redm_top_1100_1_8/top_1100_1_8.mk
+-include flow/handoff_1_8.mk

@@ -185,3 +185,48 @@ check-bridge-reset: eco17-sources grade17-sources
 # the 1.6 sources, whose reset takes BUSY to DRAIN in one edge, must fail it
 check-bridge-reset-bad-input: eco16-sources
 	$(call bridge_reset_runs,$(eco16_src)/rtl,build/bridge_reset/eco16,1)
+
+# MBIST_STATUS through the TAP at core resets that fall near a status capture,
+# with a stuck bit in every 256x128 macro of u_antenna1 and synchronizers whose
+# first stage may take a change one edge late. A capture that reads done 1 must
+# hold the run's fail bits, and one that reads done 0 must read 0. The seeds
+# share the fall-time sweep, each taking every third point of its 0.25 ns grid.
+mbist_reset_folder = build/mbist_reset
+mbist_reset_cells = $(mbist_reset_folder)/cells/asap7_cells.v
+mbist_reset_seeds = 1 2 3
+mbist_reset_rtl = $(filter-out redm_sync.sv,$(notdir $(wildcard rtl/*.sv)))
+mbist_reset_files = $(mbist_reset_cells) tb/bridge/redm_sync_late.sv $(addprefix $(1)/,$(mbist_reset_rtl)) \
+	models/fakeram_256x128.sv models/fakeram7_128x64.sv models/fakeram7_256x32.sv tb/mbist/redm_mbist_reset_tb.sv
+
+$(mbist_reset_cells): scripts/sim_cells.py
+	python3 scripts/sim_cells.py --out $@
+
+# $(call mbist_reset_runs,sources,folder,clk period,pass or fail): every seed must end so,
+# and a failing seed must have reported violations
+define mbist_reset_runs
+	rm -rf $(2) && mkdir -p $(2)
+	printf '$(CURDIR)/%s\n' $(call mbist_reset_files,$(1)) > $(2)/files.f
+	for seed in $(mbist_reset_seeds); do \
+		start=$$(date +%s); \
+		(cd $(2) && $(call simulate,files.f,redm_mbist_reset_tb,$$seed) +stuck_macro=u_antenna1.u_bank \
+			+period_ns=$(3) +sweep_stride=3 +sweep_offset=$$((seed - 1))) > $(2)/seed_$$seed.log 2>&1; \
+		status=$$?; grep -h '^mbist reset:' $(2)/seed_$$seed.log; \
+		echo "seed $$seed exited $$status after $$(($$(date +%s) - start)) s"; \
+		if [ $(4) = pass ]; then \
+			test $$status -eq 0 && grep -q -x 'BENCH PASS' $(2)/seed_$$seed.log; \
+		else \
+			test $$status -ne 0 && grep -q -E '^mbist reset: .*, violations [1-9][0-9]*$$' $(2)/seed_$$seed.log; \
+		fi || { echo "FAIL mbist reset, seed $$seed of $(2) did not $(4)"; exit 1; }; \
+	done
+endef
+
+.PHONY: check-mbist-reset check-mbist-reset-bad-input check-mbist-reset-all
+check-mbist-reset: eco18-sources grade18-sources $(mbist_reset_cells)
+	$(call mbist_reset_runs,$(eco18_src)/rtl,$(mbist_reset_folder)/eco18,1.0,pass)
+	$(call mbist_reset_runs,$(g18_src)/rtl,$(mbist_reset_folder)/grade18,0.909,pass)
+
+# the 1.7 sources, whose core reset clears the fail bits at once, must fail it
+check-mbist-reset-bad-input: eco17-sources $(mbist_reset_cells)
+	$(call mbist_reset_runs,$(eco17_src)/rtl,$(mbist_reset_folder)/eco17,1.0,fail)
+
+check-mbist-reset-all: check-mbist-reset check-mbist-reset-bad-input

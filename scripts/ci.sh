@@ -45,25 +45,32 @@ step "1.6 sources" make eco16-sources
 step "1.6 function" signoff run signoff/redm_top_1_6.toml --only lock,design,bench \
     --out build/signoff/ci_top_1_6_function
 
-# release 1.7: the core handshake's mend on copies of their own, for both
-# products, and the bridge's reset bench, which must fail on the 1.6 copy
+# release 1.7: the core handshake's mend on a copy of its own, and the
+# bridge's reset bench, which must fail on the 1.6 copy
 step "1.7 sources" make eco17-sources
-step "grade sources" make grade17-sources
+step "1.7 function" signoff run signoff/redm_top_1_7.toml --only lock,design,bench \
+    --out build/signoff/ci_top_1_7_function
 step "bridge reset" make check-bridge-reset-all
 
-# The 1.1 GHz grade's 1.7 copy holds the 1.7 RTL and bench, and differs only
+# release 1.8: the MBIST status mend on copies of their own, for both
+# products, and its reset bench, which must fail on the 1.7 copy
+step "1.8 sources" make eco18-sources
+step "grade sources" make grade18-sources
+step "mbist reset" make check-mbist-reset-all
+
+# The 1.1 GHz grade's 1.8 copy holds the 1.8 RTL and bench, and differs only
 # once the grade has an RTL patch of its own. While the copies and the two
 # designs' bench runs are equal, the grade's run at 909 ps, with coverage and
-# mutants, stands for the 1.7 run, which would repeat the same runs at 1 ns.
+# mutants, stands for the 1.8 run, which would repeat the same runs at 1 ns.
 same_runs() {
     python3 -c 'import json, sys; runs = [json.load(open(name))["bench"]["plusargs"] for name in sys.argv[1:]]; sys.exit(runs[0] != runs[1])' \
-        designs/redm_top_1_7.json designs/redm_top_1100.json
+        designs/redm_top_1_8.json designs/redm_top_1100.json
 }
-if diff -rq build/eco17/src build/grade_1100_1_7/src > /dev/null && same_runs; then
-    echo "=== 1.7 function: the grade's copy and bench runs equal the 1.7 ones, so the grade function covers it"
+if diff -rq build/eco18/src build/grade_1100_1_8/src > /dev/null && same_runs; then
+    echo "=== 1.8 function: the grade's copy and bench runs equal the 1.8 ones, so the grade function covers it"
 else
-    step "1.7 function" signoff run signoff/redm_top_1_7.toml --only lock,design,bench \
-        --out build/signoff/ci_top_1_7_function
+    step "1.8 function" signoff run signoff/redm_top_1_8.toml --only lock,design,bench \
+        --out build/signoff/ci_top_1_8_function
 fi
 step "grade function" signoff run signoff/redm_top_1100.toml --only lock,design,bench,coverage,mutants \
     --out build/signoff/ci_grade_function
