@@ -1,34 +1,34 @@
 {
   "top": "redm_top",
   "files": [
-    "build/grade_1100_1_7/src/rtl/redm_antenna.sv",
-    "build/grade_1100_1_7/src/rtl/redm_antenna_lane_class.sv",
-    "build/grade_1100_1_7/src/rtl/redm_apb_bridge.sv",
-    "build/grade_1100_1_7/src/rtl/redm_bank_read.sv",
-    "build/grade_1100_1_7/src/rtl/redm_burst_issuer.sv",
-    "build/grade_1100_1_7/src/rtl/redm_burst_sequencer.sv",
-    "build/grade_1100_1_7/src/rtl/redm_clock_gate.sv",
-    "build/grade_1100_1_7/src/rtl/redm_command_input.sv",
-    "build/grade_1100_1_7/src/rtl/redm_comparator_tree.sv",
-    "build/grade_1100_1_7/src/rtl/redm_control.sv",
-    "build/grade_1100_1_7/src/rtl/redm_core_registers.sv",
-    "build/grade_1100_1_7/src/rtl/redm_descriptor_store.sv",
-    "build/grade_1100_1_7/src/rtl/redm_interval_generator.sv",
-    "build/grade_1100_1_7/src/rtl/redm_list_ring.sv",
-    "build/grade_1100_1_7/src/rtl/redm_mbist_engine.sv",
-    "build/grade_1100_1_7/src/rtl/redm_mbist_sequencer.sv",
-    "build/grade_1100_1_7/src/rtl/redm_merge.sv",
-    "build/grade_1100_1_7/src/rtl/redm_output_fifo.sv",
-    "build/grade_1100_1_7/src/rtl/redm_packer.sv",
-    "build/grade_1100_1_7/src/rtl/redm_reset_sync.sv",
-    "build/grade_1100_1_7/src/rtl/redm_rotator.sv",
-    "build/grade_1100_1_7/src/rtl/redm_sram_128x64.sv",
-    "build/grade_1100_1_7/src/rtl/redm_sram_256x128.sv",
-    "build/grade_1100_1_7/src/rtl/redm_sram_256x32.sv",
-    "build/grade_1100_1_7/src/rtl/redm_sync.sv",
-    "build/grade_1100_1_7/src/rtl/redm_tap.sv",
-    "build/grade_1100_1_7/src/rtl/redm_top.sv",
-    "build/grade_1100_1_7/src/rtl/redm_write_assembler.sv"
+    "build/grade_1100_1_8/src/rtl/redm_antenna.sv",
+    "build/grade_1100_1_8/src/rtl/redm_antenna_lane_class.sv",
+    "build/grade_1100_1_8/src/rtl/redm_apb_bridge.sv",
+    "build/grade_1100_1_8/src/rtl/redm_bank_read.sv",
+    "build/grade_1100_1_8/src/rtl/redm_burst_issuer.sv",
+    "build/grade_1100_1_8/src/rtl/redm_burst_sequencer.sv",
+    "build/grade_1100_1_8/src/rtl/redm_clock_gate.sv",
+    "build/grade_1100_1_8/src/rtl/redm_command_input.sv",
+    "build/grade_1100_1_8/src/rtl/redm_comparator_tree.sv",
+    "build/grade_1100_1_8/src/rtl/redm_control.sv",
+    "build/grade_1100_1_8/src/rtl/redm_core_registers.sv",
+    "build/grade_1100_1_8/src/rtl/redm_descriptor_store.sv",
+    "build/grade_1100_1_8/src/rtl/redm_interval_generator.sv",
+    "build/grade_1100_1_8/src/rtl/redm_list_ring.sv",
+    "build/grade_1100_1_8/src/rtl/redm_mbist_engine.sv",
+    "build/grade_1100_1_8/src/rtl/redm_mbist_sequencer.sv",
+    "build/grade_1100_1_8/src/rtl/redm_merge.sv",
+    "build/grade_1100_1_8/src/rtl/redm_output_fifo.sv",
+    "build/grade_1100_1_8/src/rtl/redm_packer.sv",
+    "build/grade_1100_1_8/src/rtl/redm_reset_sync.sv",
+    "build/grade_1100_1_8/src/rtl/redm_rotator.sv",
+    "build/grade_1100_1_8/src/rtl/redm_sram_128x64.sv",
+    "build/grade_1100_1_8/src/rtl/redm_sram_256x128.sv",
+    "build/grade_1100_1_8/src/rtl/redm_sram_256x32.sv",
+    "build/grade_1100_1_8/src/rtl/redm_sync.sv",
+    "build/grade_1100_1_8/src/rtl/redm_tap.sv",
+    "build/grade_1100_1_8/src/rtl/redm_top.sv",
+    "build/grade_1100_1_8/src/rtl/redm_write_assembler.sv"
   ],
   "inc": [],
   "clocks": [
@@ -68,7 +68,7 @@
   "bench": {
     "top": "redm_tb",
     "files": [
-      "build/grade_1100_1_7/src/tb/redm_tb.sv"
+      "build/grade_1100_1_8/src/tb/redm_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -100,7 +100,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/redm_top_1100_1_7/config.mk",
+    "config": "flow/redm_top_1100_1_8/config.mk",
     "sdc": [
       "constraints/redm_top_1100/func.sdc"
     ]

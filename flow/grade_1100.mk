@@ -335,8 +335,8 @@ clean-1100:
 -include flow/grade_1100_spares.mk
 
 # sign-off of the grade's partition and top, their drops on the all-macro
-# MBIST workload, and the release runs; the top's from release 1.7 on is the
-# metal-only change, on the grade's 1.7 copy
+# MBIST workload, and the release runs; the top is the latest metal-only
+# change, release 1.8's, on the grade's 1.8 copy
 .PHONY: signoff-antenna-1100 signoff-antenna-1100-mbist signoff-top-1100 signoff-top-1100-mbist \
 	release-antenna-1100 release-top-1100 check-rebuilt-1-3 check-rebuilt-all
 
@@ -346,16 +346,16 @@ signoff-antenna-1100: grade-sources
 signoff-antenna-1100-mbist: grade-sources
 	signoff run signoff/$(g11a)_mbist.toml --only lock,power,ir --out build/signoff/antenna_1100_mbist
 
-signoff-top-1100: grade17-sources
+signoff-top-1100: grade18-sources
 	signoff run signoff/$(g11t).toml --out build/signoff/top_1100_full
 
-signoff-top-1100-mbist: grade17-sources
+signoff-top-1100-mbist: grade18-sources
 	signoff run signoff/$(g11t)_mbist.toml --only lock,power,ir --out build/signoff/top_1100_mbist
 
 release-antenna-1100: grade-sources
 	signoff run signoff/$(g11a).toml --release --out build/signoff/antenna_1100_release
 
-release-top-1100: grade17-sources
+release-top-1100: grade18-sources
 	signoff run signoff/$(g11t).toml --release --out build/signoff/top_1100_release
 
 # the 1.3 top against the checksum of its release record, beside the earlier

@@ -209,7 +209,9 @@ $(g17t_handoff)/notes.txt: flow/handoff_1_7.mk flow/handoff_1100.mk
 	mkdir -p $(@D)
 	printf '%s\n' $(g17t_notes) > $@
 
-# manifest, against sign-off's extraction of the grade's top
+# manifest. The grade's sign-off runs time its top of release 1.8 from that
+# release on, so the 1.7 top's SPEF has no sign-off extraction in the build
+# to be compared with.
 g17_view_from = $(or \
 	$(if $(filter %.gds,$(1)),build/$(g17t)/results/6_final.gds), \
 	$(if $(filter %_pg.v %.lef,$(1)),build/$(g17t)/results/6_final.odb), \
@@ -232,4 +234,4 @@ handoff-top-1100-1-7: $(g17t_handoff_files) $(g17t_scan_definition) flow/scripts
 		--file $(g17t)/$(notdir $(g17t_scan_definition)) route-top-1100-1-7 "$(g17t_chains) $(g11a_chains)" \
 		--extraction $(g17t) "$(extraction_step)" $(rc_rules) \
 		$(foreach view,$(filter %.spef,$(g17t_handoff_files)),--spef-signoff $(g17t)/$(notdir $(view)) \
-			$(call g11_signoff_parasitics,top_1100)/$(call g11_corner_code,$(lastword $(subst _, ,$(basename $(view))))).spef)
+			$(call g11_signoff_parasitics,top_1100_1_7)/$(call g11_corner_code,$(lastword $(subst _, ,$(basename $(view))))).spef)
