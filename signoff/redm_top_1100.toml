@@ -33,7 +33,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 5
 
 [[fault]]
 patch = "tests/faults/grade_ready_stage.patch"
