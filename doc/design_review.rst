@@ -778,6 +778,11 @@ those of the partition and the top.
        ``tck`` edges through its synchronizer. A status capture in that
        window reads done with no fail bits, as after a passing run.
      - minor
-     - None in this release, whose change is limited to the bridge's
-       handshake.
-     - open item in the README
+     - Mended in release 1.8. Done and the fail bits take no reset, and the
+       fail bits change only as done rises, so they are static whenever the
+       TAP sees done. A core reset clears ``bist_run``, so active falls one
+       ``clk`` edge before done.
+     - ``make check-mbist-reset``, status captures through the TAP at core
+       resets that fall before the first and second ``tck`` edge, with
+       synchronizers whose first stage may take a change one edge late,
+       which fails on the 1.7 copy

@@ -804,11 +804,15 @@ bits   name        ``MBIST_STATUS``, read only
 =====  ==========  =========================================================================
 
 Done and active pass a two-flop synchronizer on ``tck``, so they follow the
-core by two ``tck`` edges. The fail bits are latched in the ``clk`` domain when
-all five engines are done and held until done of the next run. They are read
-through done, so they read 0 while done is 0 and need no synchronizer. After a
-core reset or a TAP reset, done and the fail bits read 0 until the next run
-ends. If ``run`` is still set when a core reset ends, the run starts again.
+core by two ``tck`` edges. The fail bits are latched in the ``clk`` domain at
+the edge where done rises, when all five engines are done, and held until done
+of the next run. No reset clears them. They are read through done, so they read
+0 while done is 0 and need no synchronizer. At a core reset active falls at the
+first ``clk`` edge and done at the second, so a capture at one of the next two
+``tck`` edges reads either the ended run's done with its fail bits (active 1 or
+0) or 0. From then on, and after a TAP reset, done and the fail bits read 0
+until the next run ends. If ``run`` is still set when a core reset ends, the run
+starts again.
 
 Macro m of a partition is bank m mod 4 of buffer half m/4 (0 ping, 1 pong), and
 its fail bit also leaves the partition on ``bist_fail[m]``. The table gives
