@@ -167,6 +167,25 @@ redm_top-1.7,setup_slack_ns,0.061455
 redm_top-1.7,synth_cells,17420
 redm_top-1.7,timed_endpoints,50967
 redm_top-1.7,wire_length_um,362928
+redm_top-1.8,bench_first_re_latency,7
+redm_top-1.8,bench_mbist_end_ns,19632
+redm_top-1.8,bench_mbist_start_ns,16832
+redm_top-1.8,bench_symbol_cycles,964
+redm_top-1.8,bench_traffic_end_ns,49863
+redm_top-1.8,bench_traffic_start_ns,3864
+redm_top-1.8,cell_area_um2,3753.01
+redm_top-1.8,core_area_um2,143105
+redm_top-1.8,die_area_um2,143820
+redm_top-1.8,excepted_endpoints,6550
+redm_top-1.8,exceptions,28
+redm_top-1.8,hold_slack_ns,0.010381
+redm_top-1.8,max_delays_ns,31
+redm_top-1.8,period_ns,1
+redm_top-1.8,power_mw,159.482
+redm_top-1.8,setup_slack_ns,0.061504
+redm_top-1.8,synth_cells,17308
+redm_top-1.8,timed_endpoints,50975
+redm_top-1.8,wire_length_um,362925
 redm_top-eco,bench_first_re_latency,7
 redm_top-eco,bench_mbist_end_ns,19632
 redm_top-eco,bench_mbist_start_ns,16832
