@@ -211,16 +211,16 @@ redm_top_1100,bench_mbist_start_ns,16832
 redm_top_1100,bench_symbol_cycles,964
 redm_top_1100,bench_traffic_end_ns,45754
 redm_top_1100,bench_traffic_start_ns,3863
-redm_top_1100,cell_area_um2,3997.08
+redm_top_1100,cell_area_um2,3997.22
 redm_top_1100,core_area_um2,143105
 redm_top_1100,die_area_um2,143820
-redm_top_1100,excepted_endpoints,6814
+redm_top_1100,excepted_endpoints,6526
 redm_top_1100,exceptions,28
-redm_top_1100,hold_slack_ns,0.010328
+redm_top_1100,hold_slack_ns,0.009989
 redm_top_1100,max_delays_ns,30.909
 redm_top_1100,period_ns,0.909
 redm_top_1100,power_mw,174.152
-redm_top_1100,setup_slack_ns,0.021006
-redm_top_1100,synth_cells,17631
-redm_top_1100,timed_endpoints,50958
-redm_top_1100,wire_length_um,367083
+redm_top_1100,setup_slack_ns,0.020988
+redm_top_1100,synth_cells,17714
+redm_top_1100,timed_endpoints,50966
+redm_top_1100,wire_length_um,367177
