@@ -98,6 +98,13 @@ antenna-1-5-clean-6     f3e17e4  sign-off PASS  +16.6   0       +5.0     0      
 antenna-1100-clean-6    f3e17e4  sign-off PASS  +23.7   0       +2.9     0         0          3,086
 top-1-7-clean-6         f3e17e4  release PASS   +61.5   0       +10.4    0         0          3,753
 top-1100-clean-6        f3e17e4  release PASS   +21.0   0       +10.0    0         0          3,997
+top-1-8-eco-spares      n/r      mapped         n/a     n/a     n/a      n/a       n/a        n/a
+top-1-8-eco             16c0357  routed         +61.2   0       +10.4    n/a       0          n/r
+top-1100-1-8-eco-1      n/r      proof FAIL     n/a     n/a     n/a      n/a       n/a        n/a
+top-1100-1-8-eco        16c0357  routed         +21.1   0       +10.0    n/a       0          n/r
+top-1-8-record          8a866b2  sign-off PASS  +61.5   0       +10.4    0         0          3,753
+top-1100-1-8-record     e451fbf  sign-off PASS  +21.0   0       +10.0    0         0          3,997
+top-1-8-release         e451fbf  stopped        n/a     n/a     n/a      n/a       n/a        n/a
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -213,3 +220,14 @@ Records:
   *Release 1.7*). The ``*-clean-6`` rows are one whole ``make signoff`` of
   commit f3e17e4 from a fresh clone, which exited 0 (run record *Release
   1.7*, section The second clean run).
+  ``top-1-8-eco*`` and ``top-1100-1-8-eco*`` are the metal-only change of
+  release 1.8 on the 1.7 tops in the working build, with the columns as for
+  release 1.7. ``top-1-8-eco-spares`` is the mapping onto spare cells, which
+  took 40 spares and changed 194 nets, and was not routed or kept.
+  ``top-1100-1-8-eco-1`` moved three pins, and the solver found two fail
+  bits that still took the reset, so it was not routed. The ``*-record``
+  rows are the recording sign-off runs of both 1.8 tops in the working
+  build. ``top-1-8-release`` was that build's release run of the 1.0 GHz
+  top, stopped unfinished when the machine was shut down; the grade's was
+  not started there. The release runs of both 1.8 tops are those of the
+  clean run (run record *Release 1.8*).
