@@ -2,9 +2,21 @@
 Release history
 ===============
 
-This is the record of Kushiro-REDM releases 1.0 to 1.7: how releases 1.5
-to 1.7 were signed off, the status, figures and open items as they stood
+This is the record of Kushiro-REDM releases 1.0 to 1.8: how releases 1.5
+to 1.8 were signed off, the status, figures and open items as they stood
 at release 1.4, and the make targets of each release.
+
+Release 1.8
+===========
+
+Release 1.8 mends the MBIST status at a core reset, whose first edge cleared
+the fail bits while the TAP still saw done, by the patch
+``eco/mbist_status_rtl.patch`` after those of release 1.7. The change is made
+on the routed 1.7 top of both products in metal alone, as pin moves onto
+nets that each top already carries, with no spare cell taken:
+``redm_top-1.8`` over the 1.5 partition, and the grade's ``redm_top_1100``
+(run record *Release 1.8*). The partitions do not change. The README gives
+the release's status, figures and open items.
 
 Release 1.7
 ===========
@@ -417,20 +429,38 @@ command                              result
 ``make check-rebuilt-all-1-7``       every earlier layout, the 1.6 tops
                                      included, and both 1.7 tops against the
                                      checksums of their working build
-``make signoff``                     release 1.7: every level to GDS, the earlier
+``make route-top-1-8``               release 1.8: the MBIST status mend as pin
+                                     moves on the 1.7 top, its timing in every
+                                     mode, GDS, chains, spare report and changed
+                                     masks
+``make route-top-1100-1-8``          the same change on the grade's 1.7 top
+``make checks-top-1-8``              the project's own checks on the 1.8 layouts
+                                     (``checks-top-1100-1-8`` on the grade's)
+``make signoff-top-1-8``             the 1.8 top's sign-off (and ``-mbist`` and
+                                     ``release-top-1-8``); from release 1.8 on,
+                                     ``signoff-top-1100`` signs off the grade's
+                                     1.8 top
+``make check-mbist-reset``           the MBIST reset bench with late
+                                     synchronizer stages on both 1.8 copies
+                                     (``-bad-input``: the 1.7 copy, which must
+                                     fail)
+``make check-rebuilt-all-1-8``       every earlier layout, the 1.7 tops
+                                     included, and both 1.8 tops against the
+                                     checksums of their working build
+``make signoff``                     release 1.8: every level to GDS, the earlier
                                      releases compared, one sign-off of each
-                                     partition, and for both 1.7 tops:
+                                     partition, and for both 1.8 tops:
                                      sign-off, MBIST drop, the project's checks
                                      and the release runs, with the bridge's
-                                     reset bench, side by side as memory
-                                     allows, two top sign-off runs never
-                                     together
+                                     and the MBIST reset benches, side by side
+                                     as memory allows, two top sign-off runs
+                                     never together
 ``make signoff-1-1``                 the release 1.1 sequence
 ``make handoff``                     hand-off views of the partition and of the
                                      1.0, 1.1, 1.2 and 1.3 tops, of both levels
                                      of the grade, of both 1.5 levels and of
-                                     the 1.6 and 1.7 tops of both products,
-                                     after ``make signoff``
+                                     the 1.6, 1.7 and 1.8 tops of both
+                                     products, after ``make signoff``
 ``make prove-mutant-top-20``         the proof that top mutant 20 is equivalent
 ``make picture-top``                 the picture of the 1.0 top
 ``make picture-top-1-2``             the picture of the routed 1.2 top
@@ -441,6 +471,7 @@ command                              result
                                      partition); the committed picture of that
                                      name shows the top of release 1.4
 ``make picture-top-1100-1-7``        the picture of the grade's 1.7 top
+``make picture-top-1100-1-8``        the picture of the grade's 1.8 top
 ``make ci``                          the CI sequence, which is the test command
 ``python3 model/make_cases.py``      regenerates ``tests/cases``
 ===================================  =================================================
