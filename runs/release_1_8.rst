@@ -191,5 +191,69 @@ The crossings check was run again on the 1.3 top with signoff 1.6d
 (``--only crossings``), since its pending row is a 'tool:' row: it still
 passes the netlist before the bridge's mend, so the row stands.
 
-Not run in this release so far: one clean ``make signoff`` as a whole, and
-``make handoff`` for the 1.8 tops.
+The release runs, the clean run and the hand-off of both 1.8 tops are in
+section The clean run.
+
+The clean run
+=============
+
+One whole ``make signoff`` ran on a fresh clone of commit ff2f00a with an
+empty ``build/`` (a link to a new folder), on the machine of 15 cores and
+47 GB with ``/usr/bin/time -v`` around it, from 01:08:41 to 04:13:07 UTC on
+25 December (3 h 4 min 26 s), and exited 0. No commit was merged into the
+clone while it ran; the commits after ff2f00a change documents, run
+records and the report excerpt's script, which no build reads. All 32 runs
+passed:
+
+- every layout was built again and equalled its checksum (``make
+  check-rebuilt-all-1-8``), the 1.7 tops and both 1.8 tops included;
+- ``redm_antenna-1.5`` (29 checks) and ``redm_antenna_1100`` (28 checks)
+  gave SIGNOFF PASS;
+- ``redm_top-1.8`` and ``redm_top_1100`` gave SIGNOFF PASS with 32 checks
+  each, the record among them, and again with ``--release``; the MBIST IR
+  runs passed lock, power and IR;
+- the project checks of both 1.8 layouts passed, flat timing in every mode
+  at both corners, the clock, the scan chains and the scan-shift simulation,
+  reset X, the gate-level MBIST through the TAP with a clean run and the
+  planted stuck bit (fail bits 0x000400000 as expected), the bump sources
+  and ``check-core-ready``;
+- the MBIST reset bench passed seeds 1 to 3 on both 1.8 copies with no
+  violation and failed every seed on the 1.7 copy (114, 112 and 112
+  violations); the bridge's reset bench passed on both 1.7 copies and
+  failed every seed on the 1.6 copy.
+
+==================  =====================  ==========  =====================
+run                 verdict                wall        figures
+==================  =====================  ==========  =====================
+top-1-8-signoff     SIGNOFF PASS, 32       34 min      setup +61.5 ps, hold
+                                                       +10.4 ps, 159.48 mW,
+                                                       IR 1.47%
+top-1100-signoff    SIGNOFF PASS, 32       24 min      setup +21.0 ps, hold
+                                                       +10.0 ps, 174.15 mW,
+                                                       IR 1.60%
+top-1-8-release     SIGNOFF PASS, 32       29 min      as its sign-off
+top-1100-release    SIGNOFF PASS, 32       27 min      as its sign-off
+top-1-8-mbist       3 passed               7 min       164.12 mW, IR 1.51%
+top-1100-mbist      3 passed               8 min       179.53 mW, IR 1.66%
+==================  =====================  ==========  =====================
+
+Every figure equals the working build's (section Sign-off in the working
+build): flat setup and hold +35.2 and +3.9 ps at 1.0 GHz, +1.3 and +2.1 ps
+in the grade, clock insertion and skew 457.9 and 62.4 ps, 481.2 and
+83.8 ps. The largest process of the run held 9.7 GB.
+
+CI of commit 14131fa ran beside it on the same machine, on a fresh clone
+with an empty ``HOME``, from 01:09:55 to 01:28:10 UTC (18 min 15 s): 26 of
+26 steps passed, 1,093 s summed, the MBIST reset step among them (43 s).
+``make handoff`` ran as a whole in the clean build once both top sign-offs
+had ended, beside the release runs, from 03:39:35 to 04:08:33 UTC (exit 0,
+largest process 1.1 GB). The manifests of both 1.8 tops hold 19 files each,
+their SPEF files equal sign-off's extraction but for its date, and the merge
+check of the 1.8 top passed; the 1.7 tops' SPEF files were not compared,
+since this build runs no sign-off of them.
+
+The runner's log, the verdict line of each sign-off run and the verdict and
+result lines of the builds, the project checks, the reset benches, the
+rebuilt check and the arc comparison are in the report excerpt
+``runs/reports/release_1_8_clean.txt``, written by
+``scripts/clean_run_excerpt.py`` from the clean build's logs.

@@ -105,6 +105,10 @@ top-1100-1-8-eco        16c0357  routed         +21.1   0       +10.0    n/a    
 top-1-8-record          8a866b2  sign-off PASS  +61.5   0       +10.4    0         0          3,753
 top-1100-1-8-record     e451fbf  sign-off PASS  +21.0   0       +10.0    0         0          3,997
 top-1-8-release         e451fbf  stopped        n/a     n/a     n/a      n/a       n/a        n/a
+antenna-1-5-clean-7     ff2f00a  sign-off PASS  +16.6   0       +5.0     0         0          3,292
+antenna-1100-clean-7    ff2f00a  sign-off PASS  +23.7   0       +2.9     0         0          3,086
+top-1-8-clean-7         ff2f00a  release PASS   +61.5   0       +10.4    0         0          3,753
+top-1100-clean-7        ff2f00a  release PASS   +21.0   0       +10.0    0         0          3,997
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -230,4 +234,6 @@ Records:
   build. ``top-1-8-release`` was that build's release run of the 1.0 GHz
   top, stopped unfinished when the machine was shut down; the grade's was
   not started there. The release runs of both 1.8 tops are those of the
-  clean run (run record *Release 1.8*).
+  clean run. The ``*-clean-7`` rows are one whole ``make signoff`` of
+  commit ff2f00a from a fresh clone, which exited 0 (run record *Release
+  1.8*, section The clean run).
