@@ -15,8 +15,13 @@ the fail bits while the TAP still saw done, by the patch
 on the routed 1.7 top of both products in metal alone, as pin moves onto
 nets that each top already carries, with no spare cell taken:
 ``redm_top-1.8`` over the 1.5 partition, and the grade's ``redm_top_1100``
-(run record *Release 1.8*). The partitions do not change. The README gives
-the release's status, figures and open items.
+(run record *Release 1.8*). The partitions do not change. One whole clean
+``make signoff`` of commit ff2f00a ran from 01:08:41 to 04:13:07 UTC (3 h 4
+min 26 s) and exited 0: every layout equalled its checksum,
+``redm_antenna-1.5`` and ``redm_antenna_1100`` gave SIGNOFF PASS,
+``redm_top-1.8`` and ``redm_top_1100`` SIGNOFF PASS with and without
+``--release``, and the project checks of both products and the MBIST reset
+bench passed. The README gives the release's figures and open items.
 
 Release 1.7
 ===========
