@@ -189,7 +189,10 @@ IR drop, func and MBIST             1.47%, 1.51%    1.60%, 1.66%
 
 The crossings check was run again on the 1.3 top with signoff 1.6d
 (``--only crossings``), since its pending row is a 'tool:' row: it still
-passes the netlist before the bridge's mend, so the row stands.
+passes the netlist before the bridge's mend, so the row stands. It was run
+once more in the clean build after the clean run (section The clean run),
+with the same result: 17 of 17 items passed in 38 s, the core reset listed
+with its reason and not verified.
 
 The release runs, the clean run and the hand-off of both 1.8 tops are in
 section The clean run.
