@@ -248,6 +248,9 @@ in the grade, clock insertion and skew 457.9 and 62.4 ps, 481.2 and
 CI of commit 14131fa ran beside it on the same machine, on a fresh clone
 with an empty ``HOME``, from 01:09:55 to 01:28:10 UTC (18 min 15 s): 26 of
 26 steps passed, 1,093 s summed, the MBIST reset step among them (43 s).
+CI of commit 13f3d12, whose README reports this run, ran after it on a
+fresh clone with an empty ``HOME`` from 04:17:17 to 04:33:00 UTC
+(15 min 43 s): 26 of 26 steps passed, 942 s summed.
 ``make handoff`` ran as a whole in the clean build once both top sign-offs
 had ended, beside the release runs, from 03:39:35 to 04:08:33 UTC (exit 0,
 largest process 1.1 GB). The manifests of both 1.8 tops hold 19 files each,
