@@ -166,10 +166,12 @@ picture-antenna: $(antenna_results)/3_3_place_gp.def
 # sign-off run, which the top's sign-off needs at the partition's level. The
 # bridge's reset bench runs on the 1.7 copies and must fail on the 1.6 copy,
 # and the MBIST reset bench runs on the 1.8 copies and must fail on the 1.7
-# copy. Runs go side by side as far as memory allows, and two top sign-off
-# runs never together. Each is counted at the peak memory (GB, the sum of its
-# processes' proportional set sizes, rounded up) that the release records
-# give; logs and measured peaks are in build/release.
+# copy. The descriptor read bench runs on both 1.8 copies and must fail on
+# the 1.8 copy with a fixed-priority arbiter. Runs go side by side as far as
+# memory allows, and two top sign-off runs never together. Each is counted at
+# the peak memory (GB, the sum of its processes' proportional set sizes,
+# rounded up) that the release records give; logs and measured peaks are in
+# build/release.
 release_runs = \
 	antenna:$(peak_layout):-:route-antenna \
 	top-1-0:$(peak_layout):antenna:route-top \
@@ -194,6 +196,7 @@ release_runs = \
 	top-1-8:$(peak_layout):top-1-7,synth-1-8:route-top-1-8 \
 	top-1100-1-8:$(peak_layout):top-1100-1-7,synth-1-8:route-top-1100-1-8 \
 	mbist-reset:$(peak_layout):top-1-8,top-1100-1-8:check-mbist-reset-all \
+	descriptor-read:$(peak_layout):mbist-reset:check-descriptor-read-all \
 	top-1-8-signoff:$(peak_top_signoff):top-1-8,antenna-1-5-signoff:signoff-top-1-8 \
 	top-1-8-mbist:$(peak_top_mbist):top-1-8:signoff-top-1-8-mbist \
 	top-1-8-checks:$(peak_top_checks):top-1-8:checks-top-1-8 \

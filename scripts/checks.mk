@@ -230,3 +230,51 @@ check-mbist-reset-bad-input: eco17-sources $(mbist_reset_cells)
 	$(call mbist_reset_runs,$(eco17_src)/rtl,$(mbist_reset_folder)/eco17,1.0,fail)
 
 check-mbist-reset-all: check-mbist-reset check-mbist-reset-bad-input
+
+# APB reads of the descriptor window while all eight generators walk, from
+# core resets at a one pclk step: each read must return the stored word and
+# wait at most one wait state longer than the most on an idle core.
+descriptor_read_folder = build/descriptor_read
+descriptor_read_cells = $(descriptor_read_folder)/cells/asap7_cells.v
+descriptor_read_seeds = 1 2 3
+descriptor_read_fault = tests/faults/descriptor_grant_inverted.patch
+descriptor_read_rtl = $(notdir $(wildcard rtl/*.sv))
+descriptor_read_files = $(descriptor_read_cells) $(addprefix $(1)/,$(descriptor_read_rtl)) \
+	models/fakeram_256x128.sv models/fakeram7_128x64.sv models/fakeram7_256x32.sv \
+	tb/descriptor/redm_descriptor_read_tb.sv
+
+$(descriptor_read_cells): scripts/sim_cells.py
+	python3 scripts/sim_cells.py --out $@
+
+# $(call descriptor_read_runs,sources,folder,clk period,pass or fail): every
+# seed must end so, and a failing seed must have counted reads over the bound
+define descriptor_read_runs
+	rm -rf $(2) && mkdir -p $(2)
+	printf '$(CURDIR)/%s\n' $(call descriptor_read_files,$(1)) > $(2)/files.f
+	for seed in $(descriptor_read_seeds); do \
+		(cd $(2) && $(call simulate,files.f,redm_descriptor_read_tb,$$seed) +period_ns=$(3)) \
+			> $(2)/seed_$$seed.log 2>&1; \
+		status=$$?; grep -h '^descriptor reads:' $(2)/seed_$$seed.log; \
+		echo "seed $$seed exited $$status"; \
+		if [ $(4) = pass ]; then \
+			test $$status -eq 0 && grep -q -x 'BENCH PASS' $(2)/seed_$$seed.log; \
+		else \
+			test $$status -ne 0 && grep -q -E '^descriptor reads: .*, over the bound [1-9][0-9]*,' $(2)/seed_$$seed.log; \
+		fi || { echo "FAIL descriptor reads, seed $$seed of $(2) did not $(4)"; exit 1; }; \
+	done
+endef
+
+.PHONY: check-descriptor-read check-descriptor-read-bad-input check-descriptor-read-all
+check-descriptor-read: eco18-sources grade18-sources $(descriptor_read_cells)
+	$(call descriptor_read_runs,$(eco18_src)/rtl,$(descriptor_read_folder)/eco18,1.0,pass)
+	$(call descriptor_read_runs,$(g18_src)/rtl,$(descriptor_read_folder)/grade18,0.909,pass)
+
+# the 1.8 copy with the round-robin pointer moving only in cycles without a
+# grant, so that the lowest requesting port always wins, must fail it
+check-descriptor-read-bad-input: eco18-sources $(descriptor_read_cells)
+	rm -rf $(descriptor_read_folder)/fault_src && mkdir -p $(descriptor_read_folder)/fault_src
+	cp -r $(eco18_src)/rtl $(descriptor_read_folder)/fault_src/
+	patch --no-backup-if-mismatch -s -p1 -d $(descriptor_read_folder)/fault_src < $(descriptor_read_fault)
+	$(call descriptor_read_runs,$(descriptor_read_folder)/fault_src/rtl,$(descriptor_read_folder)/fault,1.0,fail)
+
+check-descriptor-read-all: check-descriptor-read check-descriptor-read-bad-input

@@ -58,6 +58,10 @@ step "1.8 sources" make eco18-sources
 step "grade sources" make grade18-sources
 step "mbist reset" make check-mbist-reset-all
 
+# APB reads of the descriptor memories while the generators walk, on both 1.8
+# copies, which must fail on the 1.8 copy with a fixed-priority arbiter
+step "descriptor reads" make check-descriptor-read-all
+
 # The 1.1 GHz grade's 1.8 copy holds the 1.8 RTL and bench, and differs only
 # once the grade has an RTL patch of its own. While the copies and the two
 # designs' bench runs are equal, the grade's run at 909 ps, with coverage and
