@@ -988,8 +988,11 @@ resource.
      - outcome
    * - descriptor memory
      - APB read and the generators' reads
-     - Reads are arbitrated and the order is free. Both return the stored
-       word.
+     - The APB port and the eight generators take turns in round-robin
+       order, one read a cycle, so an APB access waits behind at most eight
+       generator reads (eight ``clk`` cycles, less than one ``pclk`` period)
+       and takes at most one wait state more than on an idle core. Both
+       return the stored word.
    * - descriptor memory
      - APB write and the generators' reads
      - A write to a memory whose ``DESC_READY`` bit is set answers
