@@ -29,7 +29,9 @@ from the first clean run of release 1.5, whose top could not be signed off
 with a frozen table. Rows 79 and 80 come from two faults found in the top's RTL
 after release 1.5, and rows 81 to 83 from a review of the mended merge and
 bridge of release 1.6, from the requirements and the changed sections alone.
-Row 84 was found while the crossings were read again for the mend of row 83. Testbench runs are named as in the testbench, and sign-off runs are
+Row 84 was found while the crossings were read again for the mend of row 83,
+and row 85 from a fault in the descriptor memories' arbiter that every bench
+passed. Testbench runs are named as in the testbench, and sign-off runs are
 those of the partition and the top.
 
 .. list-table::
@@ -786,3 +788,13 @@ those of the partition and the top.
        resets that fall before the first and second ``tck`` edge, with
        synchronizers whose first stage may take a change one edge late,
        which fails on the 1.7 copy
+   * - 85
+     - (release 1.8) The interface left the order of the descriptor memories'
+       reads free, and no bench bounded how long an APB access waits behind
+       the generators. An arbiter that always serves the lowest requesting
+       port, and so the APB port last, passed every bench.
+     - minor
+     - The interface states the round-robin order and its bound of one wait
+       state over an idle core. The RTL already keeps it.
+     - ``make check-descriptor-read``, APB reads while all eight generators
+       walk, which fails on the 1.8 copy with that arbiter

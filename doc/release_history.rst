@@ -23,6 +23,11 @@ min 26 s) and exited 0: every layout equalled its checksum,
 ``--release``, and the project checks of both products and the MBIST reset
 bench passed. The README gives the release's figures and open items.
 
+``make check-descriptor-read`` came after that run and changes no RTL or
+layout. It bounds the wait of APB reads of the descriptor memories while
+the generators walk, passes on both 1.8 copies and fails on the 1.8 copy
+with a fixed-priority arbiter (run record *Descriptor reads under load*).
+
 Release 1.7
 ===========
 
@@ -452,13 +457,18 @@ command                              result
 ``make check-rebuilt-all-1-8``       every earlier layout, the 1.7 tops
                                      included, and both 1.8 tops against the
                                      checksums of their working build
+``make check-descriptor-read``       APB reads of the descriptor memories
+                                     while the generators walk, on both 1.8
+                                     copies (``-bad-input``: the 1.8 copy with
+                                     a fixed-priority arbiter, which must fail)
 ``make signoff``                     release 1.8: every level to GDS, the earlier
                                      releases compared, one sign-off of each
                                      partition, and for both 1.8 tops:
                                      sign-off, MBIST drop, the project's checks
                                      and the release runs, with the bridge's
-                                     and the MBIST reset benches, side by side
-                                     as memory allows, two top sign-off runs
+                                     and the MBIST reset benches and the
+                                     descriptor read bench, side by side as
+                                     memory allows, two top sign-off runs
                                      never together
 ``make signoff-1-1``                 the release 1.1 sequence
 ``make handoff``                     hand-off views of the partition and of the
