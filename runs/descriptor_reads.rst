@@ -62,6 +62,19 @@ with at most 5 wait states. With the fault in ``rtl/`` instead of the
 copy, ``make check-descriptor-read`` failed on its first seed of the 1.8
 copy in the same way (59 reads over the bound).
 
+CI
+==
+
+CI of commit ef5a911, which adds the bench, ran on a fresh clone with an
+empty ``HOME`` from 00:16:12 to 00:35:05 UTC on 26 December (18 min
+53 s): 27 of 27 steps passed, 1,131 s summed, the descriptor read step in
+8 s. CI of commit 98ba071 with the fault written into line 80 of
+``rtl/redm_descriptor_store.sv`` ran the same way from 00:35:44 to
+00:56:28 UTC and exited with 26 steps passed and one failed, the
+descriptor read step, whose first seed on the 1.8 copy read 59 times over
+the bound. Every other step passed with the fault, the three function
+steps' mutant draws among them.
+
 What it does not check
 ======================
 
