@@ -49,7 +49,7 @@ in CI and in ``make signoff``.
 
 ==============  ======  =====  ==============  ==========  ==========  ==========
 copy            seed    reads  while the ring  idle wait   most wait   over the
-                               rose            states      states      bound
+                               filled          states      states      bound
 ==============  ======  =====  ==============  ==========  ==========  ==========
 1.8, 1.0 GHz    1 to 3  160    160             4           5           0
 1.8, grade      1 to 3  160    160             4           5           0

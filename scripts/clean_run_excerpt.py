@@ -6,8 +6,8 @@ runner's log folder, and writes: a header with the commit, start, end and
 exit status; the runner's log from its first 'runs:' line to the end (its
 command line left out); the last SIGNOFF line of each sign-off, release and
 MBIST run's log; and the PASS and FAIL lines of the build, check, rebuilt
-and arc comparison runs, with the result lines of the reset benches (each
-seed's violation count and exit). A missing log, or a sign-off run's log without a
+and arc comparison runs, with the result lines of the reset and descriptor
+read benches (each seed's counts and exit). A missing log, or a sign-off run's log without a
 SIGNOFF line, fails. The runs default to those of release 1.6;
 --signoff-runs and --check-runs name others, as comma-separated lists.
 """
@@ -24,8 +24,8 @@ CHECK_RUNS = ['top-1-5', 'top-1-6', 'top-1-6-checks', 'top-1100-checks', 'rebuil
 VERDICT = re.compile(r'\b(PASS|FAIL)\b')
 # lines that make echoes for a recipe, rather than a result
 RECIPE = re.compile(r'^\s*(for |if |else |echo |python3 |cmp |status=|\|\||\$|\()|; then|; do |\\$')
-# result lines of the reset benches, which carry no PASS or FAIL word
-BENCH = re.compile(r'^(mbist reset: |all accesses: |seed \d+ exited )')
+# result lines of the reset and descriptor read benches, which carry no PASS or FAIL word
+BENCH = re.compile(r'^(mbist reset: |descriptor reads: |all accesses: |seed \d+ exited )')
 
 
 def read(path):
