@@ -27,6 +27,8 @@ bench passed. The README gives the release's figures and open items.
 layout. It bounds the wait of APB reads of the descriptor memories while
 the generators walk, passes on both 1.8 copies and fails on the 1.8 copy
 with a fixed-priority arbiter (run record *Descriptor reads under load*).
+A whole clean ``make signoff`` of commit ef5a911, which adds it, exited 0
+with all 33 runs passed and the same figures.
 
 Release 1.7
 ===========

@@ -75,6 +75,28 @@ descriptor read step, whose first seed on the 1.8 copy read 59 times over
 the bound. Every other step passed with the fault, the three function
 steps' mutant draws among them.
 
+The clean run
+=============
+
+One whole ``make signoff`` ran on a fresh clone of commit ef5a911 with an
+empty ``build/`` (a link to a new folder) from 00:16:10 to 03:17:11 UTC on
+26 December (3 h 1 min 1 s), beside the two CI runs above, and exited 0.
+All 33 runs passed, the descriptor read run among them (01:37:05 to
+01:37:20, with the counts of the table above). Every layout equalled its
+checksum, ``redm_antenna-1.5`` (29 checks) and ``redm_antenna_1100`` (28)
+gave SIGNOFF PASS, ``redm_top-1.8`` and ``redm_top_1100`` SIGNOFF PASS with
+32 checks with and without ``--release``, and the MBIST IR runs, the
+project checks of both 1.8 layouts and the bridge's and MBIST reset benches
+passed. Every sign-off figure equals that of the clean run of ff2f00a
+(run record *Release 1.8*, section The clean run): top setup and hold
++61.5 and +10.4 ps at 1.0 GHz, 159.48 mW, IR 1.47% (MBIST 164.12 mW,
+1.51%); +21.0 and +10.0 ps in the grade, 174.15 mW, IR 1.60% (MBIST
+179.53 mW, 1.66%); partitions +16.6 and +5.0 ps, +23.7 and +2.9 ps. The
+largest process held 9.8 GB. The runner's log and the verdict and result
+lines are in ``runs/reports/descriptor_reads_clean.txt``, written by
+``scripts/clean_run_excerpt.py``. ``make handoff`` was not run, since
+nothing that it writes changed.
+
 What it does not check
 ======================
 

@@ -109,6 +109,10 @@ antenna-1-5-clean-7     ff2f00a  sign-off PASS  +16.6   0       +5.0     0      
 antenna-1100-clean-7    ff2f00a  sign-off PASS  +23.7   0       +2.9     0         0          3,086
 top-1-8-clean-7         ff2f00a  release PASS   +61.5   0       +10.4    0         0          3,753
 top-1100-clean-7        ff2f00a  release PASS   +21.0   0       +10.0    0         0          3,997
+antenna-1-5-clean-8     ef5a911  sign-off PASS  +16.6   0       +5.0     0         0          3,292
+antenna-1100-clean-8    ef5a911  sign-off PASS  +23.7   0       +2.9     0         0          3,086
+top-1-8-clean-8         ef5a911  release PASS   +61.5   0       +10.4    0         0          3,753
+top-1100-clean-8        ef5a911  release PASS   +21.0   0       +10.0    0         0          3,997
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -236,4 +240,7 @@ Records:
   not started there. The release runs of both 1.8 tops are those of the
   clean run. The ``*-clean-7`` rows are one whole ``make signoff`` of
   commit ff2f00a from a fresh clone, which exited 0 (run record *Release
-  1.8*, section The clean run).
+  1.8*, section The clean run). The ``*-clean-8`` rows are one whole ``make
+  signoff`` of commit ef5a911, which adds the descriptor read bench, from a
+  fresh clone, which exited 0 (run record *Descriptor reads under load*,
+  section The clean run).
