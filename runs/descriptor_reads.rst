@@ -73,7 +73,9 @@ empty ``HOME`` from 00:16:12 to 00:35:05 UTC on 26 December (18 min
 00:56:28 UTC and exited with 26 steps passed and one failed, the
 descriptor read step, whose first seed on the 1.8 copy read 59 times over
 the bound. Every other step passed with the fault, the three function
-steps' mutant draws among them.
+steps' mutant draws among them. CI of commit 8734c47, after the clean run
+below, ran on a fresh clone with an empty ``HOME`` from 03:25:11 to
+03:46:31 UTC (21 min 20 s): 27 of 27 steps passed, 1,279 s summed.
 
 The clean run
 =============
