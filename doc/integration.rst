@@ -637,6 +637,21 @@ marking the taken spares and ``redm_top_masks.txt``, which names the masks
 to be made again: M2 to M5 and V1 to V4, and in the grade also V5 and M6,
 where one rerouted net had a piece of its old wiring.
 
+Release 1.8
+===========
+
+Release 1.8 changes the 1.7 top of both products in metal alone, so that
+the MBIST status reads at a core reset as *Kushiro-REDM interface*, section
+MBIST registers, gives it: no reset clears done or the fail bits, and done
+falls one ``clk`` edge after active. The function is otherwise that of
+release 1.7. The cells, their places, the pins, the clock tree and the scan
+chains are those of release 1.7, and no spare is taken: three pins at
+1.0 GHz and five in the grade move onto nets that the top already carries,
+and four and five nets are routed again. ``make handoff`` builds the views
+into ``build/handoff/redm_top_1_8`` and ``build/handoff/redm_top_1100_1_8``,
+as for release 1.7, and ``redm_top_masks.txt`` names the masks to be made
+again: M2 to M7 and V1 to V6.
+
 Status
 ======
 

@@ -151,6 +151,7 @@ that domain. All other registers take a synchronous reset from the synchronized
 reset, because the kit's scan flops have no asynchronous reset. The exceptions
 are the TAP state, the instruction register, the MBIST control register and
 ``jtag_tdo``, which ``trst_n`` clears asynchronously without a ``tck`` edge.
+The MBIST done register and the 36 fail bits take no reset.
 These and the synchronizer flops are not scanned. In test mode the synchronized
 resets are replaced by the reset ports, so that scan controls them. The
 partition registers its ``rst_n`` input once at the pin, so it leaves reset one

@@ -1,7 +1,8 @@
 # release 1.8: the MBIST status at a core reset, a metal-only change of the
-# routed 1.7 top of both products through their spare cells. The 1.8 copies
-# apply the mend after the 1.7 patches, and the 1.7 copies stay as they are
-# for the layouts that the change starts from.
+# routed 1.7 top of both products that moves pins onto nets the tops already
+# carry and takes no spare. The 1.8 copies apply the mend after the 1.7
+# patches, and the 1.7 copies stay as they are for the layouts that the
+# change starts from.
 
 .PHONY: eco18-sources synth-eco18 grade18-sources synth-grade18
 

@@ -12,7 +12,7 @@ workload = "test=workload"
 start = "build/redm_top_1100_1_7/results/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.8 moves three pins of the grade's 1.7 top, a drop-in for the 1.3 top, onto nets that it already carries for the MBIST status mend, so only the wiring of the changed nets and its masks may differ"
+reason = "release 1.8 moves five pins of the grade's 1.7 top, a drop-in for the 1.3 top, onto nets that it already carries for the MBIST status mend, so only the wiring of the changed nets and its masks may differ"
 
 # bounds on the change, from the ECO's trial run
 [[goal]]

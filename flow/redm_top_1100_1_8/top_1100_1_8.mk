@@ -13,7 +13,7 @@ g18t_edits = $(g18t_dir)/edits
 g18t_macro_lefs = --macro-lef $(eco_kit)/lef/fakeram7_128x64.lef --macro-lef $(eco_kit)/lef/fakeram7_256x32.lef \
 	--macro-lef $(g11t_abstract)/redm_antenna.lef
 
-# 1. the change, written by hand: three pins move to nets that the routed top
+# 1. the change, written by hand: five pins move to nets that the routed top
 # already carries, so that no spare is taken. The record keeps the spares that
 # release 1.7 took and its layout-only differences (scan stitching), and adds
 # the gates that this change leaves without loads.

@@ -1,5 +1,5 @@
-# release 1.8: the MBIST status mend on the routed 1.7 top, through its
-# spare cells, in metal alone. It builds in build/redm_top_1_8 from the 1.7
+# release 1.8: the MBIST status mend on the routed 1.7 top, in metal alone,
+# with no spare taken. It builds in build/redm_top_1_8 from the 1.7
 # top's final database and the netlist of the 1.8 copy.
 
 .PHONY: spare-eco-top-1-8 route-top-1-8 scan-top-1-8 spares-top-1-8 masks-top-1-8 checks-top-1-8 \
