@@ -263,3 +263,18 @@ result lines of the builds, the project checks, the reset benches, the
 rebuilt check and the arc comparison are in the report excerpt
 ``runs/reports/release_1_8_clean.txt``, written by
 ``scripts/clean_run_excerpt.py`` from the clean build's logs.
+
+Corrected passages
+==================
+
+Commit 14bc29a changes documents, comments and the reason text of the
+grade's ``[frozen]`` table alone (five moved pins, not three), so no layout,
+limit or check changes. The grade's sign-off (``signoff run
+signoff/redm_top_1100.toml``) was run again on it, in the clean build of
+ef5a911 with the checkout moved to 14bc29a, from 04:19:42 to 04:55:47 UTC
+on 26 December: SIGNOFF PASS with 32 checks, every figure as in the clean
+run (+21.0 / +10.0 ps, 174.15 mW). The crossings check was run once more on
+the 1.3 top in the same build (17 of 17 items passed, 56 s), so its 'tool:'
+row stands. CI of 14bc29a on a fresh clone with an empty ``HOME``, beside
+that sign-off, ran from 04:19:42 to 04:48:06 UTC (28 min 24 s): 27 of 27
+steps passed, 1,702 s summed.
