@@ -275,6 +275,10 @@ ef5a911 with the checkout moved to 14bc29a, from 04:19:42 to 04:55:47 UTC
 on 26 December: SIGNOFF PASS with 32 checks, every figure as in the clean
 run (+21.0 / +10.0 ps, 174.15 mW). The crossings check was run once more on
 the 1.3 top in the same build (17 of 17 items passed, 56 s), so its 'tool:'
-row stands. CI of 14bc29a on a fresh clone with an empty ``HOME``, beside
-that sign-off, ran from 04:19:42 to 04:48:06 UTC (28 min 24 s): 27 of 27
-steps passed, 1,702 s summed.
+row stands. The grade's release run (``--release``) followed on commit
+5564c26, whose sign-off files equal 14bc29a's, in the same build from
+04:57:43 to 05:33:59 UTC: SIGNOFF PASS with 32 checks and the same figures.
+CI on fresh clones with an empty ``HOME``, each beside one of these runs:
+14bc29a from 04:19:42 to 04:48:06 UTC (28 min 24 s, 27 of 27 steps passed,
+1,702 s summed), and 5564c26 from 04:57:43 to 05:26:23 UTC (28 min 40 s,
+27 of 27 steps passed, 1,718 s summed).

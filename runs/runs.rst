@@ -114,6 +114,7 @@ antenna-1100-clean-8    ef5a911  sign-off PASS  +23.7   0       +2.9     0      
 top-1-8-clean-8         ef5a911  release PASS   +61.5   0       +10.4    0         0          3,753
 top-1100-clean-8        ef5a911  release PASS   +21.0   0       +10.0    0         0          3,997
 top-1100-reason         14bc29a  sign-off PASS  +21.0   0       +10.0    0         0          3,997
+top-1100-reason-rel     5564c26  release PASS   +21.0   0       +10.0    0         0          3,997
 ======================  =======  =============  ======  ======  =======  ========  =========  ========
 
 Records:
@@ -244,6 +245,7 @@ Records:
   1.8*, section The clean run). The ``*-clean-8`` rows are one whole ``make
   signoff`` of commit ef5a911, which adds the descriptor read bench, from a
   fresh clone, which exited 0 (run record *Descriptor reads under load*,
-  section The clean run). ``top-1100-reason`` is the grade's sign-off after
-  its ``[frozen]`` reason text was corrected, in the clean build of ef5a911
+  section The clean run). ``top-1100-reason`` and ``top-1100-reason-rel`` are
+  the grade's sign-off and release run after its ``[frozen]`` reason text
+  was corrected, in the clean build of ef5a911
   (run record *Release 1.8*, section Corrected passages).
